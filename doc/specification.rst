@@ -549,6 +549,37 @@ is written as it arrives and may be resumed while it is still being written.
 The read address then trails the write address by at least one word, because
 the macro has no collision logic.
 
+8.4 Handshakes with the fragment store and the CRC-32
+-----------------------------------------------------
+
+The fragment store is placed in the east bands, and the CRC-32 sits with the
+encapsulator, both away from the packer loop in the central column. Every
+signal of their handshakes with the packer therefore leaves a register and is
+taken into a register after a few gates. The signals are listed below.
+
+================  ===========================================  =====================================
+Signal            Driven from                                  Taken into
+================  ===========================================  =====================================
+``read_valid``    store register, from the next queue count    packer rest queue (two words)
+``read_data``     store queue (four words)                     packer rest queue
+``read_ready``    packer register, from the next count of its  store queue pointer, count and read
+                  rest queue                                   issue
+``crc_ready``     CRC-32 state and hold register               packer register ``crc_open``
+================  ===========================================  =====================================
+
+A resumed rest is read ahead into the store queue. A read is issued only while
+the queue and the reads in flight leave a place for its word, and a word that
+leaves the queue frees its place for a read in the same cycle, so a rest is
+read at one word per cycle. The packer's rest queue keeps that rate with a
+registered ready. It adds one cycle at the start of every resumed rest.
+
+The CRC-32 takes a word from its last prefix cycle on, because every word
+first passes its hold register. The packer's copy of the ready therefore rises
+with the data phase, and it falls in the cycle after the last word is sent.
+The drain of a rest does not wait for the CRC-32, because its start fragment
+has already taken a word in the data phase and only the drain's last word ends
+that phase.
+
 9. Throughput
 =============
 

@@ -71,11 +71,11 @@ module crc32_gse (
         return next;
     endfunction
 
-    // Words pass a register before the XOR network. A last word in that
-    // register already closes the data phase, so that no word of the next PDU
-    // is taken in its place.
+    // Words pass a register before the XOR network, so a word is taken in the
+    // last prefix cycle as well. A last word in that register already closes
+    // the data phase, so that no word of the next PDU is taken in its place.
     assign idle  = (state == STATE_IDLE);
-    assign ready = (state == STATE_DATA) & ~(hold_valid & hold_last);
+    assign ready = ((state == STATE_PREFIX_3) | (state == STATE_DATA)) & ~(hold_valid & hold_last);
     assign done  = (state == STATE_DONE);
     assign value = crc;
 

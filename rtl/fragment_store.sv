@@ -129,7 +129,9 @@ module fragment_store
     assign issue_permit = (written_generation[head_id] == head_generation)
                         | (writer_active & (writer_id == head_id) & (writer_generation == head_generation)
                            & ({1'b0, head_address} < writer_count));
-    assign issue        = job_valid[job_head] & issue_permit & (reserved < 3'(READ_DEPTH));
+    // A word that leaves the queue frees its place for a read in the same
+    // cycle, so that a resumed rest is read at one word per cycle.
+    assign issue        = job_valid[job_head] & issue_permit & ((reserved < 3'(READ_DEPTH)) | read_pop);
     assign job_pop      = issue & (head_address == job_last[job_head]);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -251,6 +253,7 @@ module fragment_store
     logic [1:0]  queue_write;
     logic [1:0]  queue_read;
     logic [2:0]  queue_count;
+    logic [2:0]  queue_count_next;
     logic        queue_push;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -268,11 +271,11 @@ module fragment_store
     end
 
     // Read mux behind the capture registers of the wrappers
-    assign return_data = buffer_data[return_id[2]];
-    assign queue_push  = return_valid[2];
-    assign read_valid  = (queue_count != 3'd0);
-    assign read_data   = queue_data[queue_read];
-    assign read_pop    = read_valid & read_ready;
+    assign return_data      = buffer_data[return_id[2]];
+    assign queue_push       = return_valid[2];
+    assign read_data        = queue_data[queue_read];
+    assign read_pop         = read_valid & read_ready;
+    assign queue_count_next = queue_count + {2'd0, queue_push} - {2'd0, read_pop};
 
     for (genvar entry = 0; entry < READ_DEPTH; entry++) begin : g_queue
         logic        entry_clk;
@@ -292,11 +295,14 @@ module fragment_store
         assign queue_data[entry] = entry_data;
     end
 
+    // Valid leaves a register and ready arrives from one, because the packer
+    // loop is placed in the central column, far from this bank.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= '0;
             queue_read  <= '0;
             queue_count <= '0;
+            read_valid  <= 1'b0;
             reserved    <= '0;
         end else begin
             if (queue_push) begin
@@ -305,7 +311,8 @@ module fragment_store
             if (read_pop) begin
                 queue_read <= queue_read + 2'd1;
             end
-            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, read_pop};
+            queue_count <= queue_count_next;
+            read_valid  <= (queue_count_next != 3'd0);
             reserved    <= reserved + {2'd0, issue} - {2'd0, read_pop};
         end
     end

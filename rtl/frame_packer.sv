@@ -446,6 +446,62 @@ module frame_packer
     end
 
     // -----------------------------------------------------------------------
+    // Rest word queue
+    // -----------------------------------------------------------------------
+    // The fragment store is placed in the east bands, so its valid and this
+    // ready are both registers and the assembler sees only local flops.
+    wire  [31:0] resumed_data [2];
+    logic        resumed_write;
+    logic        resumed_read;
+    logic [1:0]  resumed_count;
+    logic        resumed_valid;
+    logic [31:0] resumed_head;
+    logic        resumed_push;
+    logic        resumed_pop;
+    logic [1:0]  resumed_count_next;
+
+    assign resumed_push       = read_valid & read_ready;
+    assign resumed_valid      = (resumed_count != 2'd0);
+    assign resumed_head       = resumed_data[resumed_read];
+    assign resumed_count_next = resumed_count + {1'b0, resumed_push} - {1'b0, resumed_pop};
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_resumed
+        logic        entry_clk;
+        logic [31:0] entry_data;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (resumed_push & (resumed_write == 1'(slot))),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_data <= read_data;
+        end
+
+        assign resumed_data[slot] = entry_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resumed_write <= 1'b0;
+            resumed_read  <= 1'b0;
+            resumed_count <= '0;
+            read_ready    <= 1'b0;
+        end else begin
+            if (resumed_push) begin
+                resumed_write <= ~resumed_write;
+            end
+            if (resumed_pop) begin
+                resumed_read <= ~resumed_read;
+            end
+            resumed_count <= resumed_count_next;
+            read_ready    <= (resumed_count_next != 2'd2);
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Packet assembler
     // -----------------------------------------------------------------------
     // Header bytes first, then body words rotated by a per-packet amount, so
@@ -494,6 +550,7 @@ module frame_packer
     logic        drain_last;
     logic        start_finish;
     logic [9:0]  start_pdu_words;
+    logic        crc_open;
 
     always_comb begin
         case (pending_kind)
@@ -518,10 +575,10 @@ module frame_packer
 
     // Source word for this chunk
     assign need_word      = job_active & ~job_pad & (job_lead == 2'd0) & (job_words != 10'd0);
-    assign word_data      = job_from_channel ? channel_head : read_data;
+    assign word_data      = job_from_channel ? channel_head : resumed_head;
     assign word_available = job_from_channel
-                          ? (channel_valid & ~drain_active & (~job_start | crc_ready))
-                          : read_valid;
+                          ? (channel_valid & ~drain_active & (~job_start | crc_open))
+                          : resumed_valid;
     assign chunk_fire     = job_active & chunk_accept & (~need_word | word_available);
     assign word_peek      = job_keep_last & (job_words == 10'd1);
     assign word_pop       = chunk_fire & need_word & ~word_peek;
@@ -697,10 +754,10 @@ module frame_packer
     // -----------------------------------------------------------------------
     assign start_finish    = job_finish & job_start;
     assign start_pdu_words = 10'((job_pdu_length + 12'd3) >> 2) - 10'(job_start_bytes >> 2);
-    assign drain_pop       = drain_active & channel_valid & crc_ready;
+    assign drain_pop       = drain_active & channel_valid;
     assign drain_last      = (drain_words == 10'd1);
     assign channel_pop     = (word_pop & job_from_channel) | drain_pop;
-    assign read_ready      = word_pop & job_from_read;
+    assign resumed_pop     = word_pop & job_from_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -740,11 +797,31 @@ module frame_packer
     assign crc_word_count = (drain_pop & drain_last) ? drain_high : 2'd3;
     assign crc_word_last  = drain_pop & drain_last;
 
+    // The CRC-32 is placed with the encapsulator, so its ready is registered
+    // here. The CRC takes words from its last prefix cycle on, which makes
+    // this register rise with the data phase. It falls with the last word.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_open <= 1'b0;
+        end else begin
+            crc_open <= crc_ready & ~crc_word_last;
+        end
+    end
+
     // The PDU length and the word marked last must agree
     always @(posedge clk) begin
         if (channel_pop) begin
             assert (channel_last[channel_read] == (drain_pop ? drain_last : (~job_start & (job_words == 10'd1))))
                 else $error("PDU word count differs from the descriptor length");
+        end
+    end
+
+    // The drain does not wait for the CRC-32. Its start fragment took a word in
+    // the CRC's data phase, and only the drain's own last word ends that phase.
+    always @(posedge clk) begin
+        if (crc_word_valid) begin
+            assert (crc_ready)
+                else $error("word sent while the CRC-32 takes none");
         end
     end
 
