@@ -207,9 +207,10 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - ``core_rst_n`` during an APB read: the refused read returns the last
        read's data on ``apb_prdata`` instead of 0.
      - low
-     - Clear the answer data on a refusal in ``apb_bridge`` (not done yet).
+     - ``apb_bridge`` loads ``apb_prdata`` with every response, and with 0
+       when the access is refused or aborted.
      - reset-sweep bench, runs ``+sweep=core`` and ``+sweep=both``
-     - fails, listed
+     - passes
    * - D7
      - From a random start, RTL assertions fire before the first reset has
        acted.

@@ -76,11 +76,18 @@ Every access takes at least 6 ``apb_clk`` cycles, because it crosses into
 the core has served the access. Only 32-bit accesses at word-aligned
 addresses are defined: ``apb_paddr[1:0]`` is ignored.
 
+The request is passed to the core at the end of the setup phase, while
+``apb_penable`` is still low, to shorten the crossing by one cycle.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are given only in the
+access phase, after an edge at which ``apb_psel`` and ``apb_penable`` were
+both high.
+
 ``apb_pslverr`` is set, and the access has no effect, when:
 
 * the address is not in the register map,
 * ``core_rst_n`` or its synchronized copy is asserted, in which case the
-  access completes at once,
+  access completes after one wait cycle, or in the cycle after the copy is
+  asserted if its request had already left,
 * a read-only register is written.
 
 One access at a time crosses, so two APB accesses are always served in their

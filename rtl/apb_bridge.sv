@@ -38,11 +38,14 @@ module apb_bridge (
     logic        answer_level;
     logic        answer_seen;
     logic        waiting;
+    logic        refused;
     logic        launch;
     logic        start;
+    logic        refusal;
     logic        refuse;
     logic        finish;
     logic        abort;
+    logic        respond;
     logic        hold_clk;
     logic        hold_write;
     logic [9:0]  hold_address;
@@ -75,11 +78,17 @@ module apb_bridge (
     assign apb_clear = !core_running;
 
     // Access control
-    assign launch = apb_psel && !waiting && !apb_pready && settle[1];
-    assign start  = launch && core_running;
-    assign refuse = launch && !core_running;
-    assign finish = waiting && core_running && (answer_level != answer_seen);
-    assign abort  = waiting && !core_running;
+    // The core request leaves in the setup phase, but a refusal is held until
+    // apb_penable is seen, so apb_pready never rises in a setup phase. An
+    // answer or an abort comes at least one edge after the launch, when the
+    // access phase has begun.
+    assign launch  = apb_psel && !waiting && !refused && !apb_pready && settle[1];
+    assign start   = launch && core_running;
+    assign refusal = refused || (launch && !core_running);
+    assign refuse  = refusal && apb_penable;
+    assign finish  = waiting && core_running && (answer_level != answer_seen);
+    assign abort   = waiting && !core_running;
+    assign respond = refuse || finish || abort;
 
     always_ff @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
@@ -93,10 +102,18 @@ module apb_bridge (
 
     always_ff @(posedge apb_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
+            refused <= 1'b0;
+        end else begin
+            refused <= refusal && !apb_penable;
+        end
+    end
+
+    always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
-            apb_pready  <= refuse || finish || abort;
+            apb_pready  <= respond;
             apb_pslverr <= refuse || abort || (finish && answer_error);
         end
     end
@@ -148,9 +165,10 @@ module apb_bridge (
         end
     end
 
+    // Read data, 0 on a refusal or an abort
     clock_gate u_read_gate (
         .clk         (apb_clk),
-        .enable      (finish),
+        .enable      (respond),
         .test_enable (test_enable),
         .gated_clk   (read_clk)
     );
@@ -158,8 +176,10 @@ module apb_bridge (
     always_ff @(posedge read_clk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
             apb_prdata <= '0;
-        end else begin
+        end else if (finish) begin
             apb_prdata <= answer_data;
+        end else begin
+            apb_prdata <= '0;
         end
     end
 
