@@ -215,6 +215,8 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - From a random start, RTL assertions fire before the first reset has
        acted.
      - low
-     - Hold the assertions off until the reset has acted (not done yet).
+     - Each assertion is checked from the first assertion of its own
+       domain's reset on. The hold-off is simulation code, left out of
+       synthesis with the assertions.
      - reset-sweep bench, run ``+sweep=both``
-     - fails, listed
+     - passes

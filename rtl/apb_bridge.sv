@@ -315,21 +315,40 @@ module apb_bridge (
         answer_data  <= reg_read_data;
     end
 
+`ifndef SYNTHESIS
     // ========================================================================
     // Assertions
     // ========================================================================
 
+    // Each domain is checked from its first reset on, since the state before
+    // it is random.
+    logic apb_reset_seen;
+    logic core_reset_seen;
+
+    initial begin
+        apb_reset_seen  = 1'b0;
+        core_reset_seen = 1'b0;
+    end
+
+    always @(negedge apb_rst_n) begin
+        apb_reset_seen <= 1'b1;
+    end
+
+    always @(negedge core_rst_n) begin
+        core_reset_seen <= 1'b1;
+    end
+
     // APB access held by the master
     always @(posedge apb_clk) begin
-        if (waiting && apb_psel) begin
+        if (apb_reset_seen && waiting && apb_psel) begin
             assert (apb_paddr[11:2] == hold_address && apb_pwrite == hold_write)
             else $error("APB address or direction changed during an access");
         end
-        if (waiting && apb_psel && hold_write) begin
+        if (apb_reset_seen && waiting && apb_psel && hold_write) begin
             assert (apb_pwdata == hold_write_data)
             else $error("APB write data changed during an access");
         end
-        if (apb_pready) begin
+        if (apb_reset_seen && apb_pready) begin
             assert (apb_psel && apb_penable)
             else $error("apb_pready outside an access phase");
         end
@@ -337,14 +356,15 @@ module apb_bridge (
 
     // One register access at a time
     always @(posedge core_clk) begin
-        if (reg_done) begin
+        if (core_reset_seen && reg_done) begin
             assert (serving)
             else $error("register access done without a request");
         end
-        if (reg_request) begin
+        if (core_reset_seen && reg_request) begin
             assert (serving)
             else $error("register request outside an access");
         end
     end
+`endif
 
 endmodule

@@ -392,23 +392,36 @@ module control_registers
                          | ({32{select_ctx_high}}   & ctx_data_high)
                          | ({32{select_counter}}    & counter_value);
 
+`ifndef SYNTHESIS
     // ========================================================================
     // Assertions
     // ========================================================================
 
+    // Checked from the first reset on, since the state before it is random
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (reg_request) begin
+        if (reset_seen && reg_request) begin
             assert (!ctx_wait)
             else $error("register request during a static word access");
         end
-        if (ctx_done) begin
+        if (reset_seen && ctx_done) begin
             assert (ctx_wait)
             else $error("ctx_done without a static word request");
         end
-        if (ctx_request) begin
+        if (reset_seen && ctx_request) begin
             assert (ctx_wait && ctx_word != 2'd3)
             else $error("ctx_request outside a static word access");
         end
     end
+`endif
 
 endmodule

@@ -473,12 +473,25 @@ module gse_encapsulator
         .taken       (crc_taken)
     );
 
+`ifndef SYNTHESIS
+    // Checked from the first reset on, since the state before it is random
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (rest_update) begin
+        if (reset_seen && rest_update) begin
             assert (!decide_valid && !field_start)
                 else $error("decision in the cycle after a start or middle fragment");
         end
     end
+`endif
 
     // -----------------------------------------------------------------------
     // Status

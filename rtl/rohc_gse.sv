@@ -601,16 +601,29 @@ module rohc_gse
         .crc_taken          (crc_taken)
     );
 
+`ifndef SYNTHESIS
     // ========================================================================
     // Assertions
     // ========================================================================
 
+    // Checked from the first core reset on, since the state before it is random
+    logic core_reset_seen;
+
+    initial begin
+        core_reset_seen = 1'b0;
+    end
+
+    always @(negedge core_reset_n) begin
+        core_reset_seen <= 1'b1;
+    end
+
     // No port accepts or offers a transfer while the core is in reset
     always @(posedge core_clk) begin
-        if (!core_reset_n) begin
+        if (core_reset_seen && !core_reset_n) begin
             assert (!s_axis_tready && !m_axis_tvalid && !dfl_ready)
             else $error("stream port active while the core is in reset");
         end
     end
+`endif
 
 endmodule
