@@ -47,6 +47,19 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched after synthesis; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+[[extra_bench]]
+top      = "reset_sweep_tb"
+files    = ["tb/bench_pkg.sv", "tb/sweep_pkg.sv", "tb/port_monitor.sv", "tb/field_checker.sv", "tb/reset_sweep_tb.sv"]
+plusargs = [
+    "+sweep=apb",
+    "+sweep=core",
+    "+sweep=field",
+    "+sweep=both +verilator+rand+reset+2 +verilator+seed+1 +verilator+error+limit+1000",
+]
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 [[allow]]
