@@ -231,16 +231,29 @@ module fragment_store
         );
     end
 
+`ifndef SYNTHESIS
+    // Checked from the first reset on, since the state before it is random
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
     // The macro has no collision logic, so a read must trail the write
     always @(posedge clk) begin
         for (int id = 0; id < FRAG_IDS; id++) begin
-            if (read_enable[id] && write_enable[id]) begin
+            if (reset_seen && read_enable[id] && write_enable[id]) begin
                 assert (read_address[id] < write_address)
                     else $error("fragment buffer %0d read at word %0d does not trail write at word %0d",
                                 id, read_address[id], write_address);
             end
         end
     end
+`endif
 
     // -----------------------------------------------------------------------
     // Read return and output queue
@@ -391,13 +404,15 @@ module fragment_store
         write_data <= write_load_data;
     end
 
+`ifndef SYNTHESIS
     // One rest is written at a time, since the PDU words arrive in order
     always @(posedge clk) begin
-        if (rest_begin) begin
+        if (reset_seen && rest_begin) begin
             assert (!writer_active)
                 else $error("rest %0d begins while rest %0d is still written", rest_begin_id, writer_id);
         end
     end
+`endif
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

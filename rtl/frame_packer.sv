@@ -808,9 +808,21 @@ module frame_packer
         end
     end
 
+`ifndef SYNTHESIS
+    // Checked from the first reset on, since the state before it is random
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(negedge rst_n) begin
+        reset_seen <= 1'b1;
+    end
+
     // The PDU length and the word marked last must agree
     always @(posedge clk) begin
-        if (channel_pop) begin
+        if (reset_seen && channel_pop) begin
             assert (channel_last[channel_read] == (drain_pop ? drain_last : (~job_start & (job_words == 10'd1))))
                 else $error("PDU word count differs from the descriptor length");
         end
@@ -819,11 +831,12 @@ module frame_packer
     // The drain does not wait for the CRC-32. Its start fragment took a word in
     // the CRC's data phase, and only the drain's own last word ends that phase.
     always @(posedge clk) begin
-        if (crc_word_valid) begin
+        if (reset_seen && crc_word_valid) begin
             assert (crc_ready)
                 else $error("word sent while the CRC-32 takes none");
         end
     end
+`endif
 
     // -----------------------------------------------------------------------
     // Staging register
