@@ -106,6 +106,22 @@ final: $(FINAL)
 gds: $(FLOW_DIR)/final/6_final.gds
 routed-picture: $(FLOW_DIR)/final/routed.png
 
+# Hand-off views: GDS, abstract, timing model by corner, netlist, SPEF and SDC
+HANDOFF := $(FLOW_DIR)/handoff
+
+$(HANDOFF)/rohc_gse.spef: $(FINAL) flow/extract.tcl
+	mkdir -p $(HANDOFF)
+	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl
+
+$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl constraints/func.sdc
+	FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
+	cp $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse.gds
+	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
+	ls -l $(HANDOFF)
+
 # Layout picture
 $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
 	echo 'read_db $(PLACED); write_def $(FLOW_DIR)/detail_place/detail_place.def' > $(FLOW_DIR)/detail_place/write_def.tcl
@@ -138,7 +154,8 @@ ci-flow: place check-floorplan check-floorplan-test early
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole run takes hours and stays outside CI. Every own check runs even
+# The whole run takes hours and stays outside CI. RECORD=1 writes the run's
+# figures to runs/signoff.csv, after a change that moves them. Every own check runs even
 # when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_DIR := build/signoff_full/$(REVISION)
 OWN_DIR     := $(SIGNOFF_DIR)/own
@@ -148,7 +165,7 @@ SIGNOFF_SPEF = --spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final/6_final.gds
 	status=0; \
-	signoff run signoff/rohc_gse.toml -D revision=$(REVISION) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/rohc_gse.toml -D revision=$(REVISION) -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
 	scripts/scan_shift.py $(FINAL) --work $(OWN_DIR)/scan_shift || status=1; \
 	scripts/reset_xcheck.py --netlist $(FLOW_DIR)/final/6_final.v --work $(OWN_DIR)/reset_xcheck || status=1; \
 	scripts/clock_report.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/clock_report || status=1; \

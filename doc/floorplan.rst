@@ -6,32 +6,31 @@ rohc_gse: floorplan, power grid and clocking
 ==========
 
 The block is a 3:2 rectangle. The core is a whole number of rows and sites, and
-the die adds an even margin for the pins. The outline is fixed at RTL freeze.
-Until then it is sized from the latest placed netlist as derived below.
+the die adds a margin for the pins. The outline was fixed at RTL freeze from the
+routed base revision, as derived below, and is the same for both revisions.
 
 ==================  ==========================  ==============================
 Item                Size (um)                   Derivation
 ==================  ==========================  ==============================
-die                 2,075.22 x 1,383.48         3:2, core plus margins
-core                2,036.64 x 1,360.80         4,243 sites x 360 rows
+die                 2,120.16 x 1,413.44         3:2, 2.997 mm2
+core                2,081.76 x 1,387.26         4,337 sites x 367 rows
 core origin         (19.20, 11.34)              40 sites, 3 rows
 row, site           3.78, 0.48                  ``CoreSite`` of the kit
-margin east/west    19.20 and 19.38
-margin north/south  11.34
+margin east/west    19.20
+margin south/north  11.34 and 14.84             rows start on the row grid
 ==================  ==========================  ==============================
 
-The core is 2.772 mm2. The ten SRAMs take 1.171 mm2 of it, so 1.601 mm2 is left
+The core is 2.888 mm2. The ten SRAMs take 1.171 mm2 of it, so 1.717 mm2 is left
 for standard cells. Utilization is the standard-cell area, without fill and
 decap, over that free area.
 
-The first placed netlist holds 0.762 mm2 of standard cells with scan flops and
-placement repair. The clock tree, hold repair and routing repair are taken to
-add 8%, so the routed base netlist holds about 0.823 mm2. At 51.5% that needs
-1.598 mm2 of free area, or a core of 2.769 mm2, which in 3:2 rounds up to 360
-rows of 4,243 sites. The final revision's limit of 56% then allows 0.896 mm2 of
-cells, 8.9% more than the base, against the 8% that the IP/UDP profile is
-expected to add. The first core of 1,900.80 x 1,270.08 um left only 1.243 mm2
-free, and its placement exceeded 56% in every region.
+The routed base revision of the run named "routed base" held 884,003 um2 of
+standard cells. At 51.5% that needs 1.717 mm2 of free area, or a core of
+2.887 mm2, which in 3:2 rounds to 367 rows of 4,337 sites. The final revision's
+limit of 56% then allows 0.961 mm2 of cells, 8.7% more than the base, against
+the 8% that the IP/UDP profile is expected to add. The earlier cores of
+1,900.80 x 1,270.08 um and 2,036.64 x 1,360.80 um left 1.243 and 1.601 mm2 free,
+which put the routed netlist at 71% and 55%.
 
 2. SRAM banks
 =============
@@ -40,7 +39,8 @@ The SRAMs lie as horizontal strips in two banks, with every pin edge facing a
 logic band. The context bank sits 40 um from the west core edge, which leaves
 a strip for the ingress wiring from the west pins. The fragment bank is flush
 with the east core edge. Each bank is stacked from the core top down. A gap is
-a logic band when a pin edge faces into it, and back-to-back strips abut. The
+a logic band when a pin edge faces into it, and back-to-back strips stand one
+seam apart. The
 bands of a bank share the height that its macros leave.
 
 The placement script finds every macro by its instance name, checks its master
@@ -50,21 +50,23 @@ placed in R0 and one whose pins face north in MX.
 =======================  ===========  ======  =====  ==========  ==========
 Instance                 Size (um)    Orient  Pins   x (um)      y (um)
 =======================  ===========  ======  =====  ==========  ==========
-``u_static_0``           784.5x118.8  R0      south      59.20    1,253.36
-``u_dynamic_0``          702.8x137.0  MX      north      59.20      918.54
-``u_dynamic_1``          702.8x137.0  R0      south      59.20      781.57
-``u_dynamic_2``          702.8x137.0  MX      north      59.20      446.75
-``u_static_1``           784.5x118.8  R0      south      59.20      327.97
-``u_static_2``           784.5x118.8  MX      north      59.20       11.34
-``u_fragment_0``         685.5x219.8  R0      south   1,370.35    1,152.37
-``u_fragment_1``         685.5x219.8  MX      north   1,370.35      691.74
-``u_fragment_2``         685.5x219.8  R0      south   1,370.35      471.97
-``u_fragment_3``         685.5x219.8  MX      north   1,370.35       11.34
+``u_static_0``           784.5x118.8  R0      south       59.20    1,279.82
+``u_dynamic_0``          702.8x137.0  MX      north       59.20      938.70
+``u_dynamic_1``          702.8x137.0  R0      south       59.20      797.95
+``u_dynamic_2``          702.8x137.0  MX      north       59.20      456.83
+``u_static_1``           784.5x118.8  R0      south       59.20      334.27
+``u_static_2``           784.5x118.8  MX      north       59.20       11.34
+``u_fragment_0``         685.5x219.8  R0      south    1,415.47    1,178.83
+``u_fragment_1``         685.5x219.8  MX      north    1,415.47      706.86
+``u_fragment_2``         685.5x219.8  R0      south    1,415.47      483.31
+``u_fragment_3``         685.5x219.8  MX      north    1,415.47       11.34
 =======================  ===========  ======  =====  ==========  ==========
 
-The context stack holds 767.25 um of macros in a core of 1,360.80 um, so each
-of its three bands is (1,360.80 - 767.25) / 3 = 197.85 um tall. The fragment
-stack holds 879.08 um, and each of its two bands is 240.86 um tall.
+The context stack holds 767.25 um of macros and two seams of 3.78 um in a core
+of 1,387.26 um, so each of its three bands is 204.15 um tall. The fragment
+stack holds 879.08 um and one seam, and each of its two bands is 252.20 um
+tall. A seam separates back-to-back macros, whose Metal4 supply pins of
+opposite nets and n-wells would otherwise touch.
 
 3. Bands and regions
 ====================
@@ -75,13 +77,13 @@ contents and sizes are given below.
 =============  ====================  ===============  =========================================
 Band           Between               Height (um)      Logic
 =============  ====================  ===============  =========================================
-A              static 0, dynamic 0   197.85           parser, static context compare
-B              dynamic 1, dynamic 2  197.85           ingress, compressor context loop
-C              static 1, static 2    197.85           context scheduling, APB context access
-column         the two banks         526.67 wide      header build, payload splice, PDU FIFO,
+A              static 0, dynamic 0   204.15           parser, static context compare
+B              dynamic 1, dynamic 2  204.15           ingress, compressor context loop
+C              static 1, static 2    204.15           context scheduling, APB context access
+column         the two banks         571.79 wide      header build, payload splice, PDU FIFO,
                                                       encapsulator, packer loop, APB, clock root
-D              fragment 0, 1         240.86           length request, rotator, per-ID state
-E              fragment 2, 3         240.86           staging register, egress slice
+D              fragment 0, 1         252.20           length request, rotator, per-ID state
+E              fragment 2, 3         252.20           staging register, egress slice
 =============  ====================  ===============  =========================================
 
 Utilization is budgeted by region. A region's free area is its core area less
@@ -90,9 +92,9 @@ the macro footprints in it, as listed below. No region may exceed 56%.
 ==========================  ====================  ================  ============
 Region                      x (um)                Free area (mm2)   Limit
 ==========================  ====================  ================  ============
-west bank, bands A to C     19.20 to 843.68       0.554             56%
-central column              843.68 to 1,370.35    0.717             56%
-bands D and E               1,370.35 to 2,055.84  0.330             56%
+west bank, bands A to C     19.20 to 843.68       0.575             56%
+central column              843.68 to 1,415.47    0.793             56%
+bands D and E               1,415.47 to 2,100.96  0.348             56%
 ==========================  ====================  ================  ============
 
 Because Metal1 to Metal4 are blocked over the macros and Metal5 runs east-west,
@@ -124,7 +126,7 @@ Pins                                       Edge   Layer   Span
 ``scan_en``, ``scan_mode``, ``scan_*[n]``  north  Metal4  west 30% of the central column,
                                                           in chain order
 ``apb_*``, ``apb_clk``, ``apb_rst_n``      north  Metal4  east 70% of the central column
-``core_clk``, ``core_rst_n``               south  Metal4  die centre, 1,037.6 +/- 40
+``core_clk``, ``core_rst_n``               south  Metal4  die centre, 1,060.1 +/- 40
 =========================================  =====  ======  ===============================
 
 Scan pins are ordered ``scan_en``, ``scan_mode``, then ``scan_in[n]`` and
@@ -139,6 +141,15 @@ carries only the supply grid and TopMetal2 belongs to the chip. Tracks on
 Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y, from the die
 origin. The kit's own pitches miss the cell grid, so these match the site width
 and one ninth of the row height.
+
+Global routing holds back 65% of Metal2, 30% of Metal3 and 8% of Metal4 and
+Metal5, so that detailed routing finds room beside the cell pins. Every
+context-bank signal leaves band B eastwards past the bank's end, and one gcell
+column there overflowed by up to 8% with half of Metal3 held back.
+
+The SRAM views carry no antenna values, so every signal pin of a macro gets an
+``sg13g2_antennanp`` diode beside it before global routing, as does every gate
+that a macro drives. Pins held by tie cells get none.
 
 7. Power grid
 =============
@@ -176,20 +187,32 @@ the chip's grid, with which the limit is shared.
 ===========
 
 ``core_clk`` enters at the south edge centre, below the central column, where
-the clock root sits. Its tree is built with clusters of 8 sinks at most, which
-is the Liberty fanout limit of the kit, and a root buffer distance of 50 to
-200 um. Register skew is held to 150 ps. The SRAM clock pins are taken 0.5 to
-0.8 ns early at the slow corner, which meets most SRAM input hold and leaves
-the rest to delay cells in the wrapper inputs. ``apb_clk`` enters at the north
-edge with the APB pins and has a small tree of its own at the bridge.
+the clock root sits. Its register tree is built with clusters of 8 sinks at
+most, which is the Liberty fanout limit of the kit, from ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` at most 200 um apart. ``apb_clk`` enters at the north edge
+with the APB pins and has a small tree of its own at the bridge.
+
+The tree builder balances the clock-gated banks against the free branches only
+coarsely, and leaves registers near the root early. After the tree is built,
+each leaf net whose registers arrive more than 150 ps before the late edge of
+the tree (the 95th percentile of the leaf arrivals) gets one ``sg13g2_buf_4``
+for each 150 ps, between its driver and its registers. Register skew is
+budgeted at 150 ps.
+
+The SRAM clock pins leave the register tree before it is built. Each macro has
+a buffer beside its clock pins, fed from the register tree at a tap chosen for
+that macro, so that its clock pins lead the registers' mean arrival by 0.5 to
+0.8 ns at the slow corner. A tap is sought within 400 um of the macro first and
+then further out, because the corner macros lie where the tree arrives late.
+The lead meets most SRAM input hold and leaves the rest to delay cells.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``. Their test
 enable opens them in scan shift.
 
 The port budgets count from the mean clock arrival at the registers, so the
-insertion delay of about 2.2 ns does not consume them. A port register is
-placed next to its pins, and the skew between port registers and the mean is
-held to 2% of the period.
+insertion delay of about 2.2 ns at the slow corner does not consume them. A
+port register is placed next to its pins, and the skew between port registers
+and the mean is held to 2% of the period.
 
 9. Scan
 =======

@@ -38,16 +38,16 @@ set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluste
 clock_tree_synthesis {*}$tree_options
 
 # ---------------------------------------------------------------------------
-# SRAM tree
+# SRAM clock taps
 # ---------------------------------------------------------------------------
-# The tree builder stops on the SRAM pins alone (CTS-0065), so their tree is
-# built here: a buffer beside each macro's clock pins, one trunk buffer a bank
-# and a root buffer in the core centre.
-proc add_buffer {name master x y input output} {
+# The tree builder stops on the SRAM pins alone (CTS-0065). Each macro gets a
+# buffer beside its clock pins instead, fed from the register tree at a point
+# whose arrival puts that macro's pins the planned lead ahead of the registers.
+# Taps are chosen per macro, because the macros lie up to 1.3 mm apart.
+proc add_buffer {name master x y output} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   return $inst
 }
@@ -57,45 +57,27 @@ proc add_clock_net {name} {
   return $net
 }
 
-set core [$block getCoreArea]
-set root_net [add_clock_net sram_clock]
-set sram_root [add_buffer sram_clock_root $cts_root_buffer [expr {([$core xMin] + [$core xMax]) / 2}] \
-  [expr {([$core yMin] + [$core yMax]) / 2}] [$block findNet core_clk] $root_net]
-
-# Leaf buffers by macro, placed one keep-out beyond the pin edge
-set leaves {}
+# Leaf buffers, one keep-out beyond the pin edge
+# Their inputs stay open until a tap is chosen, because any load on the root
+# net would delay the whole register tree and spoil the reference.
+set pins_by_macro {}
 foreach iterm $sram_clock_pins {
-  dict lappend leaves [$iterm getInst] $iterm
+  dict lappend pins_by_macro [$iterm getInst] $iterm
 }
-set bank_leaves {}
-dict for {macro pins} $leaves {
-  set box  [$macro getBBox]
+set leaves {}
+dict for {macro pins} $pins_by_macro {
+  set box   [$macro getBBox]
   set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins { [$pin getBBox] xCenter }]] / [llength $pins]}]
-  set pin_y [[lindex $pins 0] getBBox]
-  set pin_y [expr {[$pin_y yCenter]}]
+  set pin_y [[[lindex $pins 0] getBBox] yCenter]
   set offset [expr {round(($macro_halo_y + 2.0) * $dbu)}]
   set leaf_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-  set bank [expr {[string match *u_fragment_* [$macro getName]] ? "east" : "west"}]
-  set leaf_net [add_clock_net "sram_clock_[string map {. _} [$macro getName]]"]
-  dict lappend bank_leaves $bank [list $pin_x $leaf_y $leaf_net]
+  set name [string map {. _} [$macro getName]]
+  set leaf_net [add_clock_net "sram_clock_$name"]
+  set leaf [add_buffer "sram_clock_leaf_$name" $cts_leaf_buffer $pin_x $leaf_y $leaf_net]
   foreach pin $pins {
     $pin connect $leaf_net
   }
-}
-
-# Trunk buffers at the centre of their leaves
-dict for {bank entries} $bank_leaves {
-  set trunk_net [add_clock_net sram_clock_$bank]
-  set count [llength $entries]
-  set trunk_x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / $count}]
-  set trunk_y [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
-  add_buffer sram_clock_${bank}_trunk $cts_root_buffer $trunk_x $trunk_y $root_net $trunk_net
-  set index 0
-  foreach entry $entries {
-    lassign $entry x y leaf_net
-    add_buffer sram_clock_${bank}_leaf_$index $cts_leaf_buffer $x $y $trunk_net $leaf_net
-    incr index
-  }
+  lappend leaves [list $macro $leaf $pins]
 }
 detailed_placement
 
@@ -103,59 +85,162 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Mean of the SRAM clock pins and of the registers, in ns at the slow corner
-proc sram_clock_arrival {} {
+# Arrivals in ns at the slow corner
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $arrival core_clk slow] * 1e9}]
+}
+proc sram_clock_arrival {{pins {}}} {
+  if {![llength $pins]} { set pins $::sram_clock_pins }
   set total 0.0
-  foreach iterm $::sram_clock_pins {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $arrival core_clk slow]}]
+  foreach iterm $pins {
+    set total [expr {$total + [pin_arrival $iterm]}]
   }
-  return [expr {$total / [llength $::sram_clock_pins] * 1e9}]
+  return [expr {$total / [llength $pins]}]
+}
+proc sram_clock_early {{pins {}}} {
+  expr {[mean_clock_arrival core_clk slow] - [sram_clock_arrival $pins]}
 }
 
-proc sram_clock_early {} {
-  expr {[mean_clock_arrival core_clk slow] - [sram_clock_arrival]}
+# ---------------------------------------------------------------------------
+# Register skew
+# ---------------------------------------------------------------------------
+# The builder leaves the clock-gated banks and the registers near the root up
+# to 0.7 ns early. Each leaf net whose registers arrive early gets buffers
+# between its driver and its loads, one a step of buffer delay, so that every
+# leaf ends near the late edge of the tree. Further rounds were tried and only
+# moved the late edge, so there is one.
+proc leaf_nets {} {
+  set leaves [dict create]
+  mean_clock_arrival core_clk slow
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]} {
+        dict lappend leaves [$net getName] $iterm
+      }
+    }
+  }
+  return $leaves
+}
+proc leaf_arrivals {leaves} {
+  set arrivals [dict create]
+  dict for {name iterms} $leaves {
+    set values [lmap iterm $iterms { pin_arrival $iterm }]
+    dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $arrivals
 }
 
-set registers    [mean_clock_arrival core_clk slow]
-set sram_delay   [expr {[sram_clock_arrival] - [get_property [get_pins sram_clock_root/A] arrival_max_rise]}]
-set target       [expr {$registers - $sram_clock_early_ns - $sram_delay}]
-utl::info FLW 32 [format "SRAM tree %.3f ns, registers %.3f ns, tap wanted at %.3f ns" $sram_delay $registers $target]
-
-# Taps are the outputs of ungated register-tree buffers, ranked by how far
-# their late arrival lies from the wanted one. Each candidate is tried until
-# the measured offset lies in the window.
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_.*_core_clk(_regs)?$} [$inst getName]]} continue
-  set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
-  lappend candidates [list [expr {abs($arrival - $target)}] [$inst getName] $arrival]
-}
-set candidates [lsort -real -index 0 $candidates]
-set tapped 0
-foreach candidate [lrange $candidates 0 9] {
-  lassign $candidate off driver arrival
-  set tap_net [[[$block findInst $driver] findITerm X] getNet]
-  set input [$sram_root findITerm A]
-  $input disconnect
-  $input connect $tap_net
-  estimate_parasitics -placement
-  set early [sram_clock_early]
-  utl::info FLW 33 [format "tap %s (%.3f ns): SRAM clock %.3f ns early" [$tap_net getName] $arrival $early]
-  if {$early >= $sram_clock_early_min && $early <= $sram_clock_early_max} {
-    set tapped 1
-    break
+set skew_buffer    sg13g2_buf_4
+set skew_step      0.15
+set skew_quantile  0.95
+set groups   [leaf_nets]
+set arrivals [leaf_arrivals $groups]
+set sorted   [lsort -real [dict values $arrivals]]
+set late     [lindex $sorted [expr {int($skew_quantile * ([llength $sorted] - 1))}]]
+utl::info FLW 38 [format "%d leaf nets from %.3f to %.3f ns, late edge %.3f ns" \
+  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $late]
+set pad_count 0
+dict for {name arrival} $arrivals {
+  set iterms [dict get $groups $name]
+  set loads  [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/CLK" }]
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $iterms] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $iterms] / double($dbu)}]
+  for {set step 0} {$step < int(($late - $arrival) / $skew_step)} {incr step} {
+    incr pad_count
+    insert_buffer -buffer_cell $skew_buffer -net [get_nets [[[lindex $iterms 0] getNet] getName]] -load_pins $loads \
+      -location [list $x $y] -buffer_name "skew_pad_$pad_count" -net_name "skew_pad_net_$pad_count"
+    [[lindex $iterms 0] getNet] setSigType CLOCK
   }
 }
-if {!$tapped} {
-  utl::error FLW 34 "no tap puts the SRAM clock between $sram_clock_early_min and $sram_clock_early_max ns early"
-}
-
-# Legal placement of the tree
+utl::info FLW 39 "$pad_count skew buffers inserted"
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 35 [format "after legalisation the SRAM clock is %.3f ns early" [sram_clock_early]]
+
+# Candidate taps: ungated register-tree nets with room under the fanout limit
+set registers [mean_clock_arrival core_clk slow]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_.*_core_clk(_regs)?$} [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {[$net getITermCount] > 8} continue
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net $x $y [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]]
+}
+utl::info FLW 32 [format "registers at %.3f ns, %d candidate taps" $registers [llength $candidates]]
+
+# Each macro moves from tap to tap until its lead lies in the window. The next
+# tap is the nearest in arrival to the last one corrected by the lead still
+# missing, so the leaf's own delay is measured rather than estimated. Taps are
+# sought near the macro first. The corner macros lie where the register tree
+# arrives late, so the reach then widens.
+proc try_taps {macro leaf pins reach} {
+  set input [$leaf findITerm A]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set reachable {}
+  foreach candidate $::candidates {
+    lassign $candidate net x y arrival
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach * $::dbu} {
+      lappend reachable [list $net $arrival]
+    }
+  }
+  set target [expr {$::registers - $::sram_clock_early_ns}]
+  for {set attempt 0} {$attempt < 6 && [llength $reachable]} {incr attempt} {
+    set ranked [lsort -real -index 0 [lmap choice $reachable { list [expr {abs([lindex $choice 1] - $target)}] {*}$choice }]]
+    lassign [lindex $ranked 0] off net arrival
+    set reachable [lmap choice [lrange $ranked 1 end] { lrange $choice 1 2 }]
+    if {[$net getITermCount] > 8} continue
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set early [sram_clock_early $pins]
+    utl::info FLW 33 [format "%s: tap %s (%.3f ns), %.3f ns early" [$macro getName] [$net getName] $arrival $early]
+    if {$early >= $::sram_clock_early_min && $early <= $::sram_clock_early_max} {
+      return 1
+    }
+    set target [expr {$arrival + $early - $::sram_clock_early_ns}]
+  }
+  return 0
+}
+
+proc tap_macro {macro leaf pins} {
+  foreach reach {400 800 1600} {
+    if {[try_taps $macro $leaf $pins $reach]} {
+      return
+    }
+  }
+  utl::error FLW 34 "no tap puts [$macro getName] between $::sram_clock_early_min and $::sram_clock_early_max ns early"
+}
+foreach entry $leaves {
+  tap_macro {*}$entry
+}
+
+# Legal placement of the taps
+# Legalising moves the leaves and the taps' loads shift the registers' mean,
+# so a macro that has left the window is tapped again.
+detailed_placement
+estimate_parasitics -placement
+foreach entry $leaves {
+  lassign $entry macro leaf pins
+  set early [sram_clock_early $pins]
+  if {$early < $sram_clock_early_min || $early > $sram_clock_early_max} {
+    set registers [mean_clock_arrival core_clk slow]
+    tap_macro {*}$entry
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $leaves {
+  lassign $entry macro leaf pins
+  utl::info FLW 35 [format "%s: %.3f ns early after legalisation" [$macro getName] [sram_clock_early $pins]]
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -171,6 +256,10 @@ report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+# Hold delay cells have slow edges, and those in front of an SRAM pin break
+# the macro's own slew limit, so slew is repaired once more after hold.
+repair_design
 global_connect
 
 detailed_placement
@@ -184,13 +273,8 @@ save_stage clock_tree
 # Reports
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-report_design_area
-utl::info FLW 36 "[llength [$block getInsts]] instances"
+report_stage $report_dir
 utl::info FLW 37 [format "SRAM clock %.3f ns early at the slow corner" [sram_clock_early]]
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
 
 # Register arrivals by corner
 set latency_report [open $report_dir/clock_latency.rpt w]
@@ -216,9 +300,5 @@ foreach corner {slow fast} {
       -endpoint_path_count 1 -format end -digits 3 >> $report_dir/sram_pins.rpt
   }
 }
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 3 > $report_dir/hold_fast.rpt
 report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -digits 3 > $report_dir/hold_slow.rpt

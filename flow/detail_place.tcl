@@ -34,13 +34,4 @@ save_stage detail_place
 
 # Reports
 estimate_parasitics -placement
-report_design_area
-utl::info FLW 60 "[llength [[ord::get_db_block] getInsts]] instances"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
-report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
-  -format end -digits 3 > $report_dir/setup_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $report_dir/hold_fast.rpt
+report_stage $report_dir

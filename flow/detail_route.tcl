@@ -18,13 +18,4 @@ save_stage detail_route
 # Reports
 # Extraction comes after the database is saved, since it drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 3 > $report_dir/hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_stage $report_dir

@@ -10,10 +10,7 @@ set report_dir $flow_dir/eco
 file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers -signal [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+routing_resources
 
 # Pins and places of every signal net, to find the nets that the fixes touch
 proc net_signatures {} {
@@ -90,6 +87,7 @@ foreach net [$block getNets] {
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 set eco_hold_margin 0.08
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_design -slew_margin 20 -cap_margin 20
 
 # Only new and resized cells may move.
 set locked {}
@@ -123,6 +121,17 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
 
+# Antennas on the routed wires
+# Rerouted nets can break the antenna rule again, and the router repairs only
+# what global routing saw, so diodes are added on the detailed wires and the
+# touched nets routed again, for up to three rounds.
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < 3} {
+  incr antenna_round
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $report_dir/drc_antenna_$antenna_round.rpt -drc_report_iter_step 5 -verbose 1
+}
+
 # Fill
 filler_placement $fill_cells
 global_connect
@@ -133,13 +142,4 @@ save_stage eco
 
 # Reports
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 3 > $report_dir/hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_stage $report_dir

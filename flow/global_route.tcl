@@ -10,14 +10,50 @@ set report_dir $flow_dir/global_route
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# Routing resources
-# Lower layers are held back so that detailed routing finds room on Metal2 and
-# Metal3 beside the cell pins.
-set_routing_layers -signal [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+routing_resources
 
+# ---------------------------------------------------------------------------
+# Diodes at the SRAM edges
+# ---------------------------------------------------------------------------
+# The SRAM abstracts carry no antenna values, so the router's antenna check
+# cannot see a long wire into a macro pin or out of one. Every signal pin of a
+# macro gets a diode beside it, and so does every gate that a macro drives.
+# Pins held by tie cells need none.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create $::block $::diode_master "sram_diode_[incr ::diode_count]"]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 42 "$diode_count diodes at the SRAM edges"
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
 # The router's summary is read back for the overflow, which stops the stage.
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -39,7 +75,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -47,6 +83,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -69,11 +106,4 @@ save_stage global_route
 
 # Reports
 estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 3 > $report_dir/hold_fast.rpt
+report_stage $report_dir

@@ -67,3 +67,32 @@ proc check_supply_pins {} {
     }
   }
 }
+
+# Closing reports of a stage: area, slack and the worst paths at each corner
+proc report_stage {report_dir} {
+  report_design_area
+  utl::info FLW 4 "[llength [[ord::get_db_block] getInsts]] instances"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew} -digits 3 > $report_dir/setup_slow.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 3 > $report_dir/setup_endpoints.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -digits 3 > $report_dir/hold_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+}
+
+# Routing layers and global-route capacity
+# Lower layers are held back so that detailed routing finds room on Metal2
+# beside the cell pins. Metal3 and Metal5 keep more, because every context-bank
+# signal leaves band B eastwards past the bank's end, where one gcell column
+# overflowed with Metal3 held back by half.
+proc routing_resources {} {
+  set_routing_layers -signal [join $::signal_layers -]
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.08
+}

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # Floorplan
-set die_area            {0 0 2075.22 1383.48}
-set core_area           {19.20 11.34 2055.84 1372.14}
+set die_area            {0 0 2120.16 1413.44}
+set core_area           {19.20 11.34 2100.96 1398.61}
 set context_west_offset 40.0
 set context_tiers       {static_0 south dynamic_0 north dynamic_1 south dynamic_2 north static_1 south static_2 north}
 set fragment_tiers      {fragment_0 south fragment_1 north fragment_2 south fragment_3 north}
@@ -44,8 +44,8 @@ set sync_first_stage  {*.stage_first*}
 # Clock tree
 set cts_cluster_size      8
 set cts_cluster_diameter  60
-set cts_buffer_distance   100
-set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffer_distance   200
+set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 set cts_leaf_buffer       sg13g2_buf_8
 set sram_clock_early_ns   0.65
