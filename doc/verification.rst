@@ -306,9 +306,10 @@ The ``both`` run starts from Verilator's random initial values
 (``+verilator+rand+reset+2``). Its clocks run for three ``apb_clk`` cycles
 before both resets fall, so that every asynchronous clear sees an edge. The
 other runs start from zero values, and their first reset falls 1 ns after
-time 0, as in the top-level testbench. The ``both`` run also raises
-Verilator's error limit, so that the design's own assertion messages before
-the first reset do not end it before its sweep.
+time 0, as in the top-level testbench. The design's own assertions are held
+off until their domain's reset has been asserted once, so the random start
+state does not fire them. The ``both`` run raises Verilator's error limit, so
+that a failing point does not end the sweep.
 
 7.3 Checks
 ----------
@@ -367,22 +368,17 @@ Watchdog                    an APB access or a PDU at least every 2,500
 7.5 Results
 -----------
 
-The four runs were built and run under Verilator and under the sign-off
-coverage check. Their results are given below.
+The four runs are an extra bench of the sign-off configuration, so they run
+under the sign-off coverage and mutant checks. Their results are given below.
 
 ==========  ===========  ========================================================
-Run         Result       Failing cases
+Run         Result       Notes
 ==========  ===========  ========================================================
 ``apb``     pass
-``core``    fail         128 refused reads return the data of an earlier access
-                         (for example 0x00000002 or the value just written to
-                         ``TS_STRIDE1``) instead of 0
+``core``    pass         0 refused reads and 0 refused writes with data; before
+                         the bridge was corrected, 128 refused reads returned
+                         the data of an earlier access
 ``field``   pass
-``both``    fail         6 interrupted reads of ``TS_STRIDE1`` with the core
-                         reset asserted first are refused with data 0x00000140;
-                         before the first reset, on the random start state, the
-                         design's assertions in the register file, the APB
-                         bridge, the fragment store and the top level report
-                         errors, because they are not held off until a reset
-                         has acted
+``both``    pass         before the assertions were held off until the first
+                         reset, they fired on the random start state
 ==========  ===========  ========================================================
