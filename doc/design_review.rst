@@ -220,3 +220,26 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        synthesis with the assertions.
      - reset-sweep bench, run ``+sweep=both``
      - passes
+   * - D8
+     - Placed in the RTL-freeze outline, the fragment store's read queue
+       count reached the packer's ``pdu_data_ready`` through 15 cells across
+       two regions (-0.629 ns), and the CRC-32 state reached the packer's
+       ``header_shift`` (-0.616 ns routed). A resumed rest was also read at
+       only 4 words in 5 cycles.
+     - medium
+     - ``read_valid`` and ``read_ready`` are registers, with a two-word rest
+       queue in the packer, and the packer keeps a registered copy of the
+       CRC-32's ready. A word leaving the store's queue frees its place for a
+       read in the same cycle. A resumed rest starts one cycle later.
+       (specification 8.4)
+     - bench run ``frag_short`` and the workload (4.000 bytes a cycle)
+     - passes
+   * - D9
+     - The APB bridge started and answered an access on ``apb_psel`` alone and
+       never read ``apb_penable``, so a refusal could complete in the setup
+       phase.
+     - low
+     - A refusal waits for the access phase. A refused access takes one wait
+       cycle. (interface 4)
+     - reset-sweep bench, runs ``+sweep=apb`` and ``+sweep=core``
+     - passes
