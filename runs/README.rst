@@ -3,8 +3,8 @@ rohc_gse: run table
 ==========================================================
 
 The unrouted runs were made with ``make place`` and ``make global_route``
-from the committed scripts at 6 threads, with ideal clocks. The routed run was
-made with ``make gds`` and ``make signoff`` at 8 threads, and its figures are
+from the committed scripts at 6 threads, with ideal clocks. The routed runs
+were made with ``make gds`` and ``make signoff`` at 8 threads, and its figures are
 sign-off's, with extracted parasitics and propagated clocks. Timing is at the
 slow corner with scan flops, 5% OCV and 250 ps of setup uncertainty. Hold is
 the worst of both corners. Area is the standard-cell area, without fill, over
@@ -19,6 +19,7 @@ grown core     global route    -0.46      -3.26      -0.65       0           -- 
 density 0.50   placement       +0.273     0.000      -0.53       --          --     47.3%
 outline 51.5   placement       -0.629     -1.97      -0.59       --          --     44.1%
 routed base    ECO, GDS        -0.62      -9.76      +0.068      0           1      55.5%
+freeze base    ECO, GDS        -1.565     -41.27     +0.044      0           0      51.9%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 For the unrouted runs WNS and TNS are taken at global route and hold at
