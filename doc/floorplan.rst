@@ -239,23 +239,24 @@ leave the block.
 
 The flow is synthesized by ORFS and then placed by its own stages: floorplan,
 scan replacement, power grid, global placement, scan stitching and detailed
-placement with electrical and setup repair. The placed results of the present
+placement with electrical and setup repair. The results of the frozen
 outline are listed below, at the slow corner with scan flops, 5% OCV and
-250 ps of setup uncertainty, and with ideal clocks. They come from the run
-named "grown core" in the run table.
+250 ps of setup uncertainty. Placement has ideal clocks, global route has the
+built tree. They come from the run named "freeze base" in the run table.
 
 ==============================  ============  ============
 Figure                          Placed        Global route
 ==============================  ============  ============
-standard cells (instances)      36,412        36,412
-setup WNS (ns)                  +0.21         -0.46
-setup TNS (ns)                  0.00          -3.26
+instances (fill excluded)       36,495        41,558
+setup WNS (ns)                  +0.401        -0.083
+setup TNS (ns)                  0.000         -0.088
 overflow (gcell edges)          --            0
-west bank utilization           46.3%
-central column utilization      53.2%
-bands D and E utilization       36.3%
+west bank utilization           42.8%
+central column utilization      47.7%
+bands D and E utilization       38.6%
 ==============================  ============  ============
 
 The figures rest on the SRAMs' Liberty and LEF views, which give the read and
-setup times at each corner. Clock tree, routing and extraction have not been
-run, so every figure is an estimate.
+setup times at each corner, and global route estimates its wires, so these
+figures are estimates. The routed and extracted figures are in the run
+record.
