@@ -114,7 +114,7 @@ $(HANDOFF)/rohc_gse.spef: $(FINAL) flow/extract.tcl
 	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl
 
 $(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl constraints/func.sdc
-	FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
@@ -155,8 +155,8 @@ ci-flow: place check-floorplan check-floorplan-test early
 # Sign-off
 # ---------------------------------------------------------------------------
 # The whole run takes hours and stays outside CI. RECORD=1 writes the run's
-# figures to runs/signoff.csv, after a change that moves them. Every own check runs even
-# when an earlier one fails, and the target fails if any of them did.
+# figures to runs/signoff.csv, after a change that moves them. Every own check
+# runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_DIR := build/signoff_full/$(REVISION)
 OWN_DIR     := $(SIGNOFF_DIR)/own
 SIGNOFF_SPEF = --spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \

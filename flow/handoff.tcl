@@ -2,10 +2,8 @@
 # handoff.tcl : abstract, timing model and constraints of the block
 # ---------------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/session.tcl
 
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set handoff_dir  $::env(HANDOFF_DIR)
 set corner       $::env(CORNER)
 set corners {
@@ -20,7 +18,7 @@ read_db $::env(FINAL_DB)
 # clock-to-output and hide hold misses at the top.
 lassign [dict get $corners $corner] cell_library sram_suffix
 read_liberty $platform_dir/lib/$cell_library.lib
-foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 
