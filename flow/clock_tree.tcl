@@ -3,13 +3,14 @@
 # ---------------------------------------------------------------------------
 
 source flow/session.tcl
-open_stage detail_place
+source flow/clock_skew.tcl
+open_stage clock_gates
 
 set report_dir $flow_dir/clock_tree
 file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The SRAMs get a tree of their own, so their clock pins leave the register
 # tree before it is built.
@@ -34,7 +35,7 @@ utl::info FLW 31 "[llength $sram_clock_pins] SRAM clock pins taken off the regis
 # Leaves keep the Liberty fanout limit of 8.
 set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load]
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load -apply_ndr $cts_ndr]
 clock_tree_synthesis {*}$tree_options
 
 # ---------------------------------------------------------------------------
@@ -85,12 +86,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Arrivals in ns at the slow corner
-proc pin_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $arrival core_clk slow] * 1e9}]
-}
 proc sram_clock_arrival {{pins {}}} {
   if {![llength $pins]} { set pins $::sram_clock_pins }
   set total 0.0
@@ -106,59 +101,10 @@ proc sram_clock_early {{pins {}}} {
 # ---------------------------------------------------------------------------
 # Register skew
 # ---------------------------------------------------------------------------
-# The builder leaves the clock-gated banks and the registers near the root up
-# to 0.7 ns early. Each leaf net whose registers arrive early gets buffers
-# between its driver and its loads, one a step of buffer delay, so that every
-# leaf ends near the late edge of the tree. Further rounds were tried and only
-# moved the late edge, so there is one.
-proc leaf_nets {} {
-  set leaves [dict create]
-  mean_clock_arrival core_clk slow
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match *lgcp* [$master getName]]} continue
-      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-      if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]} {
-        dict lappend leaves [$net getName] $iterm
-      }
-    }
-  }
-  return $leaves
-}
-proc leaf_arrivals {leaves} {
-  set arrivals [dict create]
-  dict for {name iterms} $leaves {
-    set values [lmap iterm $iterms { pin_arrival $iterm }]
-    dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $arrivals
-}
-
-set skew_buffer    sg13g2_buf_4
-set skew_step      0.15
-set skew_quantile  0.95
-set groups   [leaf_nets]
-set arrivals [leaf_arrivals $groups]
-set sorted   [lsort -real [dict values $arrivals]]
-set late     [lindex $sorted [expr {int($skew_quantile * ([llength $sorted] - 1))}]]
-utl::info FLW 38 [format "%d leaf nets from %.3f to %.3f ns, late edge %.3f ns" \
-  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $late]
-set pad_count 0
-dict for {name arrival} $arrivals {
-  set iterms [dict get $groups $name]
-  set loads  [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/CLK" }]
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $iterms] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $iterms] / double($dbu)}]
-  for {set step 0} {$step < int(($late - $arrival) / $skew_step)} {incr step} {
-    incr pad_count
-    insert_buffer -buffer_cell $skew_buffer -net [get_nets [[[lindex $iterms 0] getNet] getName]] -load_pins $loads \
-      -location [list $x $y] -buffer_name "skew_pad_$pad_count" -net_name "skew_pad_net_$pad_count"
-    [[lindex $iterms 0] getNet] setSigType CLOCK
-  }
-}
-utl::info FLW 39 "$pad_count skew buffers inserted"
+# The builder leaves the registers near the root early. One round of padding
+# brings them to the late edge, and a second round follows on global-route
+# parasitics.
+pad_leaves skew_pad $skew_buffer $skew_step $skew_quantile
 detailed_placement
 estimate_parasitics -placement
 

@@ -16,6 +16,5 @@ check_antennas -report_file $report_dir/antennas.rpt
 save_stage detail_route
 
 # Reports
-# Extraction comes after the database is saved, since it drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_routed_parasitics $flow_dir/detail_route/detail_route.odb $report_dir/detail_route.spef
 report_stage $report_dir

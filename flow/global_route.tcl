@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/session.tcl
+source flow/clock_skew.tcl
 set ::clock_tree_built 1
 open_stage clock_tree
 
@@ -66,6 +67,16 @@ if {$overflow > 0} {
   utl::error FLW 41 "global route leaves $overflow overflow ($over_h horizontal, $over_v vertical)"
 }
 
+# Register skew on routed clock wires
+# The clock routes stay on the upper layers, but their detours still spread
+# the leaves that were padded on placement estimates, so the padding is
+# measured again on the global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+pad_leaves route_skew_pad $skew_buffer $skew_step $skew_quantile
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_skew.rpt
+
 # Repair on routed wires
 # Nets that detour around the SRAM strips carry far more load than placement
 # estimated, so slew and load are repaired first, then setup and hold. Each
@@ -81,7 +92,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental

@@ -17,6 +17,10 @@ proc read_libraries {} {
     read_liberty -corner slow $::sram_dir/lib/${master}_slow_1p08V_125C.lib
     read_liberty -corner fast $::sram_dir/lib/${master}_fast_1p32V_m55C.lib
   }
+
+  # Drive-1 buffers strung along long repaired nets cost up to 0.9 ns each
+  # at the slow corner, so repair starts at drive 2.
+  set_dont_use [get_lib_cells */$::repair_dont_use]
 }
 
 # A constraint that matches nothing is only a warning in OpenSTA, so every
@@ -32,7 +36,45 @@ proc read_constraints {} {
   # Leave the scan enable free in the flow so that shift paths get hold repair too.
   unset_case_analysis [get_ports scan_en]
 
-  source $::platform_dir/setRC.tcl
+  wire_rc
+}
+
+# Wire RC by corner
+# Sign-off extracts with the kit's via resistance and scales the extracted
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one. The
+# platform's values are scaled alike. Signal estimates carry a further factor
+# measured against extracted wires, and clock estimates are taken from the
+# layers that the clock routes use.
+proc wire_rc {} {
+  set layers [dict create]
+  set file [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+      dict set layers $layer [list $ohms $farads]
+    }
+    regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> signal_ohms signal_farads
+  }
+  close $file
+  if {![dict exists $layers Metal5] || ![info exists signal_farads]} {
+    utl::error FLW 5 "wire RC not found in the platform's setRC.tcl"
+  }
+
+  foreach {via ohms} $::via_resistance {
+    if {$via ne "Cont"} {
+      set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  set clock_ohms   [expr {[tcl::mathop::+ {*}[lmap name $::clock_layers { lindex [dict get $layers $name] 0 }]] / [llength $::clock_layers]}]
+  set clock_farads [expr {[tcl::mathop::+ {*}[lmap name $::clock_layers { lindex [dict get $layers $name] 1 }]] / [llength $::clock_layers]}]
+  foreach {corner scale} $::corner_cap_scale {
+    dict for {layer values} $layers {
+      lassign $values ohms farads
+      set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance $signal_ohms \
+      -capacitance [expr {$signal_farads * $scale * $::signal_cap_factor}]
+    set_wire_rc -corner $corner -clock -resistance $clock_ohms -capacitance [expr {$clock_farads * $scale}]
+  }
 }
 
 proc open_stage {stage} {
@@ -91,8 +133,25 @@ proc report_stage {report_dir} {
 # signal leaves band B eastwards past the bank's end, where one gcell column
 # overflowed with Metal3 held back by half.
 proc routing_resources {} {
-  set_routing_layers -signal [join $::signal_layers -]
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4-Metal5 0.08
+}
+
+# Routed parasitics
+# Extraction drops the router's patches, so it runs on a saved database in a
+# session of its own. Its SPEF is read at each corner with the capacitance
+# scaled as sign-off scales it.
+proc read_routed_parasitics {db spef} {
+  set ::env(EXTRACT_DB)   $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+  foreach {corner scale} $::corner_cap_scale {
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $spef.$corner
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef.$corner}]} {
+      utl::error FLW 6 "no capacitance unit in $spef"
+    }
+    read_spef -corner $corner $spef.$corner
+  }
 }

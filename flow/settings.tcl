@@ -36,27 +36,47 @@ set core_stripe_offset 13.6
 
 # Placement
 set place_density     0.50
+set port_buffer       sg13g2_buf_4
+set max_wire_length   500
 
 # Scan
 set core_chains       8
 set sync_first_stage  {*.stage_first*}
 
+# Clock gates
+set clock_gate_cell       sg13g2_slgcp_1
+set gate_group_size       8
+
 # Clock tree
+set clock_layers          {Metal4 Metal5}
 set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_buffer_distance   200
 set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 set cts_leaf_buffer       sg13g2_buf_8
+set cts_ndr               half
+set skew_buffer           sg13g2_buf_4
+set skew_step             0.15
+set skew_quantile         0.95
 set sram_clock_early_ns   0.65
 set sram_clock_early_min  0.5
 set sram_clock_early_max  0.8
 
+# Wire RC
+set corner_cap_scale      {slow 1.12 fast 0.88}
+set via_resistance        {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
+set signal_cap_factor     1.14
+
 # Timing repair
-set setup_margin          0.05
+set repair_dont_use       sg13g2_buf_1
+set setup_margin          0.3
+set route_setup_margin    0.2
 set hold_margin           0.05
 set hold_buffer_percent   20
 
 # Routing
+set eco_rounds          3
+set eco_hold_margin       0.08
 set antenna_diode         sg13g2_antennanp
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
