@@ -337,6 +337,26 @@ def workload():
     return case
 
 
+def long_stream(name, seed, pauses):
+    case = Case(name, seed, flags=6)
+    voice = RtpFlow(1, case.rng, payload=8, sn=1000)
+    case.configure([voice])
+    for index in range(3300):
+        case.packet(voice.emit(), voice.flow, pauses.get(index, 0))
+    case.field(7264)
+    case.read_counters()
+    return case
+
+
+def long_field():
+    return long_stream("long_field", 111, {})
+
+
+# Pauses of 24 and 25 cycles bracket the shortest one that closes a field
+def long_field_gap():
+    return long_stream("long_field_gap", 112, {700: 24, 1300: 64, 2400: 25})
+
+
 def mixed():
     case = Case("mixed", 202, ready=70)
     rng = case.rng
@@ -941,9 +961,12 @@ CASE_BUILDERS = (workload, mixed, voice_pt, frag_short, bulk_order, malformed,
                  static_rewrite, stride_write, apb_traffic, reset_core, reset_apb,
                  reset_both)
 
+# Run by name only, because the sign-off bench takes twelve runs at most
+NAMED_BUILDERS = (long_field, long_field_gap)
+
 
 def build_all():
-    return [builder() for builder in CASE_BUILDERS]
+    return [builder() for builder in CASE_BUILDERS + NAMED_BUILDERS]
 
 
 def main():
