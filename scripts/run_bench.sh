@@ -5,14 +5,15 @@
 #
 # Usage: scripts/run_bench.sh [NAME ...]   (from any folder; runs in the root)
 # With no names, the runs are the bench plusargs of design.json. DESIGN_JSON
-# names another design file, for a stand-in of the top.
+# names another design file, for a stand-in of the top, and BENCH_BUILD
+# another build folder.
 
 set -euo pipefail
 
 ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 cd "$ROOT"
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 THREADS=2
 RUN_SECONDS=120
 PERIOD_NS=8.333

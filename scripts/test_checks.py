@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # test_checks.py : the own checks reject bad inputs
 # ---------------------------------------------------------------------------
+import json
 import os
 import subprocess
 import sys
@@ -87,6 +88,30 @@ def test_sram_pins_fails_hold_behind_late_clock(tmp_path, late_clock_database):
                                "--sdc", os.path.join(CASES, "clock_checks", "clock.sdc"), "--work", str(tmp_path))
     assert status == 1, output
     assert "FAIL  u_dynamic_1.u_macro/A_ADDR[1] hold" in output
+
+
+# ---------------------------------------------------------------------------
+# Long-field ingress checks of the testbench
+# ---------------------------------------------------------------------------
+# A packer hold of 40 cycles instead of 32 moves the padding after each pause,
+# so the ready-low run after the 64-cycle pause no longer has its stated length.
+def test_bench_long_field_rejects_longer_hold(tmp_path):
+    source = os.path.join(ROOT, "rtl", "frame_packer.sv")
+    text = open(source).read()
+    original = "localparam int FILL_HOLD_CYCLES = 32;"
+    assert text.count(original) == 1
+    packer = tmp_path / "frame_packer.sv"
+    packer.write_text(text.replace(original, "localparam int FILL_HOLD_CYCLES = 40;"))
+    design = json.load(open(os.path.join(ROOT, "design.json")))
+    design["files"] = [str(packer) if name == "rtl/frame_packer.sv" else name for name in design["files"]]
+    (tmp_path / "design.json").write_text(json.dumps(design))
+    result = subprocess.run(["bash", os.path.join(ROOT, "scripts", "run_bench.sh"), "long_field_gap"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=900,
+                            env=dict(os.environ, DESIGN_JSON=str(tmp_path / "design.json"),
+                                     BENCH_BUILD=str(tmp_path / "bench")))
+    output = result.stdout + result.stderr
+    assert result.returncode == 1, output
+    assert "first bench: s_axis_tready low for" in output
 
 
 # ---------------------------------------------------------------------------
