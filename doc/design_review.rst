@@ -10,7 +10,7 @@ engineers who had no part in it. They worked concrete cases through the plan
 step by step and reported only faults that they could show with a failing
 case. A second reading of the plan added cases S1 to S5. Every finding changed
 the specification. Later findings from the project's own work are added as
-D rows.
+D rows, and F rows replace D rows that a bench measurement settled.
 
 2. Findings
 ===========
@@ -188,14 +188,21 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        cycle.
      - context-loop Murphi model (variant 8); bench run ``static_rewrite``
      - passes
-   * - D4
-     - Fields of 7,264 bytes with back-to-back 48-byte packets: while a field's
-       padding is sent, about 150 PDUs arrive, and the compressor holds 8.
-     - low
-     - None in hardware. The throughput figure is stated for fields of up to
-       1,000 bytes. (specification 9)
-     - not tested
-     - open, limit stated
+   * - F4
+     - Throughput with 7,264-byte fields. Back-to-back 48-byte RTP packets of
+       one flow keep 4.000 bytes per cycle with no cycle of ``s_axis_tready``
+       low. A pause of 25 cycles or more closes the field with padding, and
+       the compressor buffers only 108 beats: a 64-cycle pause before 3,060
+       bytes of padding holds the ingress for 649 cycles, a 25-cycle pause
+       before 6,194 bytes for 1,472 cycles, at worst 1,734 cycles.
+     - medium
+     - None in hardware. The sustained rate holds for every field length. The
+       run after a pause is stated exactly (specification 9.2), and the
+       shaper must hold up to 6,936 bytes. Buffering the whole padding would
+       take one more 512 x 32 SRAM, which the outline has no room for.
+     - bench runs ``long_field`` and ``long_field_gap``, run by name outside
+       the sign-off bench
+     - passes; not in the sign-off bench
    * - D5
      - The parser's checksum accumulator had no reset, so a four-state
        simulation left a control output unknown after reset.

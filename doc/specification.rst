@@ -583,14 +583,64 @@ that phase.
 9. Throughput
 =============
 
+9.1 Sustained streams
+---------------------
+
 Every unit carries 4 bytes per cycle. A sustained stream of back-to-back
 48-byte RTP packets of one flow is accepted without a cycle of
-``s_axis_tready`` low once ``CTRL.ENABLE`` is set, as long as the modulator
-requests fields of up to 1,000 bytes at the egress rate. Longer fields need
-more PDU buffering than the compressor holds (16 words and 8 descriptors)
-while their padding is sent.
+``s_axis_tready`` low once ``CTRL.ENABLE`` is set, for every data-field length
+up to 7,264 bytes that the modulator requests at the egress rate. In such a
+stream a 48-byte packet takes 12 cycles and leaves as a 14-byte GSE packet
+with label reuse, so the packer fills the field as fast as the PDUs arrive and
+never reaches step 5 of the fill policy.
+
+At start-up the first field is accepted while the ingress is still held by
+``CTRL.ENABLE``. The ingress is not held back as long as the first PDU reaches
+the packer within the 1,024-cycle hold of an empty field (section 8.2). If it
+arrives later, the whole field is padding, and the ingress can be held back
+for up to ceil(``dfl_bytes``/4) cycles while it is sent. The first packets of a
+flow are IR packets, so the buffer figures of section 9.2 do not apply there.
 
 Uncompressed traffic cannot be carried at the full ingress rate, because GSE
 headers and the cycles between fields take part of the egress. The ingress is
 then held back by ``s_axis_tready``. Fewer fragment IDs means fewer PDUs split
 at once, never a larger share of padding.
+
+9.2 Pauses in the ingress
+-------------------------
+
+A pause in the ingress can close a field. In a stream of 48-byte packets of one
+flow the packer already waits 8 of every 12 cycles for the next PDU, so a pause
+of 25 cycles or more between two packets lets its 32-cycle hold run out. The
+rest of the field, *F* bytes, is then padding, and it leaves the egress as
+ceil(*F*/4) beats, of which none can be taken back.
+
+The PDUs that arrive during the padding wait in the compressor. Its PDU FIFO
+(16 words) fills first, after which the payload hold buffer (32 words) fills.
+For this stream the two hold 108 beats, nine packets, and the descriptor FIFO
+(8 entries) is not the limit. ``s_axis_tready`` therefore falls once 108 beats
+have been accepted after the pause, and it rises 13 cycles after the last beat
+of the padded field, when the next field takes the waiting PDUs. The first padding beat leaves 45 cycles after the last
+beat before the pause, so for a pause of *G* cycles ``s_axis_tready`` is low
+for ceil(*F*/4) - *G* - 52 cycles, where that figure is positive. These
+figures hold while ``m_axis_tready`` is high and the next request is presented
+at once.
+
+The longest such run follows a pause of 25 cycles right after the first
+packet of a field, which carries its label (20 bytes). The table below gives
+that run, computed by the rule above, for three field lengths, with the
+ingress bytes that the traffic shaper must hold meanwhile.
+
+=============  =========  ======================  ==============
+Field (bytes)  *F*        ``s_axis_tready`` low   Ingress bytes
+=============  =========  ======================  ==============
+374            354        12 cycles               48
+1,000          980        168 cycles              672
+7,264          7,244      1,734 cycles            6,936
+=============  =========  ======================  ==============
+
+A larger PDU buffer would shorten the run. Covering 7,264-byte fields would
+take about 440 more words of PDU storage, one more 512 x 32 two-port SRAM,
+which the outline has no room for. The hold is not lengthened either, because
+every cycle of hold pauses the egress of a field that the modulator has
+already requested.

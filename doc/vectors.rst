@@ -159,7 +159,8 @@ Line  Setting
 4     reset length in ns (200)
 5     expected ``FRAG_IDS`` (4)
 6     flags: bit 0 throughput workload, bit 1 no padding while a rest is
-      open unless fewer than 4 bytes are left
+      open unless fewer than 4 bytes are left, bit 2 long-field checks of
+      ``s_axis_tready``
 ====  =========================================================================
 
 In ``reset_core`` and ``reset_both`` the reset is asserted inside a
@@ -181,8 +182,10 @@ A request toggle that the core kept through the reset would repeat the
 6. Cases
 ========
 
-The twelve cases are listed below. Beats count ingress beats of all phases,
-and PDUs count expected PDUs, each either-or pair once.
+The fourteen cases are listed below. Beats count ingress beats of all phases,
+and PDUs count expected PDUs, each either-or pair once. The sign-off bench
+runs all of them except ``long_field`` and ``long_field_gap``, which are run by
+name, as the top-level testbench document, section 4.1, describes.
 
 ==================  ======  =====  =====  =====  ==============================================
 Case                Beats   PDUs   APB    Ready  Content
@@ -190,6 +193,12 @@ Case                Beats   PDUs   APB    Ready  Content
 ``workload``        7,200   600    30     100    600 back-to-back 48-byte RTP packets of one
                                                  flow, 374-byte fields requested continuously,
                                                  flag bit 0
+``long_field``      39,600  3,300  30     100    3,300 back-to-back 48-byte RTP packets of
+                                                 one flow, 7,264-byte fields requested
+                                                 continuously, flag bits 1 and 2
+``long_field_gap``  39,600  3,300  30     100    as ``long_field``, with ingress pauses of 24,
+                                                 64 and 25 cycles before packets 700, 1,300
+                                                 and 2,400 (counted from 0)
 ``mixed``           44,636  702    126    70     six RTP flows (CIDs 3, 17, 127, 128, 201, 255;
                                                  strides 160, 240, 320, 480; UDP checksum;
                                                  random IP-ID; M bits; odd and even TOS, TTL

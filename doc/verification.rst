@@ -38,7 +38,8 @@ Unit                   Function
 ``scripts/run_bench.sh`` builds the testbench in ``build/bench`` from the
 files of ``design.json``, the kit's SRAM models (with ``FUNCTIONAL``) and a
 behavioural model of ``sg13g2_slgcp_1`` in ``tb/sim``, and then runs every
-``+test`` entry of ``design.json``. It exits non-zero when a run fails.
+``+test`` entry of ``design.json``, or the runs named on its command line. It
+exits non-zero when a run fails.
 
 2. Checks
 =========
@@ -110,6 +111,13 @@ Full-rate beats           a beat marked full rate is accepted in the first
 Access in core reset      completes within 4 wait states with
                           ``apb_pslverr`` set
 Throughput                flag bit 0: at least 4.0 bytes a cycle
+Long fields               flag bit 2: ``s_axis_tready`` low only after an
+                          ingress pause of 25 cycles or more, once for each
+                          such pause; low from the 108th beat after the pause,
+                          high again 13 cycles after the last beat of the
+                          field in progress, and low for ceil(*F*/4) - *G* - 52
+                          cycles, with *F* the padding bytes of that field and
+                          *G* the pause
 Watchdog                  an ingress beat, a GSE packet other than padding or
                           an APB access at least every 20,000 cycles plus the
                           longest idle count of the vectors
@@ -185,6 +193,56 @@ divided by the cycles from the first to the last accepted beat, both
 included. It is printed as ``FIGURE rtp48_bytes_per_cycle``. Because a beat
 holds at most 4 bytes, the figure reaches 4.000 only when ``s_axis_tready``
 never falls between those beats.
+
+4.1 Runs with 7,264-byte fields
+-------------------------------
+
+Two more runs request 7,264-byte fields at the egress rate, the longest data
+field of a DVB-S2 normal frame. Their cases are not in ``design.json``,
+because the sign-off bench takes twelve runs at most, so they are run by name:
+
+.. code-block:: sh
+
+   scripts/run_bench.sh long_field long_field_gap
+
+Both send 3,300 back-to-back 48-byte RTP packets of one flow, seven fields of
+traffic, with the long-field checks of section 2. In ``long_field_gap`` the
+ingress pauses three times: for 24 cycles in field 2, which must not close
+it, for 64 cycles in field 3 and for 25 cycles in field 6. Each run prints the
+figures below.
+
+====================================  =========================================
+Figure                                Meaning
+====================================  =========================================
+``long_field_bytes_per_cycle``        ingress bytes accepted after the first
+                                      field's last beat, divided by the cycles
+                                      in which ``s_axis_tvalid`` was high
+``long_field_later_stall_cycles``     longest run of ``s_axis_tready`` low
+                                      with ``s_axis_tvalid`` high, starting
+                                      after the first field
+``long_field_stall_cycles``           the same over the whole run
+====================================  =========================================
+
+Each run of ``s_axis_tready`` low is also printed with its start cycle, field,
+pause and padding bytes. The results of ``scripts/run_bench.sh long_field
+long_field_gap`` are given below.
+
+==================  ======  =========  ===============================================
+Run                 Result  Rate       ``s_axis_tready`` low
+==================  ======  =========  ===============================================
+``long_field``      pass    4.000      never; first field accepted at cycle 34, first
+                                       ingress beat at cycle 364
+``long_field_gap``  pass    3.763      649 cycles from cycle 16,160 in field 3 (64-cycle
+                                       pause, 3,060 padding bytes); 1,472 cycles from
+                                       cycle 30,034 in field 6 (25-cycle pause, 6,194
+                                       padding bytes); none after the 24-cycle pause
+==================  ======  =========  ===============================================
+
+The rate of ``long_field_gap`` is below 4.0 only because of those two runs.
+A start-up in which the first PDU arrives after the 1,024-cycle hold of an
+empty field is not covered by any run. ``scripts/test_checks.py`` builds the
+testbench with a packer hold of 40 cycles and requires ``long_field_gap`` to
+fail, so that the long-field checks are seen to reject a wrong design.
 
 5. Readings of the specification
 ================================
