@@ -183,6 +183,10 @@ cases:
 bench:
 	bash scripts/run_bench.sh
 
+# The RTL is built with 2 fragment IDs, the smallest size that the design accepts.
+bench-frag2:
+	bash scripts/run_bench.sh --frag-ids 2 workload frag_short bulk_order
+
 # The Murphi models run for about six minutes, so they stay outside CI.
 model:
 	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }

@@ -3,7 +3,7 @@
 # run_bench.sh : build the top-level testbench and run every case
 # ---------------------------------------------------------------------------
 #
-# Usage: scripts/run_bench.sh [NAME ...]   (from any folder; runs in the root)
+# Usage: scripts/run_bench.sh [--frag-ids N] [NAME ...]   (from any folder)
 # With no names, the runs are the bench plusargs of design.json. DESIGN_JSON
 # names another design file, for a stand-in of the top.
 
@@ -12,7 +12,14 @@ set -euo pipefail
 ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 cd "$ROOT"
 
-BUILD=build/bench
+FRAG_IDS=""
+if [ "${1:-}" = "--frag-ids" ]; then
+  FRAG_IDS=${2:-}
+  shift 2 || true
+  [[ "$FRAG_IDS" =~ ^[2-4]$ ]] || { echo "run_bench: --frag-ids takes 2, 3 or 4"; exit 2; }
+fi
+
+BUILD=build/bench${FRAG_IDS:+_frag$FRAG_IDS}
 THREADS=2
 RUN_SECONDS=120
 PERIOD_NS=8.333
@@ -46,6 +53,39 @@ for file in "${RTL[@]}" "${BENCH[@]}" "${MODELS[@]}"; do
   test -f "$file" || { echo "run_bench: $file not found"; exit 2; }
 done
 
+# Fragment IDs other than the package's
+# FRAG_IDS is a localparam of the package, which neither -G nor a define can
+# reach. The build takes a copy of the package with the value changed, and the
+# runs read copies of their cases whose config.hex expects that many IDs.
+CASES_ROOT=$ROOT
+if [ -n "$FRAG_IDS" ]; then
+  mkdir -p "$BUILD"
+  package=rtl/rohc_gse_pkg.sv
+  pattern='localparam int FRAG_IDS = [0-9]+;'
+  [ "$(grep -cE "$pattern" "$package")" -eq 1 ] || { echo "run_bench: no single FRAG_IDS line in $package"; exit 2; }
+  sed -E "s/$pattern/localparam int FRAG_IDS = $FRAG_IDS;/" "$package" > "$BUILD/rohc_gse_pkg.sv"
+  for index in "${!RTL[@]}"; do
+    if [ "${RTL[$index]}" = "$package" ]; then
+      RTL[$index]="$BUILD/rohc_gse_pkg.sv"
+    fi
+  done
+
+  [ $# -gt 0 ] || { echo "run_bench: name the runs for --frag-ids"; exit 2; }
+  CASES_ROOT=$ROOT/$BUILD/root
+  rm -rf "$CASES_ROOT"
+  for name in "$@"; do
+    source_dir=tests/cases/$name
+    test -f "$source_dir/config.hex" || { echo "run_bench: $source_dir/config.hex not found"; exit 2; }
+    mkdir -p "$CASES_ROOT/$source_dir"
+    for file in "$source_dir"/*; do
+      ln -s "$ROOT/$file" "$CASES_ROOT/$file"
+    done
+    rm "$CASES_ROOT/$source_dir/config.hex"
+    awk -v ids="$FRAG_IDS" 'NR == 6 { printf "%08X\n", ids; next } { print }' "$source_dir/config.hex" \
+      > "$CASES_ROOT/$source_dir/config.hex"
+  done
+fi
+
 # Runs: +test=NAME entries of design.json, or the names given
 RUNS=()
 if [ $# -gt 0 ]; then
@@ -77,7 +117,8 @@ for plusargs in "${RUNS[@]}"; do
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  timeout "$RUN_SECONDS" "$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS" > "$log" 2>&1 || status=$?
+  (cd "$CASES_ROOT" && timeout "$RUN_SECONDS" "$ROOT/$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS") \
+    > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1 || true)
   detail=$(grep -m 1 -o 'BENCH FAIL.*' "$log" || grep -m 1 -E '%(Error|Fatal)' "$log" || true)
