@@ -111,10 +111,13 @@ HANDOFF := $(FLOW_DIR)/handoff
 
 $(HANDOFF)/rohc_gse.spef: $(FINAL) flow/extract.tcl
 	mkdir -p $(HANDOFF)
-	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl
+	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl \
+	  2>&1 | tee $(HANDOFF)/extract.log
 
-$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl constraints/func.sdc
-	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
+# Each corner's model is written in a session that has loaded only that corner.
+$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl flow/session.tcl constraints/func.sdc
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$*.log
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
@@ -175,7 +178,7 @@ signoff: $(FLOW_DIR)/final/6_final.gds
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench model ci-signoff ci
+.PHONY: cases bench bench-frag2 model ci-signoff ci
 
 cases:
 	python3 model/gen_cases.py
