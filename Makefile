@@ -125,6 +125,12 @@ handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/r
 	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
 	ls -l $(HANDOFF)
 
+# Every view read back by its own tool and compared with the others. The views
+# are not rebuilt here, so that the check never starts the flow.
+.PHONY: handoff-check
+handoff-check:
+	scripts/handoff_check.py --revision $(REVISION) --work build/checks/handoff/$(REVISION)
+
 # Layout picture
 $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
 	echo 'read_db $(PLACED); write_def $(FLOW_DIR)/detail_place/detail_place.def' > $(FLOW_DIR)/detail_place/write_def.tcl

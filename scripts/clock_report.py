@@ -64,14 +64,14 @@ def session_preamble(database, corner, sdc, spef, propagated=True):
     return "\n".join(lines) + "\n"
 
 
-def run_session(name, script, folder, seconds=SESSION_SECONDS):
-    """Runs one openroad session; its script must end by printing SESSION DONE."""
+def run_session(name, script, folder, seconds=SESSION_SECONDS, tool="openroad"):
+    """Runs one openroad (or sta) session; its script must end by printing SESSION DONE."""
     path = os.path.join(folder, f"{name}.tcl")
     with open(path, "w") as handle:
         handle.write(script + 'puts "SESSION DONE"\n')
     log = os.path.join(folder, f"{name}.log")
     try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", path],
+        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", "-threads", "1", path],
                                 cwd=folder, capture_output=True, text=True, timeout=seconds)
     except subprocess.TimeoutExpired:
         raise CannotRun(f"session {name} timed out after {seconds} s")

@@ -90,6 +90,90 @@ def test_sram_pins_fails_hold_behind_late_clock(tmp_path, late_clock_database):
 
 
 # ---------------------------------------------------------------------------
+# Hand-off views, abstract against GDS on a small block
+# ---------------------------------------------------------------------------
+SMALL_LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO rohc_gse
+  FOREIGN rohc_gse 0 0 ;
+  CLASS BLOCK ;
+  SIZE 40 BY 30 ;
+  PIN dfl_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  39.28 12.1 40 12.3 ;
+    END
+  END dfl_ready
+  PIN apb_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  20.1 29.28 20.3 30 ;
+    END
+  END apb_clk
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  5 0 7.2 30 ;
+    END
+  END VDD
+END rohc_gse
+
+END LIBRARY
+"""
+
+# name, GDS layer, box in nm
+SMALL_PINS = [
+    ("dfl_ready", 30, (39280, 12100, 40000, 12300)),
+    ("apb_clk", 50, (20100, 29280, 20300, 30000)),
+    ("VDD", 126, (5000, 0, 7200, 30000)),
+]
+
+
+def small_views(folder, pins):
+    import klayout.db as db
+    folder.mkdir()
+    (folder / "rohc_gse.lef").write_text(SMALL_LEF)
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("rohc_gse")
+    cell.shapes(layout.layer(189, 4)).insert(db.Box(0, 0, 40000, 30000))
+    for name, layer, (left, bottom, right, top) in pins:
+        cell.shapes(layout.layer(layer, 2)).insert(db.Box(left, bottom, right, top))
+        cell.shapes(layout.layer(layer, 25)).insert(db.Text(name, db.Trans((left + right) // 2, (bottom + top) // 2)))
+    layout.write(str(folder / "rohc_gse.gds"))
+    return str(folder)
+
+
+def test_handoff_check_passes_matching_pins(tmp_path):
+    views = small_views(tmp_path / "views", SMALL_PINS)
+    status, output = run_check("handoff_check.py", "--views", views, "--only", "pins", "--work", str(tmp_path / "work"))
+    assert status == 0, output
+    assert "3 GDS labels, each on a shape of the abstract pin of its name" in output
+
+
+# The GDS pin of apb_clk lies 1 um east of its abstract shape, with its label.
+def test_handoff_check_fails_moved_pin(tmp_path):
+    moved = [(name, layer, (box[0] + 1000, box[1], box[2] + 1000, box[3]) if name == "apb_clk" else box)
+             for name, layer, box in SMALL_PINS]
+    views = small_views(tmp_path / "views", moved)
+    status, output = run_check("handoff_check.py", "--views", views, "--only", "pins", "--work", str(tmp_path / "work"))
+    assert status == 1, output
+    assert "FAIL  pins     Metal4: pin shapes differ" in output
+    assert "abstract pins without a GDS label on their shape: apb_clk" in output
+
+
+# ---------------------------------------------------------------------------
 # A missing input is never a pass
 # ---------------------------------------------------------------------------
 @pytest.mark.parametrize("script, arguments", [
@@ -97,6 +181,7 @@ def test_sram_pins_fails_hold_behind_late_clock(tmp_path, late_clock_database):
     ("reset_xcheck.py", ["--design", "no_such_design.json"]),
     ("clock_report.py", ["no_such_database.odb"]),
     ("sram_pins.py", ["no_such_database.odb"]),
+    ("handoff_check.py", ["--views", "no_such_folder"]),
 ])
 def test_missing_input_cannot_run(tmp_path, script, arguments):
     status, output = run_check(script, *arguments, "--work", str(tmp_path))
