@@ -282,6 +282,30 @@ def write_top(ports, path):
         handle.write("\n".join(lines))
 
 
+def worst_arcs(text):
+    """{timing type: [(largest table value, pin, related pin)]}, read from the model's text."""
+    arcs = {}
+    for block in re.split(r"\n    (?=pin\(|bus\()", text):
+        name = re.match(r'(?:pin|bus)\("([^"]+)"\)', block)
+        if not name:
+            continue
+        for kind, body in re.findall(r"timing_type\s*:\s*(\w+);(.*?)(?=timing\(\)|\Z)", block, re.S):
+            related = re.search(r'related_pin\s*:\s*"(\w+)"', block)
+            if kind == "rising_edge":
+                # Clock to output at the smallest load of the table
+                rows = re.findall(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*index_1\("[^"]+"\);\s*values\("([^"]+)"\)', body)
+                values = [float(row.split(",")[0]) for row in rows]
+            else:
+                values = [float(value) for row in re.findall(r'values\("([^"]+)"\)', body) for value in row.split(",")]
+            arcs.setdefault(kind, []).append((max(values, default=0.0), name.group(1),
+                                              related.group(1) if related else "-"))
+    return arcs
+
+
+def ns(value):
+    return "none" if value is None else f"{value:.3f} ns"
+
+
 def number(text):
     try:
         value = float(text)
@@ -305,16 +329,19 @@ def check_liberty(result, views, folder, ports):
                     f"{corner}: nominal {condition[0]} V, {condition[1]} C; "
                     f"{nominal['voltage']} V, {nominal['temperature']} C expected")
 
-        arcs = {}
-        for kind in re.findall(r"timing_type\s*:\s*(\w+)", text):
-            arcs[kind] = arcs.get(kind, 0) + 1
-        print(f"      {corner} arcs: " + ", ".join(f"{count} {kind}" for kind, count in sorted(arcs.items())))
+        arcs = worst_arcs(text)
+        print(f"      {corner} arcs: " + ", ".join(f"{len(found)} {kind}" for kind, found in sorted(arcs.items())))
+        for kind in ("rising_edge", "setup_rising", "hold_rising"):
+            if arcs.get(kind):
+                value, pin, clock = max(arcs[kind])
+                print(f"      {corner} largest {kind}: {value:.3f} ns at {pin} from {clock}")
         for clock in CLOCKS:
             block = re.search(rf'pin\("{clock}"\)(.*?)\n    (pin|bus)\(', text, re.S)
             paths = dict(re.findall(r"timing_type\s*:\s*(\w+)_clock_tree_path;.*?values\(\"([-\d.]+)\"\)",
                                     block.group(1), re.S)) if block else {}
             result.line(set(paths) == {"min", "max"}, "liberty",
-                        f"{corner}: {clock} insertion in the model {paths.get('min')} to {paths.get('max')} ns")
+                        f"{corner}: {clock} insertion in the model {ns(number(paths.get('min', '')))} to "
+                        f"{ns(number(paths.get('max', '')))}")
 
         log = clock_report.run_session(f"liberty_{corner}", LIBERTY.format(
             lib=os.path.abspath(path), top=top, output=TIMED_OUTPUT, input=TIMED_INPUT), folder, tool="sta")
@@ -335,16 +362,16 @@ def check_liberty(result, views, folder, ports):
         timed = {side: (number(arrival), number(slack)) for side, arrival, slack in records(log, "TIMED")}
         (late, setup), (early, hold) = timed["max"], timed["min"]
         result.line(late is not None and early is not None, "liberty",
-                    f"{corner}: core_clk to {TIMED_OUTPUT} through the model, late {late} ns, early {early} ns")
+                    f"{corner}: core_clk to {TIMED_OUTPUT} through the model, late {ns(late)}, early {ns(early)}")
         result.line(setup is not None and hold is not None, "liberty",
-                    f"{corner}: {TIMED_INPUT} checked in the model, setup slack {setup} ns, hold slack {hold} ns "
+                    f"{corner}: {TIMED_INPUT} checked in the model, setup slack {ns(setup)}, hold slack {ns(hold)} "
                     f"at zero input delay")
         arrivals[corner] = late
 
     # A fast model that carries the slow clock-to-output hides hold misses at the top.
     slow, fast = arrivals["slow"], arrivals["fast"]
     result.line(slow is not None and fast is not None and fast < slow, "liberty",
-                f"clock to {TIMED_OUTPUT} {fast} ns at fast against {slow} ns at slow")
+                f"clock to {TIMED_OUTPUT} {ns(fast)} at fast against {ns(slow)} at slow")
 
 
 # ---------------------------------------------------------------------------
