@@ -33,7 +33,9 @@ block's grid. TopMetal2 is left to the chip.
 The shaper's stream logic and the mode adaptation's egress and request logic
 must share ``core_rst_n`` with the block. A packet or data field in progress is
 then abandoned on both sides of a port, and the next field starts with a new
-request. Each reset must be held for at least 200 ns with both clocks running.
+request. Each reset must be held for at least 200 ns with both clocks running,
+and the two may be released in either order. ``apb_rst_n`` alone leaves the
+datapath running and loses only the APB access in flight.
 
 4. Firmware start-up
 ====================
@@ -41,7 +43,13 @@ request. Each reset must be held for at least 200 ns with both clocks running.
 After ``core_rst_n`` is released, firmware writes the three static words of
 every flow that the shaper can send, sets the TS strides if they differ from
 the reset values, and then sets ``CTRL.ENABLE``. Until then the ingress is held
-off. A core reset clears ``CTRL.ENABLE`` again, but not the static SRAMs.
+off. A core reset returns every register to its reset value, ``CTRL.ENABLE``
+included, but leaves the static SRAMs as they were. After a core reset
+firmware therefore sets the strides and ``CTRL`` again, and need not rewrite
+the static words.
+While ``core_rst_n`` or its synchronized copy in the APB domain is asserted,
+every access is refused with ``apb_pslverr`` and has no effect, so firmware
+repeats a refused access.
 
 5. Timing at the ports
 ======================
@@ -57,3 +65,117 @@ Ports            Budget        Outside the block
 ``dfl_*``        4.2 ns        mode adaptation across the die
 ``apb_*``        8.0 ns        APB interconnect, ``apb_clk`` domain
 ===============  ============  ==========================================
+
+6. Hand-off views
+=================
+
+6.1 Views
+---------
+
+``make handoff`` writes the views below into ``build/REVISION/handoff`` from
+the final database of the revision. The GDS and the netlist are copies of the
+files that the sign-off run judged. Each timing model is written in an
+``openroad`` session that has loaded only its own corner, because with both
+corners loaded the fast model takes the slow clock-to-output.
+
+====================  =====================  =========================================
+View                  File                   Content
+====================  =====================  =========================================
+GDS                   ``rohc_gse.gds``       whole layout with the kit's cells and SRAMs
+LEF abstract          ``rohc_gse.lef``       outline, pins, obstructions by layer
+Liberty, slow         ``rohc_gse_slow.lib``  timing model at 1.08 V, 125 C
+Liberty, fast         ``rohc_gse_fast.lib``  timing model at 1.32 V, -40 C
+Netlist               ``rohc_gse.v``         flat routed netlist, without supply ports
+SPEF                  ``rohc_gse.spef``      parasitics of the routed database
+SDC                   ``rohc_gse.sdc``       functional-mode constraints as read
+====================  =====================  =========================================
+
+The SPEF is one extraction with the kit's nominal rules, and both timing
+models are built on it. The sign-off timing extracts again at maximum RC for
+the slow corner and minimum RC for the fast one, so the models differ from
+it by the wire share of each path. The SDC holds the functional mode only.
+Its port delays name a register clock pin of this netlist as reference, so
+it applies to the netlist and not to the timing model.
+
+6.2 Read-back
+-------------
+
+``make handoff-check`` reads every view back once with the tool that will use
+it and compares the views with each other (``REVISION=final`` for the final
+revision). It exits with 1 on a mismatch and with 2 when a view is missing or
+cannot be read. The results below are from the views of the run record "base
+in the freeze outline", rebuilt from its final database with ``make
+handoff``. They were identical to the set written after that run, the SPEF
+aside from its date.
+
+============  ==========================================  ===========================================  ======
+View          Read by                                     Compared with                                Result
+============  ==========================================  ===========================================  ======
+LEF           OpenROAD ``read_lef`` with the kit's        netlist ports (names, directions), supply    pass
+              technology LEF                              pins
+Liberty       OpenSTA, alone and instantiated in a        netlist ports, corner conditions, a path     pass
+              small top with propagated clocks            through the model, fast against slow
+Netlist       OpenROAD with the kit's LEF and slow        links, 118,486 instances, 206 ports          pass
+              Liberty
+SPEF          OpenSTA on the netlist                      every loaded net annotated                   pass
+SDC           OpenSTA on the netlist                      no warning, both clocks, ``check_setup``     pass
+Pins          KLayout (GDS), OpenROAD (LEF)               pin shapes by layer, labels on their pin     pass
+============  ==========================================  ===========================================  ======
+
+The SPEF leaves 227 drivers unannotated. Every one of them drives a net
+without a load, and so without a wire: the unused ``B_DOUT`` of five two-port
+SRAMs, one unused read bit of ``u_dynamic_2`` and ``apb_paddr[1:0]``.
+
+The following was not read back. The obstructions of the abstract were not
+compared with the GDS, and the abstract has not been placed in a chip. The
+models were not compared path by path with the flat timing of the block. The
+SPEF was read at the slow corner only. The views of the final revision do not
+exist yet.
+
+6.3 Timing models
+-----------------
+
+The models give every arc from the block's clock pins, and the clock
+insertion inside the block as ``min_clock_tree_path`` and
+``max_clock_tree_path``. Their values are listed below.
+
+=============  ==================  ==================
+Clock          Slow                Fast
+=============  ==================  ==================
+``core_clk``   1.362 to 2.216 ns   0.640 to 1.129 ns
+``apb_clk``    0.742 to 0.776 ns   0.329 to 0.346 ns
+=============  ==================  ==================
+
+The early end of ``core_clk`` is set by the SRAM clock pins, which are
+tapped early on purpose. Because the registers see the clock after this
+insertion, the inputs need hold time at the clock pin, at most 1.380 ns at
+slow and 0.687 ns at fast (``s_axis_tkeep[2]``). The chip's tree must
+therefore balance the block's clock pins with their insertion against the
+neighbouring registers. Clock to output reaches 2.827 ns at slow and
+1.262 ns at fast (``m_axis_tdata[1]``, at 1 fF). Note that the port budgets
+of section 5 are counted from the mean clock arrival at the registers, and
+the model's arcs from the clock pin.
+
+Each arc holds one value, without OCV derating, which the chip's analysis
+applies. ``VDD`` and ``VSS`` appear in the models as plain input pins
+without a ``pg_pin`` group, because the model writer emits no supply data.
+The models carry no power data.
+
+6.4 SRAM models
+---------------
+
+The ten SRAMs are represented in the flow by the kit's Liberty files at
+slow and fast and by the kit's LEF abstracts, and in the GDS by the kit's
+layouts. The figures below therefore rest on those models and are estimates
+as far as the SRAMs contribute.
+
+=========================================  ==================================================
+Figure                                     SRAM view used
+=========================================  ==================================================
+setup and hold at SRAM pins, read paths    Liberty (setup, hold, clock to ``DOUT``)
+SRAM clock lead, clock insertion minimum   Liberty (clock pin capacitance)
+power on the workload, SRAM share          Liberty internal power
+static IR drop, SRAM share                 Liberty power at the SRAM pins; the macro's
+                                           internal grid is not in the database
+wire parasitics over the macros            LEF obstructions; macro wiring is not extracted
+=========================================  ==================================================
