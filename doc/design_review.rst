@@ -64,8 +64,9 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - Every handshake flop on both sides is cleared by either reset, each
        reset is synchronized into the other domain, ``apb_pslverr`` while
        either is in reset. (specification 3.2)
-     - bench runs ``reset_apb``, ``reset_core``, ``reset_both``
-     - bench passes; resets at every APB cycle not swept
+     - bench runs ``reset_apb``, ``reset_core``, ``reset_both``; reset-sweep
+       bench
+     - passes, resets swept at every APB cycle
    * - R5
      - After power-up the SRAMs hold random data, so the first packet follows
        a random state. A static rewrite leaves the old context in use.
@@ -124,8 +125,9 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - The other domain's reset is synchronized on assertion too and used as
        a synchronous clear. Toggles cross through four stages, two more than
        that reset. Minimum reset 200 ns. (specification 3.2)
-     - bench runs ``reset_apb``, ``reset_core``; crossing check
-     - bench passes; resets at every APB cycle not swept
+     - bench runs ``reset_apb``, ``reset_core``; reset-sweep bench; crossing
+       check
+     - passes, resets swept at every APB cycle
    * - S2
      - SN 101 is lost on the link, SN 102 to 114 are lost before the block,
        and 115 goes as UO-0 against reference 101. The decompressor, still at

@@ -146,9 +146,10 @@ Clock          Slow                Fast
 ``apb_clk``    0.742 to 0.776 ns   0.329 to 0.346 ns
 =============  ==================  ==================
 
-The early end of ``core_clk`` is set by the SRAM clock pins, which are
-tapped early on purpose. Because the registers see the clock after this
-insertion, the inputs need hold time at the clock pin, at most 1.380 ns at
+These figures and the ones below are printed by ``make handoff-check`` on the
+views of section 6.2.
+
+Because the registers see the clock after this insertion, the inputs need hold time at the clock pin, at most 1.380 ns at
 slow and 0.687 ns at fast (``s_axis_tkeep[2]``). The chip's tree must
 therefore balance the block's clock pins with their insertion against the
 neighbouring registers. Clock to output reaches 2.827 ns at slow and
@@ -156,7 +157,9 @@ neighbouring registers. Clock to output reaches 2.827 ns at slow and
 of section 5 are counted from the mean clock arrival at the registers, and
 the model's arcs from the clock pin.
 
-Each arc holds one value, without OCV derating, which the chip's analysis
+The models must be timed with propagated clocks. With ideal clocks, OpenSTA
+takes the insertion out of every arc, as if the registers were clocked at the
+pin. Each arc holds one value, without OCV derating, which the chip's analysis
 applies. ``VDD`` and ``VSS`` appear in the models as plain input pins
 without a ``pg_pin`` group, because the model writer emits no supply data.
 The models carry no power data.

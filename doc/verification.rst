@@ -186,6 +186,32 @@ included. It is printed as ``FIGURE rtp48_bytes_per_cycle``. Because a beat
 holds at most 4 bytes, the figure reaches 4.000 only when ``s_axis_tready``
 never falls between those beats.
 
+4.1 Runs at 2 fragment IDs
+--------------------------
+
+``FRAG_IDS`` is a localparam of ``rohc_gse_pkg``, which neither a Verilator
+``-G`` option nor a define can reach, and the sign-off bench overrides no
+parameter. ``make bench-frag2`` therefore runs ``scripts/run_bench.sh
+--frag-ids 2``, which compiles a copy of the package with ``FRAG_IDS`` set to
+2 in place of the original and runs each case from a copy whose
+``config.hex`` expects 2 IDs. The RTL files are not changed. The runs and
+their results are given below.
+
+==============  ======  ==============================================================
+Run             Result  Notes
+==============  ======  ==============================================================
+``workload``    pass    4.000 bytes a cycle; no PDU is split
+``frag_short``  pass    211 PDUs, both IDs used
+``bulk_order``  pass    182 PDUs, only ID 0 used, because the one flow resumes its own
+                        rest first
+==============  ======  ==============================================================
+
+The same bench built at 4 IDs fails the 2-ID ``frag_short`` case at its second
+field (a start fragment with ID 2 where the fill policy gives ID 0), so the
+runs do depend on the ID count. ``mixed``, ``reset_core`` and ``reset_both``
+also passed once at 2 IDs by hand, but are not part of the target. A build
+at 3 IDs was not run.
+
 5. Readings of the specification
 ================================
 
@@ -228,9 +254,10 @@ The following points were decided where the documents leave a choice.
 6. Limits
 =========
 
-The testbench cannot set ``FRAG_IDS``, so every run uses the value of the RTL
-package and checks the fragment IDs against line 5 of ``config.hex``. The
-behaviour at 2 IDs is covered only by the reference model. Each run holds one
+The testbench cannot set ``FRAG_IDS``, so every sign-off run uses the value
+of the RTL package and checks the fragment IDs against line 5 of
+``config.hex``. The runs at 2 IDs of section 4.1 stay outside the sign-off
+bench, so they have no gate-level, coverage or mutant runs. Each run holds one
 reset, so the requirement to reset in every cycle of an APB transfer and at
 every word of a field is met only at the positions that the three reset cases
 choose. The ROHC headers are compared byte for byte with the model and not
@@ -382,3 +409,123 @@ Run         Result       Notes
 ``both``    pass         before the assertions were held off until the first
                          reset, they fired on the random start state
 ==========  ===========  ========================================================
+
+8. Hand-off view check
+======================
+
+``scripts/handoff_check.py`` (``make handoff-check``) reads the hand-off views
+back with their own tools, as the integration notes describe in their section
+6.2. Its tests in ``scripts/test_checks.py`` build a small abstract and GDS
+and require status 0 for matching pins, status 1 when one pin of the GDS lies
+1 um from its abstract shape, and status 2 for a missing folder. The other
+mismatches were seen once by hand on copies of the base views, each with
+status 1:
+
+=========================================  ==================================================
+Bad input                                  Lines that failed
+=========================================  ==================================================
+slow model renamed as the fast one         fast corner conditions; clock to ``m_axis_tvalid``
+                                           2.336 ns at fast against 2.336 ns at slow
+fast model written with both corners       fast corner conditions (1.08 V, 125 C); clock to
+loaded (``write_timing_model -scene``)     ``m_axis_tvalid`` 2.340 ns at fast
+one abstract pin moved by 1 um             Metal4 pin shapes; label of ``apb_paddr[0]``
+=========================================  ==================================================
+
+9. Open weaknesses
+==================
+
+Every weakness found so far is listed below, with where it was seen and its
+state. The sign-off misses also stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Weakness
+     - Seen in
+     - State
+   * - Setup at slow misses by 1.565 ns on 135 endpoints (packer clock-gate
+       enables behind drive-1 repair buffers on long wires)
+     - sign-off, run record "base in the freeze outline"
+     - open, pending
+   * - 9 slew and 48 load misses at slow, and 99 ports meet logic without a
+       buffer
+     - sign-off
+     - open, pending
+   * - Clock slew of 4 clock pins up to 182.5 ps against 150 ps
+     - sign-off
+     - open, pending
+   * - Register skew 0.489 ns at slow and 0.303 ns at fast against 150 ps
+     - ``clock_report``
+     - open, pending
+   * - Routed utilization 51.9% against 51.5%, because the routed netlist
+       holds 0.8% more cell area than the netlist that sized the outline
+     - run record "base in the freeze outline"
+     - open
+   * - The final revision is not built. The profile part of S3, its views and
+       the comparison of pins and SRAM placement between the revisions are
+       missing
+     - design review S3
+     - open
+   * - A ``TS_STRIDE`` write between a packet's context read and its encode
+       (D2) is covered only by the context-loop model
+     - design review D2
+     - bench window not reached
+   * - Throughput is stated and tested only for fields of up to 1,000 bytes
+       (D4)
+     - design review D4
+     - open, limit stated
+   * - 2 fragment IDs are run in three cases outside the sign-off bench, 3 IDs
+       not at all, and no netlist at 2 IDs has been built
+     - section 4.1
+     - open
+   * - The top-level runs hold one reset each. The reset sweep covers every
+       cycle of an APB transfer, but the words of one 97-byte field only
+     - sections 6 and 7
+     - open
+   * - ROHC headers are compared byte for byte with the model and not decoded
+       by the testbench
+     - section 6
+     - open
+   * - The APB master drives 1 ns after the ``apb_clk`` edge, so no
+       simulation exercises input hold on the APB side
+     - section 6
+     - open, simulator limit
+   * - The lowest free fragment ID is checked only in settled fields, and the
+       padding hold with 4 cycles below and 12 above
+     - section 5
+     - open, reading of the specification
+   * - The hand-off SPEF is one nominal extraction, and both timing models are
+       built on it, while the sign-off timing extracts at maximum and minimum
+       RC
+     - hand-off views
+     - open
+   * - The timing models hold no OCV derating, no power data, and ``VDD`` and
+       ``VSS`` as plain inputs without ``pg_pin``
+     - hand-off views
+     - open, model writer
+   * - The hand-off SDC holds the functional mode only, and its port delays
+       refer to register clock pins of the netlist
+     - hand-off views
+     - open
+   * - Not read back: abstract obstructions against the GDS, the models path by
+       path against the flat timing, the SPEF at the fast corner
+     - section 8
+     - open
+   * - The Liberty, SPEF and SDC mismatches of the view check were seen
+       failing only by hand on copies of the real views, not in a test
+     - section 8
+     - open
+   * - ``make handoff`` depends on the whole flow, so views from an existing
+       final database need ``make -o FLOW_DIR/final/6_final.odb -o
+       FLOW_DIR/final/6_final.gds handoff``
+     - hand-off views
+     - open
+   * - Standalone OpenSTA crashes on ``get_property`` of an arrival at a pin
+       of the model's instance, so the view check reads path objects instead
+     - section 8
+     - tool fault, worked around
+   * - Figures that involve the SRAMs rest on the kit's Liberty and LEF
+       abstracts and are estimates to that extent
+     - integration notes, section 6.4
+     - stated
