@@ -429,6 +429,8 @@ slow model renamed as the fast one         fast corner conditions; clock to ``m_
 fast model written with both corners       fast corner conditions (1.08 V, 125 C); clock to
 loaded (``write_timing_model -scene``)     ``m_axis_tvalid`` 2.340 ns at fast
 one abstract pin moved by 1 um             Metal4 pin shapes; label of ``apb_paddr[0]``
+SDC naming a port that does not exist      SDC read with 1 warning (STA-0366)
+SPEF without its first net                 1 loaded net without parasitics (``_41854_/Y``)
 =========================================  ==================================================
 
 9. Open weaknesses

@@ -13,6 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import clock_report  # noqa: E402
 from clock_report import CannotRun  # noqa: E402
+from sram_pins import number  # noqa: E402
 
 DESIGN = "rohc_gse"
 CHECKS = ("lef", "liberty", "netlist", "spef", "sdc", "pins")
@@ -90,8 +91,11 @@ if {{$master eq "NULL"}} {{
       foreach box [$mpin getGeometry] {{
         set layer [$box getTechLayer]
         if {{$layer eq "NULL"}} continue
-        puts "BOX [$mterm getName] [$layer getName] [expr {{[$box xMin] * 1000 / $dbu}}] [expr {{[$box yMin] * 1000 / $dbu}}]\
- [expr {{[$box xMax] * 1000 / $dbu}}] [expr {{[$box yMax] * 1000 / $dbu}}]"
+        set nanometres {{}}
+        foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {{
+          lappend nanometres [expr {{$value * 1000 / $dbu}}]
+        }}
+        puts "BOX [$mterm getName] [$layer getName] $nanometres"
       }}
     }}
   }}
@@ -189,8 +193,8 @@ def read_netlist(views, folder, checks):
 
 def check_netlist(result, log, ports):
     instances = int(records(log, "INSTANCES")[0][0])
-    result.line(instances > 0, "netlist", f"{DESIGN} linked with the kit's LEF and slow Liberty: {instances} instances, "
-                                         f"{len(ports)} ports")
+    result.line(instances > 0, "netlist",
+                f"{DESIGN} linked with the kit's LEF and slow Liberty: {instances} instances, {len(ports)} ports")
 
 
 def check_sdc(result, log):
@@ -304,14 +308,6 @@ def worst_arcs(text):
 
 def ns(value):
     return "none" if value is None else f"{value:.3f} ns"
-
-
-def number(text):
-    try:
-        value = float(text)
-    except ValueError:
-        return None
-    return value if abs(value) < 1e20 else None
 
 
 def check_liberty(result, views, folder, ports):

@@ -117,7 +117,8 @@ for plusargs in "${RUNS[@]}"; do
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  (cd "$CASES_ROOT" && timeout "$RUN_SECONDS" "$ROOT/$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS") \
+  (cd "$CASES_ROOT" && \
+    timeout "$RUN_SECONDS" "$ROOT/$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS") \
     > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1 || true)
