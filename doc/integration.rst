@@ -178,7 +178,7 @@ Figure                                     SRAM view used
 setup and hold at SRAM pins, read paths    Liberty (setup, hold, clock to ``DOUT``)
 SRAM clock lead, clock insertion minimum   Liberty (clock pin capacitance)
 power on the workload, SRAM share          Liberty internal power
-static IR drop, SRAM share                 Liberty power at the SRAM pins; the macro's
-                                           internal grid is not in the database
-wire parasitics over the macros            LEF obstructions; macro wiring is not extracted
+static IR drop, SRAM share                 Liberty power at the SRAM pins, without the
+                                           macro's internal grid
+wire parasitics over the macros            LEF obstructions, without the macro's wiring
 =========================================  ==================================================

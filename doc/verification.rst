@@ -200,7 +200,7 @@ their results are given below.
 ==============  ======  ==============================================================
 Run             Result  Notes
 ==============  ======  ==============================================================
-``workload``    pass    4.000 bytes a cycle; no PDU is split
+``workload``    pass    4.000 bytes a cycle, no PDU split
 ``frag_short``  pass    211 PDUs, both IDs used
 ``bulk_order``  pass    182 PDUs, only ID 0 used, because the one flow resumes its own
                         rest first
@@ -424,11 +424,12 @@ status 1:
 =========================================  ==================================================
 Bad input                                  Lines that failed
 =========================================  ==================================================
-slow model renamed as the fast one         fast corner conditions; clock to ``m_axis_tvalid``
-                                           2.336 ns at fast against 2.336 ns at slow
-fast model written with both corners       fast corner conditions (1.08 V, 125 C); clock to
-loaded (``write_timing_model -scene``)     ``m_axis_tvalid`` 2.340 ns at fast
-one abstract pin moved by 1 um             Metal4 pin shapes; label of ``apb_paddr[0]``
+slow model renamed as the fast one         fast corner conditions, and clock to
+                                           ``m_axis_tvalid`` (2.336 ns at both corners)
+fast model written with both corners       fast corner conditions (1.08 V, 125 C), and clock
+loaded (``write_timing_model -scene``)     to ``m_axis_tvalid`` (2.340 ns at fast)
+one abstract pin moved by 1 um             Metal4 pin shapes, and the label of
+                                           ``apb_paddr[0]``
 SDC naming a port that does not exist      SDC read with 1 warning (STA-0366)
 SPEF without its first net                 1 loaded net without parasitics (``_41854_/Y``)
 =========================================  ==================================================
