@@ -500,7 +500,7 @@ def main(arguments):
     missing = [views[kind] for kind in needed if not os.path.isfile(views[kind]) or os.path.getsize(views[kind]) == 0]
     if missing:
         raise CannotRun(f"missing views: {', '.join(missing)}")
-    for tool in ("openroad", "sta"):
+    for tool in ("openroad", "sta") if "liberty" in checks else ("openroad",):
         if shutil.which(tool) is None:
             raise CannotRun(f"{tool} is not installed")
     folder = os.path.abspath(arguments.work)
