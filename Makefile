@@ -112,16 +112,25 @@ HANDOFF := $(FLOW_DIR)/handoff
 
 $(HANDOFF)/rohc_gse.spef: $(FINAL) flow/extract.tcl
 	mkdir -p $(HANDOFF)
-	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl
+	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl \
+	  2>&1 | tee $(HANDOFF)/extract.log
 
-$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl constraints/func.sdc
-	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
+# Each corner's model is written in a session that has loaded only that corner.
+$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl flow/session.tcl constraints/func.sdc
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$*.log
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
 	cp $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse.gds
 	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
 	ls -l $(HANDOFF)
+
+# Every view read back by its own tool and compared with the others. The views
+# are not rebuilt here, so that the check never starts the flow.
+.PHONY: handoff-check
+handoff-check:
+	scripts/handoff_check.py --revision $(REVISION) --work build/checks/handoff/$(REVISION)
 
 # Layout picture
 $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
@@ -176,13 +185,17 @@ signoff: $(FLOW_DIR)/final/6_final.gds
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench model ci-signoff ci
+.PHONY: cases bench bench-frag2 model ci-signoff ci
 
 cases:
 	python3 model/gen_cases.py
 
 bench:
 	bash scripts/run_bench.sh
+
+# The RTL is built with 2 fragment IDs, the smallest size that the design accepts.
+bench-frag2:
+	bash scripts/run_bench.sh --frag-ids 2 workload frag_short bulk_order
 
 # The Murphi models run for about six minutes, so they stay outside CI.
 model:
