@@ -142,8 +142,10 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - A stride write clears every valid bit and marks every in-flight entry.
        A profile write acts as a static write of each flow it changes.
        (specification 6.3)
-     - bench run ``stride_write``; context-loop Murphi model
-     - stride part passes; profile part open (final revision)
+     - bench run ``stride_write``; context-loop Murphi model (variants 4
+       and 9); model test ``test_profile_write_in_mid_traffic``
+     - stride part passes; profile part passes in the models, final bench
+       not yet run
    * - S4
      - A packet of a flow whose static words were never written is sent with
        a label from the unwritten SRAM.
@@ -243,3 +245,36 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        cycle. (interface 4)
      - reset-sweep bench, runs ``+sweep=apb`` and ``+sweep=core``
      - passes
+   * - D10
+     - Final revision. A ``PROFILE`` write stores the new bit in the register
+       file, and the clear of valid(*f*) reaches the context store one cycle
+       later. A packet of *f* whose read falls in that cycle takes the new
+       profile with valid(*f*) set and is compressed under it, against a
+       context that the decompressor built under the old profile.
+     - high
+     - The profile bits are kept in the context store beside the valid bits.
+       The new bit and the clear are written at one edge, and the bit is
+       sampled with valid(*f*) at the read. (specification 6.9.7)
+     - context-loop Murphi model (variant 9); final bench run with a profile
+       write offered in every cycle from beat 0 to beat 3
+     - model passes; bench not yet run
+   * - D11
+     - Final revision, *L* = 3. The IP-ID offset of an IP/UDP flow steps by
+       40, and by 40 again two packets later, while UO-1 repetitions are left.
+       A decompressor that lost the first UO-1 packets still holds the offset
+       before both steps, 80 below the new one, and 6 bits relative to the
+       newest offset decode to a wrong IP-ID.
+     - medium
+     - An offset change goes in UO-1 only when the packet would otherwise be
+       UO-0 and the step is 1 to 63. Any other change gives IR-DYN.
+       (specification 6.9.3)
+     - model test ``test_ip_udp_offset_changes``
+     - passes in the model; bench not yet run
+   * - D12
+     - Final revision. An IP/UDP packet of 28 to 39 bytes ends before beat 9,
+       where the packet type is chosen, so it cannot be compressed.
+     - low
+     - None in hardware. Such packets are sent uncompressed, which keeps the
+       context loop of the base revision. (specification 6.9.1)
+     - model test ``test_ip_udp_candidates_and_static_miss``
+     - open, limit stated

@@ -100,43 +100,43 @@ given in section 6.
 The registers are listed below. Offsets are byte addresses. Fields not listed
 read as 0 and ignore writes.
 
-=======  ==================  ======  ============  ==========================================
-Offset   Name                Access  Reset         Fields
-=======  ==================  ======  ============  ==========================================
-0x000    ``ID``              RO      0x52470001    block identifier and revision (1 base,
-                                                   2 final)
-0x004    ``CTRL``            RW      0x00004A30    0 ENABLE; 5:4 REPEAT (*L*);
-                                                   11:8 REFRESH_SHIFT; 15:12 REST_AGE
-0x008    ``STATUS``          RO      0             0 a rest is open; 11:8 open fragment IDs
-0x010    ``TS_STRIDE0``      RW      160           15:0 TS stride
-0x014    ``TS_STRIDE1``      RW      320           15:0 TS stride
-0x018    ``TS_STRIDE2``      RW      240           15:0 TS stride
-0x01C    ``TS_STRIDE3``      RW      480           15:0 TS stride
-0x020    ``SNAPSHOT``        WO                    any write copies every counter into its
-                                                   readable register at once
-0x040    ``CTX_SEL``         RW      0             7:0 flow; 9:8 word (0 to 2)
-0x044    ``CTX_DATA_LO``     RW      0             31:0 static word bits 31:0
-0x048    ``CTX_DATA_HI``     RW      0             31:0 static word bits 63:32
-0x04C    ``CTX_CMD``         WO                    0 write (1) or read (0) of the static word
-                                                   that ``CTX_SEL`` names
-0x080    ``CNT_PKT_IN``      RO      0             packets accepted
-0x084    ``CNT_HDR_DROP``    RO      0             packets dropped on the header check
-0x088    ``CNT_EARLY_LAST``  RO      0             packets completed with zero bytes
-0x08C    ``CNT_NULL_BYTE``   RO      0             beats with a null byte before the last
-0x090    ``CNT_OVERLONG``    RO      0             packets with bytes beyond TL
-0x094    ``CNT_STATIC_MISS`` RO      0             candidates whose static fields differ
-0x098    ``CNT_UNCOMP``      RO      0             PDUs sent uncompressed
-0x09C    ``CNT_IR``          RO      0             IR packets
-0x0A0    ``CNT_IR_DYN``      RO      0             IR-DYN packets
-0x0A4    ``CNT_UO0``         RO      0             UO-0 packets
-0x0A8    ``CNT_UO1``         RO      0             UO-1 packets
-0x0AC    ``CNT_UOR2``        RO      0             UOR-2 packets
-0x0B0    ``CNT_FIELDS``      RO      0             data fields sent
-0x0B4    ``CNT_FRAGMENTS``   RO      0             PDUs split
-0x0B8    ``CNT_PAD_BYTES``   RO      0             padding bytes sent
-0x100    ``PROFILE0..7``     RW      0             final revision: profile bit of flows
-                                                   32 *n* to 32 *n* + 31; base: reads 0
-=======  ==================  ======  ============  ==========================================
+=======  ====================  ======  ============  ==========================================
+Offset   Name                  Access  Reset         Fields
+=======  ====================  ======  ============  ==========================================
+0x000    ``ID``                RO      0x52470001    block identifier and revision (1 base,
+                                                     2 final)
+0x004    ``CTRL``              RW      0x00004A30    0 ENABLE; 5:4 REPEAT (*L*);
+                                                     11:8 REFRESH_SHIFT; 15:12 REST_AGE
+0x008    ``STATUS``            RO      0             0 a rest is open; 11:8 open fragment IDs
+0x010    ``TS_STRIDE0``        RW      160           15:0 TS stride
+0x014    ``TS_STRIDE1``        RW      320           15:0 TS stride
+0x018    ``TS_STRIDE2``        RW      240           15:0 TS stride
+0x01C    ``TS_STRIDE3``        RW      480           15:0 TS stride
+0x020    ``SNAPSHOT``          WO                    any write copies every counter into its
+                                                     readable register at once
+0x040    ``CTX_SEL``           RW      0             7:0 flow; 9:8 word (0 to 2)
+0x044    ``CTX_DATA_LO``       RW      0             31:0 static word bits 31:0
+0x048    ``CTX_DATA_HI``       RW      0             31:0 static word bits 63:32
+0x04C    ``CTX_CMD``           WO                    0 write (1) or read (0) of the static word
+                                                     that ``CTX_SEL`` names
+0x080    ``CNT_PKT_IN``        RO      0             packets accepted
+0x084    ``CNT_HDR_DROP``      RO      0             packets dropped on the header check
+0x088    ``CNT_EARLY_LAST``    RO      0             packets completed with zero bytes
+0x08C    ``CNT_NULL_BYTE``     RO      0             beats with a null byte before the last
+0x090    ``CNT_OVERLONG``      RO      0             packets with bytes beyond TL
+0x094    ``CNT_STATIC_MISS``   RO      0             candidates whose static fields differ
+0x098    ``CNT_UNCOMP``        RO      0             PDUs sent uncompressed
+0x09C    ``CNT_IR``            RO      0             IR packets
+0x0A0    ``CNT_IR_DYN``        RO      0             IR-DYN packets
+0x0A4    ``CNT_UO0``           RO      0             UO-0 packets
+0x0A8    ``CNT_UO1``           RO      0             UO-1 packets
+0x0AC    ``CNT_UOR2``          RO      0             UOR-2 packets
+0x0B0    ``CNT_FIELDS``        RO      0             data fields sent
+0x0B4    ``CNT_FRAGMENTS``     RO      0             PDUs split
+0x0B8    ``CNT_PAD_BYTES``     RO      0             padding bytes sent
+0x100    ``PROFILE0..7``       RW      0             final revision: profile bit of flows
+                                                     32 *n* to 32 *n* + 31; base: reads 0
+=======  ====================  ======  ============  ==========================================
 
 ``CTRL.REPEAT`` is 1 to 3 and 0 acts as 1. ``CTRL.REFRESH_SHIFT`` is 4 to 12;
 values below 4 act as 4 and above 12 as 12. ``CTRL.REST_AGE`` is 1 to 15 and 0
@@ -152,6 +152,36 @@ returns 0 on ``apb_prdata``.
 A ``CTX_CMD`` write reads or writes one static word. Its ``apb_pready`` comes
 once the SRAM access is done, so a following read of ``CTX_DATA_LO`` and
 ``CTX_DATA_HI`` returns the word read.
+
+5.1 Profile bits (final revision)
+---------------------------------
+
+The final revision holds one profile bit for each of the 256 flows, in eight
+32-bit registers. Its ``ID`` reads 0x52470002. The bits are described below.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+addresses           ``PROFILE0`` to ``PROFILE7`` at 0x100 to 0x11C
+layout              bit *b* of ``PROFILE``\ *n* is the bit of flow 32 *n* + *b*
+width               32 bits per register, every bit used
+reset value         0 (every flow uses the RTP profile), by ``core_rst_n``
+access              read and write
+bit 0               RTP profile (0x0001)
+bit 1               IP/UDP profile (0x0002)
+==================  ==========================================================
+
+A write stores all 32 bits of its register. For every flow whose bit changes,
+it clears valid(*f*) and marks the scoreboard entry of *f* in the same
+``core_clk`` cycle, as a static write of that flow does. The next packet of
+each such flow that reads its context goes out as IR of the new profile. A
+write that changes no bit has no effect on any context. A read returns the
+bits as stored. The write completes in the same number of cycles as any other
+register write, since it does not wait for the static SRAM. The effects on
+packets in the pipeline are given in the specification, section 6.9.7.
+
+In the base revision the range reads as 0, and a write completes without an
+error and without effect.
 
 6. Shared resources
 ===================
@@ -174,6 +204,12 @@ that flow in the loop              packet whose context read follows that cycle 
                                    the next one is an IR.
 ``TS_STRIDE`` write and packets    Every valid bit is cleared, and every packet in the
 in the loop                        loop leaves its flow invalid, as above.
+``PROFILE`` write and a packet of  Final revision. As a static write of every flow
+a changed flow in the loop         whose bit changes. A packet keeps the profile bit
+                                   that it read with valid(*f*), so a packet read
+                                   before the write goes out under the old profile
+                                   and the next one is an IR of the new profile
+                                   (specification, section 6.9.7).
 read and write of one fragment     A rest may be read while it is written. The read
 buffer                             trails the write by at least one word, so the word
                                    read is always the word written.

@@ -34,8 +34,11 @@ The loop runs as follows for one packet of flow f.
   kept in the entry.
 * After beat 9 the entry may encode. The encode takes the oldest entry, and
   its cycle ends with the write edge on port B, which releases the entry. The
-  packet is an IR when valid(f) was clear at the read or when the entry is
-  marked. An IR whose entry is not marked sets valid(f).
+  packet is an IR when valid(f) was clear at the read or when a TS-stride
+  write marked the entry. An IR whose entry is not marked sets valid(f).
+* The profile bit of the final revision is sampled with valid(f) at the read
+  and kept in the entry, as the static words are. An entry that a static or
+  profile write marked may still be compressed with the values it read.
 * A static-word or profile-bit write for f, or a TS-stride write, is served
   only in a cycle without a context read. In the cycle served it clears
   valid(f) (every valid bit for a stride write) and marks the entries of those
@@ -64,8 +67,8 @@ collisions happen at all, and a cover that is never hit fails the run.
      - Check
    * - Data
      - A compressed packet uses the dynamic word written back by the previous
-       packet of its flow, the static words that the decompressor holds, and
-       the profile bit and TS stride in force at its last IR.
+       packet of its flow, the static words and the profile bit that the
+       decompressor holds, and the TS stride in force at its last IR.
    * - Ownership
      - A valid context never holds a word that the compressor did not write.
    * - Order
@@ -82,8 +85,9 @@ collisions happen at all, and a cover that is never hit fails the run.
    * - Covers
      - Read held by an entry of its flow. Write served before the read, while
        the read is in the SRAM, while the fields come in, while the encode is
-       held, in the encode cycle, and in the cycle of an IR write-back. Marked
-       entry sent as IR. Scoreboard full.
+       held, in the encode cycle, and in the cycle of an IR write-back.
+       Stride-marked entry sent as IR. Marked entry compressed with its old
+       words. Scoreboard full.
 
 1.3 Sizes and run time
 ----------------------
@@ -93,27 +97,41 @@ measured with Rumur 2025.02.02 on two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 22 12
+   :widths: 30 12 12 24 22 12
 
    * - Configuration
      - Flows
      - Slots
+     - Writes offered
      - States
      - Time
    * - ``context_loop``
      - 2
      - 2
-     - 1,990,269
-     - 50 s
+     - static, stride, dynamic
+     - 608,758
+     - 19 s
+   * - ``context_loop_final``
+     - 2
+     - 2
+     - static, profile, dynamic
+     - 1,091,575
+     - 36 s
    * - ``context_loop_1slot``
      - 2
      - 1
-     - 530,709
-     - 10 s
+     - all four
+     - 1,100,053
+     - 31 s
 
 With two slots, two packets can sit between read and write-back while a third
 is held at its read. The one-slot run covers the hold on a full scoreboard.
-Three flows with two slots did not finish in ten minutes and were cut.
+Three flows with two slots did not finish in ten minutes and were cut. With
+all four kinds of write and two slots, the run passed its state search (more
+than 8 million states) but did not finish its liveness check within the five
+minutes of ``run.sh``. It was split into the first two runs above, so that
+stride and profile writes meet in one run only with one slot. The base
+revision has no profile bits, and ``context_loop`` is its configuration.
 
 1.4 What the model leaves out
 -----------------------------
@@ -130,6 +148,9 @@ Three flows with two slots did not finish in ten minutes and were cut.
   to one item within one packet's life look like none to the data check. The
   firmware rule and the marking do not depend on this.
 * The APB clock crossing, APB reads, ``apb_rst_n`` and labels.
+* The packet formats and the type choice of the IP/UDP profile, which use the
+  loop as the RTP profile does. A profile write that changes no bit is a
+  write without effect and is not modelled.
 
 1.5 Rules the specification must state
 --------------------------------------
@@ -175,10 +196,11 @@ the variant whose counterexample shows the rule to be needed.
        write-back of a marked entry leaves valid(f) clear.
      - 3
    * - C7
-     - A marked entry that has not yet encoded is sent as an IR. The profile
-       bit and the TS stride are read at the encode, so without this rule a
-       write between read and encode gives a compressed packet with the new
-       value on a context that the decompressor built with the old one.
+     - An entry that a TS-stride write marked before its encode is sent as an
+       IR. The TS stride is read at the encode, so without this rule a write
+       between read and encode gives a compressed packet with the new stride
+       on a context that the decompressor built with the old one. The profile
+       bit is sampled at the read and needs no such rule.
      - 4
    * - C8
      - When a write is served in the cycle of an IR write-back of its flow,
@@ -193,10 +215,16 @@ the variant whose counterexample shows the rule to be needed.
      - Entries encode oldest first, and there is no bypass. ``core_rst_n``
        drops every entry without a write-back and clears valid.
      - (order)
+   * - C11
+     - A profile write stores the new bit and clears valid(f) of every flow
+       whose bit it changes in one cycle. A read in a cycle between the two
+       would take the new bit with valid(f) still set.
+     - 9
 
-C7 is stricter than the context loop of the Architecture Plan (section 3.1),
-which let the packet in flight go compressed with its old static words. That
-is safe for a static write only.
+C7 keeps the rule of the Architecture Plan (section 3.1), which lets the
+packet in flight go compressed with its old static words, and applies it to
+the profile bit as well, since the bit is sampled with those words. Only the
+TS stride, which is read at the encode, forces an IR.
 C5 costs one 96-bit register per scoreboard entry.
 
 1.6 Counterexamples
@@ -222,11 +250,11 @@ given.
    after reset (an IR) is read, and a static write to f is served in the next
    cycle. The IR's write-back sets valid(f), and the next packet of f goes out
    compressed. Expected: the next packet of f is an IR with the new fields.
-4. **Marked entry still compressed** (variant 4). An IR establishes flow f,
-   and the second packet of f reads with valid(f) set. A profile-bit write to
-   f (a TS-stride write fails the same way) is served before that packet
-   encodes. The packet goes out compressed under the new profile. Expected:
-   that packet and the next are IRs, and the decoder accepts both.
+4. **Stride-marked entry still compressed** (variant 4). An IR establishes
+   flow f, and the second packet of f reads with valid(f) set. A TS-stride
+   write is served before that packet encodes. The packet goes out compressed
+   with the new stride. Expected: that packet and the next are IRs, and the
+   decoder accepts both.
 5. **Write served in the read cycle** (variant 5). A static write to f is
    pending when the first packet of f after reset takes beat 2. Served in
    that cycle, it finds no entry to mark, the IR's write-back sets valid(f),
@@ -246,6 +274,15 @@ given.
    Expected: with all reads at beat 2, the write is served after the read
    cycle and the next packet of f is an IR with the new fields. The bench
    offers the write in every cycle from beat 0 to beat 3.
+9. **Profile bit stored before the clear** (variant 9, final revision). An IR
+   establishes flow f. A profile-bit write to f stores the new bit one cycle
+   before it clears valid(f), and the next packet of f reads in that cycle.
+   It takes the new profile with valid(f) set and goes out compressed under
+   the new profile against a context that the decompressor built under the
+   old one. Expected: a packet read before the write goes out under the old
+   profile and decodes, and the first packet read after it is an IR of the
+   new profile. The bench offers the write in every cycle from beat 0 to beat
+   3 of a packet of f.
 
 2. Fragment IDs
 ===============

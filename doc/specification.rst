@@ -260,13 +260,16 @@ fixed as follows.
 
 A packet whose read came before a static write was served may still go out
 compressed against the old context. The order between such a packet and the
-write is free. A packet whose entry a stride or profile write marks before the
-packet is encoded is sent as IR, because the stride and the profile are read
-at encode and would otherwise be applied to a context that the decompressor
-holds with the old values.
+write is free. A packet whose entry a stride write marks before the packet is
+encoded is sent as IR, because the stride is read at encode and would
+otherwise be applied to a context that the decompressor holds with the old
+value. The profile bit of the final revision is sampled with valid(*f*) at
+the read, so a profile write meets a packet in the loop as a static write
+does (section 6.9.7).
 
-The static words, the dynamic words and valid(*f*) are read in one cycle, and
-the scoreboard entry is taken in that cycle, so a firmware write falls wholly
+The static words, the dynamic words and valid(*f*) (in the final revision
+also the profile bit) are read in one cycle, and the scoreboard entry is
+taken in that cycle, so a firmware write falls wholly
 before or after a packet. Firmware writes are served only in cycles without
 such a read. The scoreboard has one entry, since a packet leaves the loop
 before the next packet's beat 1. A read is held while the entry is in use, so
@@ -420,12 +423,243 @@ dropped packet in the counters of the interface specification.
 6.9 IP/UDP profile (final revision)
 -----------------------------------
 
-The final revision keeps a per-flow profile bit in a 256-bit register written
-over APB (``PROFILE0`` to ``PROFILE7``). A flow whose bit is 1 uses the ROHC
-IP/UDP profile (profile 0x0002): the compressor generates the SN, kept in the
-existing SN field of the dynamic context, and uses that profile's UO-0, UO-1
-and UOR-2 formats. The profile bit joins the packet type choice inside the
-context loop. The base revision reserves the address range, which reads as 0.
+This subsection applies to the final revision only. The base revision has no
+profile bits. It reads the ``PROFILE`` range as 0 and ignores writes to it.
+
+The final revision keeps one profile bit per flow in a 256-bit register that
+firmware writes over APB (``PROFILE0`` to ``PROFILE7``, interface
+specification, section 5.1). A flow whose bit is 0 is compressed with the RTP
+profile exactly as in sections 6.1 to 6.8. A flow whose bit is 1 uses the
+ROHC IP/UDP profile (profile 0x0002, RFC 3095, section 5.11) in
+unidirectional mode. For such a flow the compressor generates the SN and keeps
+it in the existing SN field of the dynamic context, and it sends the UO-0,
+UO-1 and UOR-2 formats of that profile. The profile bit joins the packet type
+choice inside the context loop. It adds no pin, no SRAM and no cycle to the
+loop.
+
+6.9.1 Candidates and static words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet of a flow whose profile bit is 1 is an IP/UDP candidate when IHL is
+5, the reserved flag and MF are 0, the fragment offset is 0, the protocol is
+17, TL is 40 or more, and the UDP length equals TL - 20. The RTP header is not
+checked, and bytes 28 to TL-1 of the packet are its payload.
+
+A candidate is compressed when its source and destination addresses equal
+static word 0 and its ports equal bits 63:32 of static word 1. Bits 31:0 of
+word 1 (the SSRC of an RTP flow) are not compared. A candidate that differs
+is sent uncompressed and counted in ``CNT_STATIC_MISS``. Every other packet of
+the flow is sent uncompressed.
+
+IP/UDP packets of 28 to 39 bytes are sent uncompressed. The packet type of
+both profiles is chosen at beat 9, so that the context loop of section 6.3
+stays as it is.
+
+6.9.2 Dynamic context and SN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dynamic words keep the layout of section 6.2. For an IP/UDP flow, word 0
+holds the SN of the last packet sent (the SN reference) and the IP-ID offset
+(IP-ID - SN, modulo 2^16). Word 1, the PT field and the stride index of word 2
+are written but never read for such a flow.
+
+The SN of a compressed packet is the SN reference plus 1 (modulo 2^16) when
+valid(*f*) was set at the context read, and 0 when it was clear. Only
+compressed packets step the SN. A packet that is dropped, sent uncompressed or
+counted as a static miss leaves the context as it was. The IP-ID offset is
+taken against the generated SN, so a source that steps its IP-ID by one for
+every packet keeps a constant offset. A packet that a TS-stride write turns
+into an IR while it is in the loop (section 6.3) keeps the SN that it was
+read with.
+
+6.9.3 Packet type choice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a compressed packet of an IP/UDP flow *f* the compressor computes these
+conditions against the context.
+
+=====================  =======================================================
+Condition              Definition
+=====================  =======================================================
+``ir_trigger``         valid(*f*) is clear, or SN mod 2^``REFRESH_SHIFT`` = 0
+``offset_step``        the IP-ID offset minus the context's IP-ID offset
+                       (modulo 2^16) is 1 to 63, and the context is in state SE
+                       or SO with 0 repetitions left
+``dyn_trigger``        TOS, TTL, DF or the UDP checksum-present flag differs
+                       from the context, or the IP-ID offset differs from the
+                       context's and ``offset_step`` is false
+=====================  =======================================================
+
+The type and the new state follow from the table, read top to bottom, where
+the first matching row applies. *L* is ``CTRL.REPEAT`` as in section 6.4.
+
+===============================  ===========  =============  ================
+Row                              Type sent    New state      Repetitions left
+===============================  ===========  =============  ================
+``ir_trigger``                   IR           IR             *L*
+``dyn_trigger``                  IR-DYN       FO             *L*
+state IR, repetitions > 0        IR           IR             repetitions - 1
+state FO, repetitions > 0        IR-DYN       FO             repetitions - 1
+state IR or FO                   UOR-2        SE             *L* - 1
+state SE, repetitions > 0        UOR-2        SE             repetitions - 1
+IP-ID offset differs             UO-1         SO             *L*
+state SO, repetitions > 0        UO-1         SO             repetitions - 1
+otherwise                        UO-0         SO             0
+===============================  ===========  =============  ================
+
+The first six rows are those of the RTP profile. A new IP-ID offset is
+therefore sent in UO-1 in that packet and the next *L* packets before a UO-0
+relies on it. A second change while those repetitions are left gives IR-DYN,
+because a decompressor that lost the earlier UO-1 packets may still hold the
+offset before them, and 6 bits relative to the newest offset would not decode
+against it.
+
+The SN step of section 6.4 needs no check, since every SN is the reference
+plus 1. The SN starts at 0 with the IR that follows a clear valid bit, so the
+refresh IR comes every 2^``REFRESH_SHIFT`` compressed packets of the flow.
+
+6.9.4 W-LSB encoding
+~~~~~~~~~~~~~~~~~~~~
+
+UO-0 carries the 4 least significant bits of SN, and UO-1 and UOR-2 carry 5
+(RFC 3095, section 4.5.1). The interpretation offset is 1 for 4 bits and 0 for
+5 bits, so the SN is decoded in [reference - 1, reference + 14] from UO-0 and
+in [reference, reference + 31] from UO-1 and UOR-2. A decompressor that lost
+up to 13 consecutive packets of the flow on the link decodes the next UO-0,
+and one that lost up to 30 decodes the next UO-1 or UOR-2.
+
+IP-ID is sent as its offset from SN (RFC 3095, section 4.5.5). UO-0 and UOR-2
+carry no IP-ID bits. UO-1 carries the 6 least significant bits of the offset,
+decoded with an interpretation offset of 0 in [reference, reference + 63].
+The decompressor rebuilds IP-ID as SN plus the offset. The IR dynamic chain
+states RND = 0 and NBO = 1, as for the RTP profile.
+
+6.9.5 Packet formats
+~~~~~~~~~~~~~~~~~~~~
+
+CID is encoded as in section 6.6. The IR and IR-DYN packets of the IP/UDP
+profile (RFC 3095, section 5.11.1) are built as follows.
+
+==================  ==========  ==================================================
+Field               Bytes       Value
+==================  ==========  ==================================================
+packet type         1           0xFD (IR, D = 1) or 0xF8 (IR-DYN)
+CID                 *C*         flow index
+profile             1           0x02
+CRC-8               1           section 6.9.6
+IPv4 static         10          IR only: 0x40, protocol 0x11, source address,
+                                destination address
+UDP static          4           IR only: source port, destination port
+IPv4 dynamic        6           TOS, TTL, IP-ID, DF << 7 | 0x20, 0x00
+UDP dynamic         2           UDP checksum
+SN                  2           generated SN
+==================  ==========  ==================================================
+
+An IR header is therefore 27 + *C* bytes and an IR-DYN header 13 + *C* bytes.
+
+The compressed packets (RFC 3095, section 5.11.3) are built as follows. Bit 7
+is the first bit of a byte, and *ID* is the IP-ID offset.
+
+==========  ======================================  ======================
+Type        Bytes after the first and CID           First byte
+==========  ======================================  ======================
+UO-0        none                                    0, SN[3:0], CRC-3
+UO-1        SN[4:0], CRC-3                          1, 0, ID[5:0]
+UOR-2       0 (X), CRC-7                            1, 1, 0, SN[4:0]
+==========  ======================================  ======================
+
+When the context's checksum flag is 1, the 2-byte UDP checksum follows the
+compressed header. The payload (bytes 28 to TL-1 of the packet) follows every
+header, and the PDU length is the header length plus TL - 28. The protocol
+type is that of static word 2, as for the RTP profile.
+
+The header lengths for one CID byte are given below.
+
+==========  ===================  ===================
+Type        Checksum flag 0      Checksum flag 1
+==========  ===================  ===================
+IR          28                   28
+IR-DYN      14                   14
+UO-0        2                    4
+UO-1        3                    5
+UOR-2       3                    5
+==========  ===================  ===================
+
+6.9.6 CRCs
+~~~~~~~~~~
+
+The polynomials, bit order and start values are those of section 6.7. CRC-3
+and CRC-7 cover the 28 original header bytes (IPv4 and UDP) in packet order.
+CRC-8 covers the IR or IR-DYN header from its first byte to its last, with the
+CRC byte taken as 0. The generated SN is not part of the original header, so a
+wrongly decoded SN is caught through the IP-ID that the decompressor rebuilds
+from it.
+
+6.9.7 Profile writes
+~~~~~~~~~~~~~~~~~~~~
+
+A ``PROFILE`` write does not wait for the static SRAM. For every flow whose
+bit it changes, it acts as a static write of that flow (section 6.3). In the
+cycle in which the new bit is stored, valid(*f*) is cleared and the
+scoreboard entry of *f*, if any, is marked. Flows whose bit the write leaves
+unchanged are not affected.
+
+The bit is sampled with valid(*f*) at the context read, and a packet is
+handled wholly under the profile it read. The write is not held off by a
+read, and whatever its cycle, a packet sees it wholly before or wholly after
+its own read. The outcomes are listed below.
+
+================================  =============================================
+Packet of a changed flow          Outcome
+================================  =============================================
+context read after the write      reads the new bit with valid(*f*) clear and
+                                  goes out as IR of the new profile
+context read before the write,    keeps the old profile and is encoded against
+not yet encoded                   the old context, compressed or not. Its
+                                  write-back leaves valid(*f*) clear, so the
+                                  next packet of *f* is an IR of the new
+                                  profile.
+encoded before the write          sent unchanged from the PDU queue, the
+                                  packer or a fragment buffer
+================================  =============================================
+
+The decompressor takes the profile of a context from the IR that set it up,
+so a sequence of packets around a profile write decodes in order. The bit
+must never be stored a cycle before the clear of valid(*f*). A packet whose
+read fell between the two would otherwise be compressed under the new profile
+against a context that the decompressor built under the old one.
+
+6.9.8 Context loop
+~~~~~~~~~~~~~~~~~~
+
+The loop keeps the 8-cycle bound of section 6.3 for both profiles. The table
+gives its cycles for back-to-back beats, counted from the cycle in which beat
+1 is taken. The IP/UDP profile needs the profile bit from cycle 4 and the
+generated SN from cycle 5.
+
+=======  ======  ==========================================================
+Cycle    Beat    Loop step
+=======  ======  ==========================================================
+0        1       read requested, scoreboard entry taken
+1        2       read issued, SRAM read edge, valid(*f*) and profile bit
+                 sampled
+3        4       SRAM outputs, valid(*f*) and profile bit captured
+4        5       addresses and ports compared, SN reference + 1 formed
+5        6       CRC-3 and CRC-7 of the IP/UDP header complete
+6        7       IP-ID offset against the SN, refresh check, fields compared
+7        8       IP-ID offset compared with the context's
+8        9       SSRC compared (RTP only), packet type chosen
+9                write-back on port B, entry released
+=======  ======  ==========================================================
+
+The write edge comes 8 cycles after the read is issued, as in the base
+revision. The next packet's read, at its own beat 2, still follows it.
+
+6.9.9 Counters
+~~~~~~~~~~~~~~
+
+Packets of IP/UDP flows count in the same counters as those of RTP flows,
+by the type sent.
 
 7. GSE encapsulation
 ====================

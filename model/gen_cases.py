@@ -123,6 +123,40 @@ class RtpFlow:
                     self.ipid, self.df, mf, reserved=reserved)
 
 
+class UdpFlow:
+    """One UDP stream for the IP/UDP profile of the final revision. emit()
+    builds the next packet and steps IP-ID."""
+
+    def __init__(self, flow, rng, payload=24, checksum=False, tos=0x28, ttl=60, df=1,
+                 protocol=ROHC_PROTOCOL):
+        self.flow = flow
+        self.rng = rng
+        self.source = 0x0A100000 | rng.getrandbits(16)
+        self.destination = 0xC0A90000 | rng.getrandbits(16)
+        self.source_port = 1024 + rng.getrandbits(14)
+        self.destination_port = 1024 + rng.getrandbits(14)
+        self.spare = rng.getrandbits(32)
+        self.payload = payload
+        self.checksum = checksum
+        self.ipid = rng.getrandbits(16)
+        self.tos, self.ttl, self.df = tos, ttl, df
+        self.protocol = protocol
+
+    def words(self):
+        return [self.source << 32 | self.destination,
+                self.source_port << 48 | self.destination_port << 32 | self.spare,
+                label_of(self.flow) << 16 | self.protocol]
+
+    def emit(self, payload=None, ipid_step=1, destination_port=None, mf=0):
+        self.ipid = (self.ipid + ipid_step) & MASK16
+        size = self.payload if payload is None else payload
+        segment = udp(payload_bytes(self.rng, size), self.source_port,
+                      destination_port or self.destination_port, self.source,
+                      self.destination, self.checksum)
+        return ipv4(segment, 17, self.source, self.destination, self.tos, self.ttl,
+                    self.ipid, self.df, mf)
+
+
 class PlainFlow:
     """A flow that is never compressed: TCP-like, UDP or ICMP packets."""
 

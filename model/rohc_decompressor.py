@@ -166,6 +166,7 @@ class FlowContext:
     sn: int = 0
     ts: int = 0
     stride: int = 1
+    profile: int = 1
 
 
 def read_sdvl(data, position):
@@ -180,7 +181,7 @@ def read_sdvl(data, position):
 
 
 def rebuild(context, marker, udp_checksum, payload):
-    length = 40 + len(payload)
+    length = (40 if context.profile == 1 else 28) + len(payload)
     ipid = (context.sn + context.ipid_offset) & MASK16
     ip = bytearray([0x45, context.tos]) + length.to_bytes(2, "big") + ipid.to_bytes(2, "big")
     ip += bytes([context.df << 6, 0, context.ttl, 17, 0, 0])
@@ -188,6 +189,8 @@ def rebuild(context, marker, udp_checksum, payload):
     ip[10:12] = ipv4_checksum(ip).to_bytes(2, "big")
     udp = (context.source_port.to_bytes(2, "big") + context.destination_port.to_bytes(2, "big")
            + (length - 20).to_bytes(2, "big") + udp_checksum.to_bytes(2, "big"))
+    if context.profile == 2:
+        return bytes(ip) + udp + payload
     rtp = (bytes([0x80, marker << 7 | context.pt]) + context.sn.to_bytes(2, "big")
            + context.ts.to_bytes(4, "big") + context.ssrc.to_bytes(4, "big"))
     return bytes(ip) + udp + rtp + payload
@@ -195,9 +198,11 @@ def rebuild(context, marker, udp_checksum, payload):
 
 class RohcDecompressor:
     """Keeps one context per CID. Every header it rebuilds is checked
-    against the CRC that the packet carries."""
+    against the CRC that the packet carries. ip_udp also accepts the IP/UDP
+    profile of the final revision."""
 
-    def __init__(self):
+    def __init__(self, ip_udp=False):
+        self.ip_udp = ip_udp
         self.contexts = {}
         self.udp_checksums = {}
 
@@ -209,6 +214,8 @@ class RohcDecompressor:
         if cid not in self.contexts:
             raise RohcError(f"compressed packet for CID {cid} without context")
         context = self.contexts[cid]
+        if context.profile == 2:
+            return self.decompress_udp(cid, context, first, data, position)
         if first & 0x80 == 0:
             sn_bits, sn_count, crc, crc_function = (first >> 3) & 0xF, 4, first & 7, crc3
             marker, ts_bits = 0, None
@@ -236,16 +243,43 @@ class RohcDecompressor:
         else:
             scaled = decode_lsb(ts_bits, 6, context.ts // context.stride, ts_shift(6), 32)
             ts = (scaled * context.stride + offset) & MASK32
-        checksum = 0
-        if context.checksum_present:
-            checksum = int.from_bytes(data[position:position + 2], "big")
-            position += 2
-
         candidate = FlowContext(**vars(context))
         candidate.sn, candidate.ts = sn, ts
+        return self.accept(cid, candidate, marker, crc, crc_function, data, position)
+
+    def decompress_udp(self, cid, context, first, data, position):
+        offset = context.ipid_offset
+        if first & 0x80 == 0:
+            sn_bits, sn_count, crc, crc_function = (first >> 3) & 0xF, 4, first & 7, crc3
+        elif first & 0xC0 == 0x80:
+            offset = decode_lsb(first & 0x3F, 6, context.ipid_offset, 0, 16)
+            second = data[position]
+            position += 1
+            sn_bits, sn_count, crc, crc_function = second >> 3, 5, second & 7, crc3
+        elif first & 0xE0 == 0xC0:
+            second = data[position]
+            position += 1
+            if second & 0x80:
+                raise RohcError("UOR-2 with an extension")
+            sn_bits, sn_count, crc, crc_function = first & 0x1F, 5, second & 0x7F, crc7
+        else:
+            raise RohcError(f"packet type 0x{first:02x} not used by this link")
+
+        candidate = FlowContext(**vars(context))
+        candidate.sn = decode_lsb(sn_bits, sn_count, context.sn, sn_shift(sn_count), 16)
+        candidate.ipid_offset = offset
+        return self.accept(cid, candidate, 0, crc, crc_function, data, position)
+
+    def accept(self, cid, candidate, marker, crc, crc_function, data, position):
+        """Rebuilds the header from the decoded context and keeps the
+        context only if the packet's CRC covers the same header."""
+        checksum = 0
+        if candidate.checksum_present:
+            checksum = int.from_bytes(data[position:position + 2], "big")
+            position += 2
         packet = rebuild(candidate, marker, checksum, data[position:])
-        if crc_function(packet[:40]) != crc:
-            raise RohcError(f"header CRC error on CID {cid}, SN {sn}")
+        if crc_function(packet[:40 if candidate.profile == 1 else 28]) != crc:
+            raise RohcError(f"header CRC error on CID {cid}, SN {candidate.sn}")
         self.contexts[cid] = candidate
         return packet
 
@@ -257,25 +291,27 @@ class RohcDecompressor:
         raise RohcError("CID field not in the large CID space")
 
     def initialize(self, static, cid, data, position):
-        if data[position] != 0x01:
-            raise RohcError(f"profile 0x{data[position]:02x} not supported")
+        profile = data[position]
+        if profile not in ((1, 2) if self.ip_udp else (1,)):
+            raise RohcError(f"profile 0x{profile:02x} not supported")
         crc_position = position + 1
         position += 2
         if static:
             if data[position:position + 2] != b"\x40\x11":
                 raise RohcError("IPv4 static chain is not IPv4/UDP")
             word = data[position + 2:position + 18]
+            ssrc = int.from_bytes(word[12:16], "big") if profile == 1 else 0
             context = FlowContext(int.from_bytes(word[0:4], "big"), int.from_bytes(word[4:8], "big"),
                                   int.from_bytes(word[8:10], "big"), int.from_bytes(word[10:12], "big"),
-                                  int.from_bytes(word[12:16], "big"))
-            position += 18
-        elif cid in self.contexts:
+                                  ssrc, profile=profile)
+            position += 18 if profile == 1 else 14
+        elif cid in self.contexts and self.contexts[cid].profile == profile:
             context = FlowContext(**vars(self.contexts[cid]))
         else:
             raise RohcError(f"IR-DYN for CID {cid} without static context")
 
-        dynamic = data[position:position + 17]
-        position += 17
+        dynamic = data[position:position + 8]
+        position += 8
         context.tos, context.ttl = dynamic[0], dynamic[1]
         ipid = int.from_bytes(dynamic[2:4], "big")
         if dynamic[4] & 0x7F != 0x20 or dynamic[5] != 0:
@@ -283,17 +319,24 @@ class RohcDecompressor:
         context.df = dynamic[4] >> 7
         checksum = int.from_bytes(dynamic[6:8], "big")
         context.checksum_present = int(checksum != 0)
-        if dynamic[8] != 0x90 or dynamic[16] != 0:
-            raise RohcError("RTP dynamic chain without RX or with CSRC entries")
-        marker, context.pt = dynamic[9] >> 7, dynamic[9] & 0x7F
-        context.sn = int.from_bytes(dynamic[10:12], "big")
-        context.ts = int.from_bytes(dynamic[12:16], "big")
+        marker = 0
+        if profile == 1:
+            rtp = data[position:position + 9]
+            position += 9
+            if rtp[0] != 0x90 or rtp[8] != 0:
+                raise RohcError("RTP dynamic chain without RX or with CSRC entries")
+            marker, context.pt = rtp[1] >> 7, rtp[1] & 0x7F
+            context.sn = int.from_bytes(rtp[2:4], "big")
+            context.ts = int.from_bytes(rtp[4:8], "big")
+            if data[position] != 0x0A:
+                raise RohcError(f"RTP flags byte 0x{data[position]:02x} is not mode 1 with TSS")
+            context.stride, position = read_sdvl(data, position + 1)
+            if context.stride == 0:
+                raise RohcError("TS stride of zero")
+        else:
+            context.sn = int.from_bytes(data[position:position + 2], "big")
+            position += 2
         context.ipid_offset = (ipid - context.sn) & MASK16
-        if data[position] != 0x0A:
-            raise RohcError(f"RTP flags byte 0x{data[position]:02x} is not mode 1 with TSS")
-        context.stride, position = read_sdvl(data, position + 1)
-        if context.stride == 0:
-            raise RohcError("TS stride of zero")
 
         header = bytearray(data[:position])
         header[crc_position] = 0

@@ -24,6 +24,7 @@ CTX_CMD = 0x04C
 PROFILE = tuple(0x100 + 4 * index for index in range(8))
 
 ID_BASE = 0x52470001
+ID_FINAL = 0x52470002
 CTRL_RESET = 0x00004A30
 CTRL_FIELDS = 0x0000FF31
 STRIDE_RESET = (160, 320, 240, 480)
@@ -211,6 +212,12 @@ class Fields:
                 and self.rtp_byte0 == 0x80)
 
     @property
+    def udp_candidate(self):
+        return (self.ihl == 5 and self.reserved == 0 and self.mf == 0 and self.offset == 0
+                and self.protocol == 17 and self.length >= 40
+                and self.udp_length == self.length - 20)
+
+    @property
     def checksum_present(self):
         return int(self.udp_checksum != 0)
 
@@ -246,23 +253,29 @@ def sdvl(value):
     return bytes([0xC0 | value >> 16, (value >> 8) & 0xFF, value & 0xFF])
 
 
-def build_ir(kind, flow, fields, stride):
+def build_ir(kind, flow, fields, stride, udp_sn=None):
+    """IR or IR-DYN of the RTP profile, or of the IP/UDP profile when the
+    generated SN is given."""
     header = bytearray([0xFD if kind == "IR" else 0xF8])
     header += cid_bytes(flow)
-    header += bytes([0x01, 0x00])
+    header += bytes([0x01 if udp_sn is None else 0x02, 0x00])
     crc_position = len(header) - 1
     if kind == "IR":
         header += bytes([0x40, 0x11])
         header += fields.source.to_bytes(4, "big") + fields.destination.to_bytes(4, "big")
         header += fields.source_port.to_bytes(2, "big")
         header += fields.destination_port.to_bytes(2, "big")
-        header += fields.ssrc.to_bytes(4, "big")
+        if udp_sn is None:
+            header += fields.ssrc.to_bytes(4, "big")
     header += bytes([fields.tos, fields.ttl]) + fields.ipid.to_bytes(2, "big")
     header += bytes([fields.df << 7 | 0x20, 0x00])
     header += fields.udp_checksum.to_bytes(2, "big")
-    header += bytes([0x90, fields.marker << 7 | fields.pt]) + fields.sn.to_bytes(2, "big")
-    header += fields.ts.to_bytes(4, "big") + b"\0"
-    header += bytes([0x0A]) + sdvl(stride)
+    if udp_sn is None:
+        header += bytes([0x90, fields.marker << 7 | fields.pt]) + fields.sn.to_bytes(2, "big")
+        header += fields.ts.to_bytes(4, "big") + b"\0"
+        header += bytes([0x0A]) + sdvl(stride)
+    else:
+        header += udp_sn.to_bytes(2, "big")
     header[crc_position] = crc8(header)
     return bytes(header)
 
@@ -278,6 +291,20 @@ def build_compressed(kind, flow, fields, ts_scaled, original_header):
     return (bytes([0xC0 | (ts_scaled >> 1) & 0x1F]) + cid
             + bytes([(ts_scaled & 1) << 7 | fields.marker << 6 | sn & 0x3F,
                      crc7(original_header)]))
+
+# IP/UDP profile (final revision)
+
+UDP_HEADER = 28
+
+
+def build_compressed_udp(kind, flow, sn, ipid_offset, original_header):
+    cid = cid_bytes(flow)
+    if kind == "UO-0":
+        return bytes([(sn & 0xF) << 3 | crc3(original_header)]) + cid
+    if kind == "UO-1":
+        return (bytes([0x80 | ipid_offset & 0x3F]) + cid
+                + bytes([(sn & 0x1F) << 3 | crc3(original_header)]))
+    return bytes([0xC0 | sn & 0x1F]) + cid + bytes([crc7(original_header)])
 
 # ---------------------------------------------------------------------------
 # Block model
@@ -319,9 +346,11 @@ class ModelError(Exception):
 
 class RohcGse:
     """Block state that survives between packets: registers, counters,
-    context SRAMs and the valid register."""
+    context SRAMs and the valid register. ip_udp selects the final
+    revision, with its profile bits and the IP/UDP profile."""
 
-    def __init__(self):
+    def __init__(self, ip_udp=False):
+        self.ip_udp = ip_udp
         self.static = {}
         self.dynamic = {}
         self.reset_core()
@@ -333,6 +362,7 @@ class RohcGse:
         self.ctx_sel = 0
         self.ctx_data = 0
         self.valid = set()
+        self.profile = [0] * len(PROFILE)
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.snapshot = dict.fromkeys(COUNTERS, 0)
 
@@ -356,6 +386,9 @@ class RohcGse:
 
     def stride(self, index):
         return self.strides[index] or 1
+
+    def profile_bit(self, flow):
+        return self.profile[flow >> 5] >> (flow & 31) & 1
 
     def label(self, flow):
         return self.static_word(flow, 2) >> 16
@@ -391,6 +424,11 @@ class RohcGse:
             self.ctx_data = self.ctx_data & MASK32 | data << 32
         elif address == CTX_CMD:
             self.static_access(data & 1)
+        elif address in PROFILE and self.ip_udp:
+            group = PROFILE.index(address)
+            changed = self.profile[group] ^ data
+            self.profile[group] = data
+            self.valid -= {32 * group + bit for bit in range(32) if changed >> bit & 1}
         return False
 
     def static_access(self, write):
@@ -410,7 +448,9 @@ class RohcGse:
         if address not in MAPPED:
             return 0, True
         if address == ID:
-            return ID_BASE, False
+            return (ID_FINAL if self.ip_udp else ID_BASE), False
+        if address in PROFILE and self.ip_udp:
+            return self.profile[PROFILE.index(address)], False
         if address == CTRL:
             return self.ctrl, False
         if address in TS_STRIDE:
@@ -455,7 +495,14 @@ class RohcGse:
 
     def classify(self, flow, data):
         fields = parse(data)
-        if fields.candidate:
+        if self.ip_udp and self.profile_bit(flow):
+            if fields.udp_candidate:
+                word0 = fields.source << 32 | fields.destination
+                ports = fields.source_port << 16 | fields.destination_port
+                if (word0, ports) == (self.static_word(flow, 0), self.static_word(flow, 1) >> 32):
+                    return self.compress_udp(flow, fields, data)
+                self.count("CNT_STATIC_MISS")
+        elif fields.candidate:
             word0 = fields.source << 32 | fields.destination
             word1 = fields.source_port << 48 | fields.destination_port << 32 | fields.ssrc
             if (word0, word1) == (self.static_word(flow, 0), self.static_word(flow, 1)):
@@ -464,10 +511,27 @@ class RohcGse:
         self.count("CNT_UNCOMP")
         return Pdu(flow, PROTOCOL_IPV4, self.label(flow), data, "UNCOMP", data)
 
+    def choose(self, context, ir_trigger, dyn_trigger, last_row):
+        """Packet type, new state and repetitions: the rows shared by both
+        profiles, then the profile's own last row."""
+        repeat = self.repeat
+        if ir_trigger:
+            return "IR", STATE_IR, repeat
+        if dyn_trigger:
+            return "IR-DYN", STATE_FO, repeat
+        if context.state == STATE_IR and context.repetitions > 0:
+            return "IR", STATE_IR, context.repetitions - 1
+        if context.state == STATE_FO and context.repetitions > 0:
+            return "IR-DYN", STATE_FO, context.repetitions - 1
+        if context.state in (STATE_IR, STATE_FO):
+            return "UOR-2", STATE_SE, repeat - 1
+        if context.state == STATE_SE and context.repetitions > 0:
+            return "UOR-2", STATE_SE, context.repetitions - 1
+        return last_row
+
     def compress(self, flow, fields, data):
         valid = flow in self.valid
         context = self.dynamic.get(flow)
-        repeat = self.repeat
         ipid_offset = (fields.ipid - fields.sn) & MASK16
         ts_delta = (fields.ts - context.ts_ref) & MASK32 if valid else None
 
@@ -479,22 +543,8 @@ class RohcGse:
             or ipid_offset != context.ipid_offset
             or ts_delta != self.stride(context.stride_index))
 
-        if ir_trigger:
-            kind, state, repetitions = "IR", STATE_IR, repeat
-        elif dyn_trigger:
-            kind, state, repetitions = "IR-DYN", STATE_FO, repeat
-        elif context.state == STATE_IR and context.repetitions > 0:
-            kind, state, repetitions = "IR", STATE_IR, context.repetitions - 1
-        elif context.state == STATE_FO and context.repetitions > 0:
-            kind, state, repetitions = "IR-DYN", STATE_FO, context.repetitions - 1
-        elif context.state in (STATE_IR, STATE_FO):
-            kind, state, repetitions = "UOR-2", STATE_SE, repeat - 1
-        elif context.state == STATE_SE and context.repetitions > 0:
-            kind, state, repetitions = "UOR-2", STATE_SE, context.repetitions - 1
-        elif fields.marker == 0:
-            kind, state, repetitions = "UO-0", STATE_SO, 0
-        else:
-            kind, state, repetitions = "UO-1", STATE_SO, 0
+        last_row = ("UO-1", STATE_SO, 0) if fields.marker else ("UO-0", STATE_SO, 0)
+        kind, state, repetitions = self.choose(context, ir_trigger, dyn_trigger, last_row)
 
         if kind == "IR" and not valid:
             stride_index = 0
@@ -519,6 +569,46 @@ class RohcGse:
             self.valid.add(flow)
         self.count(KIND_COUNTER[kind])
         return Pdu(flow, self.protocol(flow), self.label(flow), header + data[40:], kind, data)
+
+    def compress_udp(self, flow, fields, data):
+        valid = flow in self.valid
+        context = self.dynamic.get(flow)
+        repeat = self.repeat
+        sn = (context.sn_ref + 1) & MASK16 if valid else 0
+        ipid_offset = (fields.ipid - sn) & MASK16
+
+        ir_trigger = not valid or sn % (1 << self.refresh_shift) == 0
+        offset_changed = valid and ipid_offset != context.ipid_offset
+        offset_step = (valid and 1 <= (ipid_offset - context.ipid_offset) & MASK16 <= 63
+                       and context.state in (STATE_SE, STATE_SO) and context.repetitions == 0)
+        dyn_trigger = valid and (
+            (fields.tos, fields.ttl, fields.df, fields.checksum_present)
+            != (context.tos, context.ttl, context.df, context.checksum_present)
+            or offset_changed and not offset_step)
+
+        if offset_changed:
+            last_row = ("UO-1", STATE_SO, repeat)
+        elif valid and context.state == STATE_SO and context.repetitions > 0:
+            last_row = ("UO-1", STATE_SO, context.repetitions - 1)
+        else:
+            last_row = ("UO-0", STATE_SO, 0)
+        kind, state, repetitions = self.choose(context, ir_trigger, dyn_trigger, last_row)
+
+        if kind in ("IR", "IR-DYN"):
+            header = build_ir(kind, flow, fields, None, sn)
+        else:
+            header = build_compressed_udp(kind, flow, sn, ipid_offset, data[:UDP_HEADER])
+            if context.checksum_present:
+                header += fields.udp_checksum.to_bytes(2, "big")
+
+        # TS, PT and the stride index are not read for an IP/UDP flow
+        self.dynamic[flow] = Context(
+            sn, ipid_offset, 0, fields.tos, fields.ttl, 0, fields.df,
+            fields.checksum_present, 0, state, repetitions)
+        if kind == "IR":
+            self.valid.add(flow)
+        self.count(KIND_COUNTER[kind])
+        return Pdu(flow, self.protocol(flow), self.label(flow), header + data[UDP_HEADER:], kind, data)
 
 # ---------------------------------------------------------------------------
 # GSE packets

@@ -12,10 +12,11 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
-from gen_cases import AFTER_DRAIN, CASES, Either, PlainFlow, RtpFlow, label_of  # noqa: E402
+from gen_cases import AFTER_DRAIN, CASES, Either, PlainFlow, RtpFlow, UdpFlow, label_of  # noqa: E402
 from rohc_decompressor import (GseError, GseReceiver, RohcDecompressor, RohcError,  # noqa: E402
                                decode_stream)
-from rohc_gse_model import (CTRL, CTX_CMD, CTX_DATA_LO, CTX_SEL, TS_STRIDE, Beat, FillError,  # noqa: E402
+from rohc_gse_model import (CTRL, CTX_CMD, CTX_DATA_LO, CTX_SEL, ID, ID_BASE, ID_FINAL, PROFILE,  # noqa: E402
+                            TS_STRIDE, Beat, FillError,
                             FramePacker, ModelError,
                             Pdu, RohcGse, build_ir, check_fill_log, crc3, crc7, crc8, crc32,
                             gse_fragment, gse_start, gse_whole, normalize, packet_beats, parse,
@@ -636,3 +637,230 @@ def test_read_hex_rejects_missing_terminator(tmp_path):
     (tmp_path / "x.hex").write_text("0000\n")
     with pytest.raises(ValueError, match="no terminator"):
         read_hex(tmp_path / "x.hex")
+
+# ---------------------------------------------------------------------------
+# IP/UDP profile (final revision)
+# ---------------------------------------------------------------------------
+
+
+def configured_final(flows, ctrl=0x4A31):
+    model = RohcGse(ip_udp=True)
+    for flow in flows:
+        for word, value in enumerate(flow.words()):
+            model.static[(flow.flow, word)] = value
+    for flow in flows:
+        if isinstance(flow, UdpFlow):
+            set_profile(model, flow.flow, 1)
+    model.write(CTRL, ctrl)
+    return model
+
+
+def set_profile(model, flow, bit):
+    group = flow >> 5
+    value = model.read(PROFILE[group])[0] & ~(1 << (flow & 31)) | bit << (flow & 31)
+    assert not model.write(PROFILE[group], value)
+
+
+def send(model, flow, count, **options):
+    return [model.packet(packet_beats(flow.emit(**options), flow.flow)) for _ in range(count)]
+
+
+def ir_sn(pdu):
+    assert pdu.kind in ("IR", "IR-DYN") and pdu.data[2 + (pdu.flow >= 128)] == 0x02
+    header = 27 if pdu.kind == "IR" else 13
+    cid = 2 if pdu.flow >= 128 else 1
+    return int.from_bytes(pdu.data[header + cid - 2:header + cid], "big")
+
+
+def decoded(stream, decompressor=None):
+    decompressor = decompressor or RohcDecompressor(ip_udp=True)
+    return [decompressor.decompress(pdu.data) for pdu in stream]
+
+
+def test_profile_registers_by_revision():
+    base = RohcGse()
+    assert not base.write(PROFILE[7], 0xFFFFFFFF)
+    assert base.read(PROFILE[7]) == (0, False) and base.read(ID) == (ID_BASE, False)
+    final = RohcGse(ip_udp=True)
+    assert final.read(ID) == (ID_FINAL, False)
+    assert not final.write(PROFILE[7], 0x80000001)
+    assert final.read(PROFILE[7]) == (0x80000001, False)
+    assert (final.profile_bit(224), final.profile_bit(255), final.profile_bit(225)) == (1, 1, 0)
+    final.reset_core()
+    assert final.read(PROFILE[7]) == (0, False)
+
+
+def test_base_sends_udp_flow_uncompressed():
+    udp_flow = UdpFlow(12, gen_cases.random.Random(30))
+    model = configured([udp_flow])
+    model.write(PROFILE[0], 1 << 12)
+    assert [pdu.kind for pdu in send(model, udp_flow, 3)] == ["UNCOMP"] * 3
+
+
+def test_ip_udp_new_flow_sequence_and_sn():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(31))
+    model = configured_final([udp_flow])
+    stream = send(model, udp_flow, 9)
+    assert [pdu.kind for pdu in stream] == ["IR"] * 4 + ["UOR-2"] * 3 + ["UO-0"] * 2
+    assert [ir_sn(pdu) for pdu in stream[:4]] == [0, 1, 2, 3]
+    assert [pdu.data[0] & 0x1F for pdu in stream[4:7]] == [4, 5, 6]
+    assert [pdu.data[0] >> 3 & 0xF for pdu in stream[7:]] == [7, 8]
+    assert model.dynamic[9].sn_ref == 8
+    assert decoded(stream) == [pdu.packet for pdu in stream]
+
+
+@pytest.mark.parametrize("flow, checksum", [(5, False), (5, True), (200, False), (200, True)])
+def test_ip_udp_header_lengths(flow, checksum):
+    udp_flow = UdpFlow(flow, gen_cases.random.Random(32), checksum=checksum)
+    model = configured_final([udp_flow], ctrl=0x4A11)
+    stream = send(model, udp_flow, 4)
+    stream += send(model, udp_flow, 1, ipid_step=6) + send(model, udp_flow, 1)
+    udp_flow.tos = 0
+    stream += send(model, udp_flow, 1)
+    assert [pdu.kind for pdu in stream] == ["IR", "IR", "UOR-2", "UO-0", "UO-1", "UO-1", "IR-DYN"]
+    cid = 1 if flow < 128 else 2
+    extra = 2 if checksum else 0
+    sizes = {"IR": 27 + cid, "IR-DYN": 13 + cid, "UO-0": 1 + cid + extra, "UO-1": 2 + cid + extra,
+             "UOR-2": 2 + cid + extra}
+    for pdu in stream:
+        assert len(pdu.data) == sizes[pdu.kind] + len(pdu.packet) - 28
+        assert pdu.data[-(len(pdu.packet) - 28):] == pdu.packet[28:]
+    assert decoded(stream) == [pdu.packet for pdu in stream]
+
+
+def test_ip_udp_offset_changes():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(33))
+    model = configured_final([udp_flow])
+    send(model, udp_flow, 9)
+    # a step of 1 to 63 goes in UO-1 for that packet and the next L
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=10)] == ["UO-1"]
+    assert [pdu.kind for pdu in send(model, udp_flow, 4)] == ["UO-1"] * 3 + ["UO-0"]
+    # a second change while UO-1 repetitions are left, a step beyond 63,
+    # and a step back all give IR-DYN
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=5)] == ["UO-1"]
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=5)] == ["IR-DYN"]
+    send(model, udp_flow, 10)
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=65)] == ["IR-DYN"]
+    send(model, udp_flow, 10)
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=0)] == ["IR-DYN"]
+    # a change during the UOR-2 repetitions gives IR-DYN too
+    udp_flow.ttl = 12
+    send(model, udp_flow, 5)
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, ipid_step=3)] == ["IR-DYN"]
+
+
+def test_ip_udp_dynamic_changes_and_refresh():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(34))
+    model = configured_final([udp_flow], ctrl=0x4431)
+    kinds_sent = [pdu.kind for pdu in send(model, udp_flow, 17)]
+    assert kinds_sent[:4] == ["IR"] * 4 and kinds_sent[9:16] == ["UO-0"] * 7 and kinds_sent[16] == "IR"
+    udp_flow.df = 0
+    assert [pdu.kind for pdu in send(model, udp_flow, 9)] == ["IR-DYN"] * 4 + ["UOR-2"] * 3 + ["UO-0"] * 2
+    udp_flow.checksum = True
+    assert [pdu.kind for pdu in send(model, udp_flow, 5)] == ["IR-DYN"] * 4 + ["UOR-2"]
+
+
+def test_ip_udp_candidates_and_static_miss():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(35))
+    model = configured_final([udp_flow])
+    send(model, udp_flow, 9)
+    model.static[(9, 1)] ^= 0xFFFF
+    assert [pdu.kind for pdu in send(model, udp_flow, 1)] == ["UO-0"]
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, destination_port=7)] == ["UNCOMP"]
+    assert model.counters["CNT_STATIC_MISS"] == 1
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, payload=11)] == ["UNCOMP"]
+    assert [pdu.kind for pdu in send(model, udp_flow, 1, mf=1)] == ["UNCOMP"]
+    assert model.counters["CNT_STATIC_MISS"] == 1
+    stream = send(model, udp_flow, 2)
+    assert [pdu.kind for pdu in stream] == ["UO-1", "UO-1"]
+
+
+def test_ip_udp_alone_and_mixed_with_rtp_round_trip():
+    rng = gen_cases.random.Random(36)
+    flows = [UdpFlow(3, rng), UdpFlow(130, rng, checksum=True), RtpFlow(4, rng, sn=100),
+             RtpFlow(131, rng, checksum=True, sn=7), UdpFlow(60, rng, payload=500)]
+    model = configured_final(flows)
+    stream = []
+    for step in range(60):
+        flow = flows[rng.randrange(len(flows))]
+        options = {"ipid_step": 2} if isinstance(flow, UdpFlow) and step % 17 == 0 else {}
+        stream += send(model, flow, 1, **options)
+    kinds_sent = {pdu.kind for pdu in stream}
+    assert {"IR", "UOR-2", "UO-0", "UO-1"} <= kinds_sent
+    labels = {label_of(flow.flow): flow.flow for flow in flows}
+    fields, _, _ = run_packer(stream, [300], 4, 4)
+    receiver = GseReceiver(4, check_padding=True)
+    received = [pdu for field in fields for pdu in receiver.field(field)]
+    compare_streams(stream, received, decode_stream(received, labels, RohcDecompressor(ip_udp=True)))
+
+
+def test_profile_write_in_mid_traffic():
+    rng = gen_cases.random.Random(37)
+    rtp, other = RtpFlow(40, rng, sn=100), RtpFlow(41, rng, sn=500)
+    model = configured_final([rtp, other])
+    decompressor = RohcDecompressor(ip_udp=True)
+    stream = send(model, rtp, 9) + send(model, other, 9)
+    # a write that changes no bit leaves every context in use
+    set_profile(model, 40, 0)
+    assert [pdu.kind for pdu in send(model, rtp, 1) + send(model, other, 1)] == ["UO-0", "UO-0"]
+    # flow 40 moves to the IP/UDP profile, flow 41 in the same register does not
+    set_profile(model, 40, 1)
+    after = send(model, rtp, 2) + send(model, other, 1)
+    assert [pdu.kind for pdu in after] == ["IR", "IR", "UO-0"]
+    assert after[0].data[2] == 0x02 and ir_sn(after[0]) == 0
+    stream += after + send(model, rtp, 10)
+    # and back to the RTP profile
+    set_profile(model, 40, 0)
+    back = send(model, rtp, 1)
+    assert back[0].kind == "IR" and back[0].data[2] == 0x01
+    stream += back + send(model, rtp, 8)
+    assert decoded(stream, decompressor) == [pdu.packet for pdu in stream]
+
+
+def test_link_loss_with_sn_gap():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(38))
+    model = configured_final([udp_flow])
+    decompressor = RohcDecompressor(ip_udp=True)
+    decoded(send(model, udp_flow, 9), decompressor)
+    # 13 packets lost on the link: the next UO-0 still decodes
+    send(model, udp_flow, 13)
+    good = send(model, udp_flow, 1)
+    assert good[0].kind == "UO-0" and decoded(good, decompressor) == [good[0].packet]
+    # 30 lost before a UO-1: decodes, with the new IP-ID offset
+    send(model, udp_flow, 30)
+    good = send(model, udp_flow, 1, ipid_step=9)
+    assert good[0].kind == "UO-1" and decoded(good, decompressor) == [good[0].packet]
+    # the last UO-1 repetitions lost as well: the UO-0 after them still decodes
+    send(model, udp_flow, 3)
+    good = send(model, udp_flow, 1)
+    assert good[0].kind == "UO-0" and decoded(good, decompressor) == [good[0].packet]
+    # 14 lost: the UO-0 decodes to a wrong SN, which its CRC-3 catches here
+    send(model, udp_flow, 14)
+    lost = send(model, udp_flow, 1)
+    with pytest.raises(RohcError, match="CRC"):
+        decoded(lost, decompressor)
+
+
+@pytest.mark.parametrize("index, position, kind", [(0, 12, "IR"), (11, 5, "IR-DYN"),
+                                                   (2, 0, "UOR-2"), (7, 0, "UO-0"),
+                                                   (9, 2, "UO-1")])
+def test_ip_udp_decompressor_rejects_bad_crc(index, position, kind):
+    udp_flow = UdpFlow(9, gen_cases.random.Random(39))
+    model = configured_final([udp_flow], ctrl=0x4A11)
+    stream = send(model, udp_flow, 9) + send(model, udp_flow, 1, ipid_step=4)
+    stream += send(model, udp_flow, 1)
+    udp_flow.ttl += 1
+    stream += send(model, udp_flow, 1)
+    assert stream[index].kind == kind
+    decompressor = RohcDecompressor(ip_udp=True)
+    decoded(stream[:index], decompressor)
+    with pytest.raises(RohcError, match="CRC"):
+        decompressor.decompress(flip(stream[index].data, position, 0x08))
+
+
+def test_base_decompressor_refuses_ip_udp():
+    udp_flow = UdpFlow(9, gen_cases.random.Random(40))
+    model = configured_final([udp_flow])
+    stream = send(model, udp_flow, 2)
+    with pytest.raises(RohcError, match="profile 0x02"):
+        RohcDecompressor().decompress(stream[0].data)
