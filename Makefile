@@ -132,6 +132,37 @@ $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
 picture: $(FLOW_DIR)/detail_place/placed.png
 
 # ---------------------------------------------------------------------------
+# Final revision sources
+# ---------------------------------------------------------------------------
+# The frozen RTL, bench and vectors are copied and every eco/*.patch is
+# applied in name order. Patches are applied without fuzz, so a reject or a
+# hunk that needs fuzz fails the target. The copy's design.json points into
+# the copy, so that the final synthesis and sign-off read the patched files.
+FINAL_SRC   := build/final/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FROZEN_SRC  := design.json $(shell find rtl tb tests/cases -type f 2>/dev/null)
+
+$(FINAL_SRC)/design.json: $(FROZEN_SRC) $(ECO_PATCHES)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)/tests
+	cp -r rtl tb design.json $(FINAL_SRC)/
+	cp -r tests/cases $(FINAL_SRC)/tests/
+	for eco in $(ECO_PATCHES); do \
+	  echo "applying $$eco"; \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(FINAL_SRC) < $$eco || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  path, root = sys.argv[1:]; \
+	  design = json.load(open(path)); \
+	  design["files"] = [root + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [root + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [root + "/" + name for name in design["bench"]["data"]]; \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $@ $(FINAL_SRC)
+
+.PHONY: final-src
+final-src: $(FINAL_SRC)/design.json
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-test early ci-flow
