@@ -270,8 +270,10 @@ does (section 6.9.7).
 The static words, the dynamic words and valid(*f*) (in the final revision
 also the profile bit) are read in one cycle, and the scoreboard entry is
 taken in that cycle, so a firmware write falls wholly
-before or after a packet. Firmware writes are served only in cycles without
-such a read. The scoreboard has one entry, since a packet leaves the loop
+before or after a packet. Static-word writes are served only in cycles
+without such a read. A stride write (and in the final revision a profile
+write) is not held off, and the marking of the entry orders it against the
+read. The scoreboard has one entry, since a packet leaves the loop
 before the next packet's beat 1. A read is held while the entry is in use, so
 the two ports of a dynamic SRAM never address one word in one cycle.
 
