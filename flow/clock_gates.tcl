@@ -14,7 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # before the registers'. That lead is lost from every enable path. Each bank is
 # split by location into groups no larger than a tree leaf, and each group gets
 # its own copy of the gate at its centre, so that the gate takes a leaf's place
-# in the tree.
+# in the tree. A group holds at most four registers, which a drive-1 gate
+# clocks within the clock slew limit of 150 ps at typical.
 proc split_group {sinks} {
   if {[llength $sinks] <= $::gate_group_size} {
     return [list $sinks]

@@ -36,7 +36,11 @@ utl::info FLW 31 "[llength $sram_clock_pins] SRAM clock pins taken off the regis
 set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load -apply_ndr $cts_ndr]
-clock_tree_synthesis {*}$tree_options
+# Only the root nets get a tree. Each gate copy drives its few registers
+# directly, because a subtree below it would put the gate's own clock ahead of
+# theirs again.
+set root_nets [lmap clock [all_clocks] { get_full_name [get_nets -of_objects [get_property $clock sources]] }]
+clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
 
 # ---------------------------------------------------------------------------
 # SRAM clock taps

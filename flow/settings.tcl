@@ -45,7 +45,7 @@ set sync_first_stage  {*.stage_first*}
 
 # Clock gates
 set clock_gate_cell       sg13g2_slgcp_1
-set gate_group_size       8
+set gate_group_size       4
 
 # Clock tree
 set clock_layers          {Metal4 Metal5}
