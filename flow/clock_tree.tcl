@@ -39,7 +39,7 @@ set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluste
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, because a subtree below it would put the gate's own clock ahead of
 # theirs again.
-set root_nets [lmap clock [all_clocks] { get_full_name [get_nets -of_objects [get_property $clock sources]] }]
+set root_nets [lmap clock [all_clocks] { [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet] getName }]
 clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
 
 # ---------------------------------------------------------------------------
