@@ -32,9 +32,11 @@ utl::info FLW 31 "[llength $sram_clock_pins] SRAM clock pins taken off the regis
 # ---------------------------------------------------------------------------
 # Register trees
 # ---------------------------------------------------------------------------
-# Leaves keep the Liberty fanout limit of 8.
+# Leaves keep the Liberty fanout limit of 8. The builder puts the clock gates
+# in a tree of their own, as it does macros, and they are clustered alike.
 set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load -apply_ndr $cts_ndr]
 # Only the root nets get a tree. Each gate copy drives its few registers
 # directly, because a subtree below it would put the gate's own clock ahead of
