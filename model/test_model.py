@@ -328,8 +328,8 @@ def compare_streams(expected, received, rebuilt):
             raise AssertionError(f"flow {flow}: rebuilt packets differ from the input")
 
 
-def round_trip(phases, lengths, fragment_ids, arrivals):
-    decompressor = RohcDecompressor()
+def round_trip(phases, lengths, fragment_ids, arrivals, ip_udp=False):
+    decompressor = RohcDecompressor(ip_udp)
     for phase in phases:
         labels = {pdu.label: pdu.flow for pdu in phase}
         schedule = None if arrivals is None else [index // arrivals for index in range(len(phase))]
@@ -409,7 +409,7 @@ def split_phases(words, marker):
     return phases
 
 
-def replay(directory):
+def replay(directory, ip_udp=False):
     """Drives a fresh model from ingress.hex and apb.hex alone and checks
     its PDUs against expect.hex and its register reads against apb.hex.
     A write waiting for beat count n is applied before the first packet
@@ -419,7 +419,7 @@ def replay(directory):
     expected = parse_expect(read_hex(directory / "expect.hex"))
     if not len(ingress) == len(operations) == len(expected):
         raise AssertionError("phase markers differ between files")
-    model = RohcGse()
+    model = RohcGse(ip_udp)
     for beats_words, ops, wanted in zip(ingress, operations, expected):
         model.reset_core()
         ops = deque(ops)
@@ -867,3 +867,102 @@ def test_base_decompressor_refuses_ip_udp():
     stream = send(model, udp_flow, 2)
     with pytest.raises(RohcError, match="profile 0x02"):
         RohcDecompressor().decompress(stream[0].data)
+
+# ---------------------------------------------------------------------------
+# Bench cases of the final revision
+# ---------------------------------------------------------------------------
+
+KIND_LETTER = {"IR": "I", "IR-DYN": "D", "UOR-2": "2", "UO-0": "0", "UO-1": "1", "UNCOMP": "U"}
+FINAL_KEPT = ("mixed", "voice_pt", "static_rewrite", "apb_traffic")
+
+
+@pytest.fixture(scope="module")
+def final_cases():
+    return {case.name: case for case in gen_cases.build_final()}
+
+
+def kind_string(case, flow, phase=0):
+    return "".join(KIND_LETTER[pdu.kind] for pdu in case.phases[phase]
+                   if isinstance(pdu, Pdu) and pdu.flow == flow)
+
+
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
+def test_final_round_trip(final_cases, name):
+    case = final_cases[name]
+    lengths = [line & 0x1FFF for line in case.dfl if line & 0x1FFF]
+    for phases in alternatives(case):
+        for fragment_ids in (2, 4):
+            round_trip(phases, lengths, fragment_ids, 3, ip_udp=True)
+
+
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
+def test_final_files_current_and_replay(final_cases, name):
+    directory = CASES / name
+    for file_name, text in final_cases[name].files().items():
+        path = directory / file_name
+        assert path.exists(), f"{path} missing: run model/gen_cases.py"
+        assert path.read_text() == text, f"{path} is stale: run model/gen_cases.py"
+    replay(directory, ip_udp=True)
+
+
+def test_final_budget(final_cases, cases):
+    assert len(final_cases) + len(FINAL_KEPT) <= 12 and set(FINAL_KEPT) <= set(cases)
+    generated = [path.name for path in CASES.iterdir()
+                 if (path / "README").exists() and (path / "README").read_text() == gen_cases.FINAL_README]
+    assert sorted(generated) == sorted(final_cases)
+    text = (ROOT / "doc" / "vectors.rst").read_text()
+    for name in final_cases:
+        assert f"``{name}``" in text
+
+
+def test_final_cases_compare_identifier_and_profiles(final_cases):
+    for case in final_cases.values():
+        reads = {word >> 32 & 0xFFF for word in case.apb
+                 if word >> 45 & 1 and not word >> 44 & 1}
+        assert any(0x100 <= address <= 0x11C for address in reads), case.name
+    first = final_cases["ipudp_alone"].apb
+    assert first[0] == 1 << 45 | ID << 32 | ID_FINAL
+    assert all(word == 1 << 45 | address << 32 for word, address in zip(first[1:9], PROFILE))
+
+
+def test_ipudp_alone_rows(final_cases):
+    case = final_cases["ipudp_alone"]
+    main, summed, low = (kind_string(case, flow) for flow in (9, 44, 32))
+    # refresh, UO-1 with REPEAT 3, 2 and 1, IR-DYN for +64 and -1 and for a
+    # second step during UO-1 repetitions, UO-1 right after the UOR-2s
+    assert main.startswith("IIII222" + "0" * 25 + "IIII222")
+    assert "01111001111" in main and "01DDDD" in main and "0110" in main
+    assert "2D" in summed and "2221111" in summed
+    assert "III220" in main and main.count("U") == 6
+    assert len(low) > 200 and set(low[-120:]) == {"0"}
+
+
+def test_ipudp_loss_decodes_after_link_loss(final_cases):
+    case = final_cases["ipudp_loss"]
+    stream = [pdu for pdu in case.phases[0] if pdu.flow == 9 and pdu.kind != "UNCOMP"]
+    kinds = "".join(KIND_LETTER[pdu.kind] for pdu in stream)
+    windows = [(index, 13) for index in range(14, len(kinds))
+               if kinds[index - 14:index + 1] == "0" * 15]
+    windows += [(index, 30) for index in range(31, len(kinds))
+                if kinds[index] == "1" and kinds[index - 31:index] == "0" * 31]
+    assert {lost for _, lost in windows} == {13, 30}
+    for index, lost in windows:
+        decompressor = RohcDecompressor(ip_udp=True)
+        decoded(stream[:index - lost], decompressor)
+        assert decoded([stream[index]], decompressor) == [stream[index].packet]
+    too_far = RohcDecompressor(ip_udp=True)
+    index = windows[0][0] + 1
+    decoded(stream[:index - 15], too_far)
+    with pytest.raises(RohcError, match="CRC"):
+        decoded([stream[index]], too_far)
+
+
+def test_profile_write_restarts_only_changed_flows(final_cases):
+    case = final_cases["profile_write"]
+    pairs = [entry for entry in case.phases[0] if isinstance(entry, Either)]
+    assert len(pairs) == 58
+    assert all(pair.new.kind in ("IR", "UNCOMP") and pair.old.kind not in ("IR", "UNCOMP")
+               for pair in pairs)
+    assert {pair.new.data[2] for pair in pairs if pair.new.kind == "IR"} == {0x02}
+    for flow in (72, 73):
+        assert set(kind_string(case, flow)[8:]) == {"0"}
