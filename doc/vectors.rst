@@ -267,3 +267,87 @@ The settled fields of ``frag_short`` are packed by the model's fill policy
 with every PDU waiting, and each must end with a fragment or a whole packet
 that fills it, so that no decision depends on arrival timing. Every check is
 also fed a deliberately bad input, which it must reject.
+
+8. Cases of the final revision
+==============================
+
+The final revision's testbench runs eight cases of its own and four of the
+base (``mixed``, ``voice_pt``, ``static_rewrite`` and ``apb_traffic``). The
+eight are written by the same generator with the model's IP/UDP option, and
+their README line names the final revision. The base cases are not changed.
+Their formats are those of sections 1 to 5, with the following additions.
+
+* ``configure`` also writes the ``PROFILE`` registers that hold a bit of an
+  IP/UDP flow, after the strides and before ``CTRL``.
+* ``ID`` is compared (0x52470002) in ``ipudp_alone``, whose first operations
+  read ``ID`` and every ``PROFILE`` register before the configuration and
+  write and read back each of them. Every other case reads the eight
+  registers back after drain, and the reset cases also read them at the start
+  of the second phase, where a core reset has cleared them, and after an APB
+  reset, which leaves them as written.
+* Either-or pairs are used for ``PROFILE`` writes in ``profile_write``. The
+  write flips the bit of one flow while one of its packets is in the loop, and
+  a second write restores the bit once that packet has left. The next packet
+  of the flow is then an IR of its own profile under both outcomes, so only
+  the one packet has two outcomes. The second block of a pair is the IR of the
+  new profile, or the uncompressed packet when the new profile is RTP and the
+  packet is not an RTP candidate.
+
+The cases are listed below, counted as in section 6.
+
+====================  ======  =====  =====  =====  ============================================
+Case                  Beats   PDUs   APB    Ready  Content
+====================  ======  =====  =====  =====  ============================================
+``workload_ipudp``    9,600   800    51     100    300 back-to-back 48-byte RTP packets of one
+                                                   flow, 300 48-byte IP/UDP packets of one
+                                                   flow, then 200 of the two in turn, 374-byte
+                                                   fields requested continuously, flag bit 0
+``ipudp_alone``       9,827   647    132    100    five IP/UDP flows (CIDs 9, 32, 44, 130 and
+                                                   255, one with UDP checksum) at ``REPEAT`` 3,
+                                                   1, 0 and 2 and ``REFRESH_SHIFT`` 5, 10 and 2;
+                                                   IP-ID offset steps of +1, +2 and +63 in
+                                                   UO-1, +64 and -1 as IR-DYN, a second step
+                                                   while UO-1 repetitions are left, a step
+                                                   during and one right after the UOR-2
+                                                   repetitions; TOS, TTL, DF and checksum-flag
+                                                   changes; TL 39 and 40, MF, static miss,
+                                                   wrong UDP length, TCP, IHL 6 and a bad
+                                                   checksum on one flow; 140 back-to-back
+                                                   packets of 40 to 47 bytes, 139 of them
+                                                   marked full rate
+``ipudp_mixed``       20,577  360    133    70     two RTP and three IP/UDP flows, RTP packets
+                                                   carried under the IP/UDP profile, UDP
+                                                   packets of an IP/UDP flow that never match
+                                                   its static words, TCP, random IP-ID steps,
+                                                   IP/UDP PDUs up to 1,371 bytes, pauses inside
+                                                   packets, a ``TS_STRIDE`` write and a static
+                                                   write of one IP/UDP flow between packets
+``profile_write``     8,809   568    295    100    the bit of an RTP flow and of an IP/UDP flow
+                                                   flipped at 29 offsets from 16 beats before
+                                                   to 12 beats into one of their packets, with
+                                                   two flows of the same register beside them;
+                                                   then a ``PROFILE3`` write that changes no
+                                                   bit among traffic, and three writes to
+                                                   ``PROFILE3`` and ``PROFILE4`` that move 3, 4
+                                                   and 5 of eight flows while the others run
+``ipudp_loss``        9,616   679    64     90     an IP/UDP flow that loses 1, 13, 30, 62, 64
+                                                   and 300 packets upstream (IP-ID steps), more
+                                                   losses during UO-1 repetitions, IR-DYN and
+                                                   UOR-2, a packet dropped on its checksum and
+                                                   two sent uncompressed; an RTP flow with an
+                                                   SN gap beside it
+``reset_core_ipudp``  10,747  170    176    75     as ``reset_core``, with two IP/UDP flows
+``reset_apb_ipudp``   8,743   141    110    100    as ``reset_apb``, with two IP/UDP flows
+``reset_both_ipudp``  9,772   170    224    50     as ``reset_both``, with two IP/UDP flows
+====================  ======  =====  =====  =====  ============================================
+
+Link loss is a property of the decompressor, which the testbench does not
+model. For ``ipudp_loss`` the model's tests remove 13 PDUs of the IP/UDP flow
+before every UO-0 that follows 14 others, and 30 before every UO-1 that
+follows 31 UO-0 packets, and require the packet after the gap to decode. With
+14 removed the next UO-0 must fail its CRC. The testbench compares the
+block's PDUs with the same ``expect.hex`` byte for byte.
+
+The model's tests also check that ``ipudp_alone`` reaches the rows of the
+type table that are named above, and that the pairs of ``profile_write``
+differ only for the flipped flow while the flows beside it stay in UO-0.

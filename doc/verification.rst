@@ -590,3 +590,137 @@ state. The sign-off misses also stand in ``signoff/pending``.
        abstracts and are estimates to that extent
      - integration notes, section 6.4
      - stated
+   * - Final revision: a ``TS_STRIDE`` write between an IP/UDP packet's
+       context read and its encode (IR with the SN read) is in no run
+     - section 10.4
+     - open, model has no such outcome
+   * - Final revision: link loss is decoded only in the model's tests
+     - section 10.4
+     - open
+   * - Final revision: ``frag_short``, ``bulk_order``, ``malformed`` and
+       ``stride_write`` must run as an extra bench of the final sign-off
+       configuration, which does not count them at a release
+     - section 10.2
+     - open
+   * - Final revision: ``apb_rst_n`` during a ``PROFILE7`` write is swept at
+       one ``core_clk`` phase, and ``core_rst_n`` during it not at all
+     - section 10.1
+     - open
+   * - ``eco/20_ip_udp_bench.patch`` is a diff against the base ``tb/`` and
+       ``design.json``; a later change to either needs the patch made again
+     - section 10.1
+     - open
+
+10. Final revision testbench
+============================
+
+10.1 Changes
+------------
+
+The testbench of the final revision is the base testbench with the patch
+``eco/20_ip_udp_bench.patch``, which ``make final-src`` applies after the RTL
+patch. It was written from the specification, section 6.9, the interface
+specification, section 5.1, and the reference model, without reference to the
+RTL patch. The top-level testbench itself is not changed, because the IP/UDP
+formats reach it only as PDU bytes, which it compares with ``expect.hex``. The
+patch changes the following.
+
+* The run list of ``design.json``, given in section 10.2.
+* The reset sweep expects ``ID`` to read 0x52470002 and keeps ``PROFILE7``
+  in its register model, between ``TS_STRIDE1`` and ``TS_STRIDE2``. It is
+  written with 0xC3A55A3C at every configuration, so every core reset must
+  clear it and every APB reset must leave it. ``apb_rst_n`` is also asserted
+  in every ``apb_clk`` cycle of a ``PROFILE7`` write, at one ``core_clk``
+  phase (0.6), and the register must then hold its old or its new value.
+  Flows 224 to 255 carry no traffic in the sweep, so the write changes no
+  context.
+
+10.2 Runs
+---------
+
+The sign-off bench takes twelve runs at most, so the final revision keeps
+four base runs whose units the profile change reaches and moves four to
+another bench. The runs are listed below.
+
+======================  =========================================================
+Run                     Purpose
+======================  =========================================================
+``workload_ipudp``      throughput over RTP and IP/UDP 48-byte packets back to
+                        back; prints ``FIGURE rtp48_bytes_per_cycle``
+``mixed``               base run
+``voice_pt``            base run; full-rate context loop with static reads
+``static_rewrite``      base run; static writes racing a packet
+``apb_traffic``         base run; register file during traffic
+``ipudp_alone``         profile registers from reset, IP/UDP type rows and
+                        W-LSB selection, candidate rules, full-rate IP/UDP
+``ipudp_mixed``         both profiles and pass-through together, stride and
+                        static writes with IP/UDP flows
+``profile_write``       profile bit flipped at 29 offsets around a packet in
+                        both directions (D10), multi-flow writes in traffic
+``ipudp_loss``          upstream losses as IP-ID steps, drops and uncompressed
+                        packets that do not step the generated SN (D11)
+``reset_core_ipudp``    as ``reset_core`` with IP/UDP flows; ``PROFILE`` read 0
+                        after the reset
+``reset_apb_ipudp``     as ``reset_apb`` with IP/UDP flows; ``PROFILE`` kept
+``reset_both_ipudp``    as ``reset_both`` with IP/UDP flows
+======================  =========================================================
+
+``frag_short``, ``bulk_order``, ``malformed`` and ``stride_write`` leave the
+list. Their units (packer, fragment store, ingress and parser) are not
+changed by the RTL patch, and ``ipudp_mixed`` holds a ``TS_STRIDE`` write.
+They must stand in the final sign-off configuration as an extra bench of
+``rohc_gse_tb`` with the same files, so that coverage and mutants still see
+them.
+
+10.3 Results
+------------
+
+The runs were made with these commands, on the merge of the specification,
+the RTL patch and this patch.
+
+.. code-block:: sh
+
+   make final-src
+   DESIGN_JSON=build/final/src/design.json BENCH_BUILD=build/final/bench \
+     scripts/run_bench.sh
+
+Both patches applied without offset or fuzz. Every run passed, in 7.1 s for
+all twelve. The results are given below.
+
+======================  ======  ===============================================
+Run                     Result  Notes
+======================  ======  ===============================================
+``workload_ipudp``      pass    4.000 bytes a cycle, ``s_axis_tready`` never
+                                low after the first beat
+``mixed``               pass
+``voice_pt``            pass
+``static_rewrite``      pass
+``apb_traffic``         pass
+``ipudp_alone``         pass
+``ipudp_mixed``         pass
+``profile_write``       pass    the 58 pairs came out 27 times as before and
+                                31 times as after the write
+``ipudp_loss``          pass
+``reset_core_ipudp``    pass
+``reset_apb_ipudp``     pass
+``reset_both_ipudp``    pass
+======================  ======  ===============================================
+
+On the base RTL with the same patch, the eight new runs fail as they must:
+``ipudp_alone`` at its first read (``ID`` 0x52470001) and the others at the
+first IP/UDP packet, which the base revision sends uncompressed. The four
+base runs pass there.
+
+10.4 Limits
+-----------
+
+* A ``TS_STRIDE`` write that meets an IP/UDP packet between its context read
+  and its encode sends an IR that keeps the SN it was read with. The model
+  has no such outcome, so the vectors place stride writes between packets
+  and no run reaches this case.
+* Link loss is checked in the model's tests only (testbench vectors,
+  section 8). The testbench does not decompress.
+* Profile writes race a packet only one flow at a time. The writes that move
+  several flows are placed where none of them has a packet in the loop.
+* The runs moved to an extra bench do not count at a release, and no run of
+  the final revision has been made on a netlist.
