@@ -114,6 +114,19 @@ def test_bench_long_field_rejects_longer_hold(tmp_path):
     assert "first bench: s_axis_tready low for" in output
 
 
+
+# The base RTL has no profile bits, so the final revision's runs must fail on
+# it: at the identifier read and at the first IP/UDP packet.
+# run_bench.sh takes BENCH_BUILD relative to the root.
+def test_bench_final_runs_reject_base_rtl():
+    result = subprocess.run(["bash", os.path.join(ROOT, "scripts", "run_bench.sh"), "ipudp_alone", "profile_write"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=900,
+                            env=dict(os.environ, BENCH_BUILD="build/bench_final_on_base"))
+    output = result.stdout + result.stderr
+    assert result.returncode == 1, output
+    assert "read 0x000: 0x52470001, expected 0x52470002" in output
+    assert "2 of 2 failed" in output
+
 # ---------------------------------------------------------------------------
 # Hand-off views, abstract against GDS on a small block
 # ---------------------------------------------------------------------------
