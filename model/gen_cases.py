@@ -1023,6 +1023,13 @@ def read_profiles(case, start=None):
         case.read(address, start)
 
 
+def drain_and_read(case, fields):
+    for _ in range(fields):
+        case.field(case.rng.choice([374, 1000]))
+    read_profiles(case, AFTER_DRAIN)
+    case.read_counters()
+
+
 def broken_udp(flow, payload, udp_length=None, protocol=17, options=b"", mf=0):
     """A packet with the addresses and ports of an IP/UDP flow that breaks
     one candidate rule. It steps the flow's IP-ID as the source would."""
@@ -1128,10 +1135,7 @@ def ipudp_alone():
         flow = (main, low)[index % 2]
         case.packet(flow.emit(payload=12 + index % 8), flow.flow, full_rate=True)
 
-    for _ in range(30):
-        case.field(rng.choice([374, 1000]))
-    read_profiles(case, AFTER_DRAIN)
-    case.read_counters()
+    drain_and_read(case, 30)
     return case
 
 
@@ -1301,10 +1305,7 @@ def ipudp_loss():
     case.packet(lossy.emit(destination_port=lossy.destination_port + 1), lossy.flow)
     run(40)
 
-    for _ in range(20):
-        case.field(rng.choice([374, 1000]))
-    read_profiles(case, AFTER_DRAIN)
-    case.read_counters()
+    drain_and_read(case, 20)
     return case
 
 

@@ -466,12 +466,16 @@ def replay(directory, ip_udp=False):
 
 @pytest.mark.parametrize("name", [builder.__name__ for builder in ALL_BUILDERS])
 def test_files_current_and_replay(cases, name):
-    directory = CASES / name
-    for file_name, text in cases[name].files().items():
+    files_current_and_replay(cases[name])
+
+
+def files_current_and_replay(case):
+    directory = CASES / case.name
+    for file_name, text in case.files().items():
         path = directory / file_name
         assert path.exists(), f"{path} missing: run model/gen_cases.py"
         assert path.read_text() == text, f"{path} is stale: run model/gen_cases.py"
-    replay(directory)
+    replay(directory, case.model.ip_udp)
 
 
 def test_config_lines(cases):
@@ -897,12 +901,7 @@ def test_final_round_trip(final_cases, name):
 
 @pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
 def test_final_files_current_and_replay(final_cases, name):
-    directory = CASES / name
-    for file_name, text in final_cases[name].files().items():
-        path = directory / file_name
-        assert path.exists(), f"{path} missing: run model/gen_cases.py"
-        assert path.read_text() == text, f"{path} is stale: run model/gen_cases.py"
-    replay(directory, ip_udp=True)
+    files_current_and_replay(final_cases[name])
 
 
 def test_final_budget(final_cases, cases):
