@@ -706,6 +706,28 @@ Run                     Result  Notes
 ``reset_both_ipudp``    pass
 ======================  ======  ===============================================
 
+The patched reset sweep was built from the same copy and its four runs
+passed. Their results are given below.
+
+==========  ======  ==================================================
+Run         Points  Notes
+==========  ======  ==================================================
+``apb``     168     11 more than the base, for the ``PROFILE7`` write
+``core``    89      0 refused reads and 0 refused writes with data
+``field``   53
+``both``    111     from a random start state
+==========  ======  ==================================================
+
+Coverage was measured once by ``signoff run`` with ``--only
+design,bench,coverage``, on a configuration that was written for the trial
+and not kept, because the final sign-off configuration does not exist yet.
+It named ``build/final/src/design.json`` and held the reset sweep and the
+four moved runs as extra benches, as section 10.2 requires. All runs passed.
+Lines reached 100% (2,039 of 2,039) and branches 99.65% (864 of 867), and the
+twelve runs alone reached 98.3% and 96.7%. The arms not reached are two
+``else`` arms in ``crc32_gse`` and the ``scan_mode`` arm of ``reset_sync``,
+which the base revision misses too.
+
 On the base RTL with the same patch, the eight new runs fail as they must:
 ``ipudp_alone`` at its first read (``ID`` 0x52470001) and the others at the
 first IP/UDP packet, which the base revision sends uncompressed. The four
