@@ -728,6 +728,13 @@ twelve runs alone reached 98.3% and 96.7%. The arms not reached are two
 ``else`` arms in ``crc32_gse`` and the ``scan_mode`` arm of ``reset_sync``,
 which the base revision misses too.
 
+Mutants were run once on the same configuration with ``--only mutants``. All
+30 of the general draw and all 20 of the control draw were caught (one more
+control mutant, in ``pdu_builder``, was proved equivalent and replaced). The
+twelve runs alone caught 93.3% and 100%. Eleven of the 50 mutants fell in the
+six modules that the RTL patch changes, and the first failing run was most
+often ``workload_ipudp``.
+
 On the base RTL with the same patch, the eight new runs fail as they must:
 ``ipudp_alone`` at its first read (``ID`` 0x52470001) and the others at the
 first IP/UDP packet, which the base revision sends uncompressed. The four
