@@ -21,6 +21,7 @@ if [ "${1:-}" = "--frag-ids" ]; then
 fi
 
 BUILD=${BENCH_BUILD:-build/bench${FRAG_IDS:+_frag$FRAG_IDS}}
+[[ "$BUILD" = /* ]] || BUILD=$ROOT/$BUILD
 THREADS=2
 RUN_SECONDS=120
 PERIOD_NS=8.333
@@ -72,7 +73,7 @@ if [ -n "$FRAG_IDS" ]; then
   done
 
   [ $# -gt 0 ] || { echo "run_bench: name the runs for --frag-ids"; exit 2; }
-  CASES_ROOT=$ROOT/$BUILD/root
+  CASES_ROOT=$BUILD/root
   rm -rf "$CASES_ROOT"
   for name in "$@"; do
     source_dir=tests/cases/$name
@@ -119,7 +120,7 @@ for plusargs in "${RUNS[@]}"; do
   status=0
   # shellcheck disable=SC2086
   (cd "$CASES_ROOT" && \
-    timeout "$RUN_SECONDS" "$ROOT/$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS") \
+    timeout "$RUN_SECONDS" "$BUILD/obj/bench" +verilator+seed+1 $plusargs "+period_ns=$PERIOD_NS") \
     > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1 || true)
