@@ -192,12 +192,28 @@ most, which is the Liberty fanout limit of the kit, from ``sg13g2_buf_8`` and
 ``sg13g2_buf_16`` at most 200 um apart. ``apb_clk`` enters at the north edge
 with the APB pins and has a small tree of its own at the bridge.
 
-The tree builder balances the clock-gated banks against the free branches only
-coarsely, and leaves registers near the root early. After the tree is built,
-each leaf net whose registers arrive more than 150 ps before the late edge of
-the tree (the 95th percentile of the leaf arrivals) gets one ``sg13g2_buf_4``
-for each 150 ps, between its driver and its registers. Register skew is
-budgeted at 150 ps.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, and their
+test enable opens them in scan shift. A gate that clocks a whole bank would sit
+far from most of its registers, and a subtree below it would put its own clock
+ahead of theirs by up to 0.8 ns, which every enable path loses. Before the tree
+is built, each gated bank is therefore split by location into groups of at
+most four registers, and each group gets its own copy of the gate at its
+centre. A drive-1 gate clocks four registers within the clock slew limit of
+150 ps at typical. Only the two root nets get a tree, so a gate copy takes the
+place of a leaf buffer and drives its registers directly. The tree builder
+clusters the gates like registers, 8 within 60 um.
+
+The builder balances the gate tree against the register tree only coarsely.
+After the tree is built, each leaf net whose registers arrive more than half a
+step before the late edge of the tree (the 95th percentile of the leaf
+arrivals) gets one ``sg13g2_buf_4`` for each 150 ps, between its driver and
+its registers. The same padding is measured again on the global routes,
+because routed clock wires spread the leaves again. Register skew is budgeted
+at 150 ps.
+
+Clock nets are routed on Metal4 and Metal5 only, with double spacing on the
+upper half of the tree, and their estimates use those layers' resistance and
+capacitance, so that the routed tree keeps the arrivals it was balanced on.
 
 The SRAM clock pins leave the register tree before it is built. Each macro has
 a buffer beside its clock pins, fed from the register tree at a tap chosen for
@@ -206,11 +222,8 @@ that macro, so that its clock pins lead the registers' mean arrival by 0.5 to
 then further out, because the corner macros lie where the tree arrives late.
 The lead meets most SRAM input hold and leaves the rest to delay cells.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``. Their test
-enable opens them in scan shift.
-
 The port budgets count from the mean clock arrival at the registers, so the
-insertion delay of about 2.2 ns at the slow corner does not consume them. A
+insertion delay of about 1.7 ns at the slow corner does not consume them. A
 port register is placed next to its pins, and the skew between port registers
 and the mean is held to 2% of the period.
 
