@@ -14,14 +14,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # before the registers'. That lead is lost from every enable path. Each bank is
 # split by location into groups no larger than a tree leaf, and each group gets
 # its own copy of the gate at its centre, so that the gate takes a leaf's place
-# in the tree. A group holds at most four registers, which a drive-1 gate
-# clocks within the clock slew limit of 150 ps at typical.
+# in the tree. A group holds at most four registers within a tree cluster's
+# diameter, which a drive-1 gate clocks within the clock slew limit of 150 ps
+# at typical.
 proc split_group {sinks} {
-  if {[llength $sinks] <= $::gate_group_size} {
-    return [list $sinks]
-  }
   set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
   set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+  set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $::gate_group_size && $span <= $::cts_cluster_diameter * $::dbu)} {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {([llength $sorted] + 1) / 2}]

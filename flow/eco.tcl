@@ -112,8 +112,9 @@ for {set round 0} {1} {incr round} {
   }
 
   # Fixes
+  # Antennas are left to the rounds after detailed routing, because a diode
+  # placed here has no global route for the repair's estimates.
   global_route -start_incremental
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
   repair_design -slew_margin 20 -cap_margin 20
   split_fanout
   repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -verbose
