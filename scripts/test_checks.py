@@ -102,3 +102,49 @@ def test_missing_input_cannot_run(tmp_path, script, arguments):
     status, output = run_check(script, *arguments, "--work", str(tmp_path))
     assert status == 2, output
     assert "cannot run" in output
+
+
+# ---------------------------------------------------------------------------
+# Revision identity, on a small layout and edited copies of it
+# ---------------------------------------------------------------------------
+@pytest.fixture(scope="module")
+def identity_databases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("revision_identity")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+                             os.path.join(CASES, "revision_identity", "build.tcl")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300,
+                            env=dict(os.environ, REVISION_IDENTITY_DIR=str(folder)))
+    assert result.returncode == 0 and (folder / "grid_cut.odb").is_file(), result.stdout + result.stderr
+    return folder
+
+
+def test_revision_identity_passes_unchanged_copy(identity_databases):
+    status, output = run_check("revision_identity.py", str(identity_databases / "reference.odb"),
+                               str(identity_databases / "unchanged.odb"))
+    assert status == 0, output
+    assert "pins, SRAM places and power grid are identical" in output
+
+
+@pytest.mark.parametrize("edited, message", [
+    ("pin_moved.odb", "FAIL  pins  core_clk: 1 shapes only in the first, 1 only in the second"),
+    ("sram_flipped.odb", "FAIL  SRAM  u_dynamic_1.u_macro: RM_IHPSG13_2P_256x32_c2_bm_bist R0 at (59.200, 200.000) "
+                         "against RM_IHPSG13_2P_256x32_c2_bm_bist MX at (59.200, 200.000)"),
+    ("grid_cut.odb", "FAIL  grid  VDD: 1 shapes only in the first, 0 only in the second"),
+])
+def test_revision_identity_fails_edited_copy(identity_databases, edited, message):
+    status, output = run_check("revision_identity.py", str(identity_databases / "reference.odb"),
+                               str(identity_databases / edited))
+    assert status == 1, output
+    assert message in output
+    assert "1 entry differs" in output
+
+
+@pytest.mark.parametrize("second, message", [
+    ("no_grid.odb", "holds no power grid shapes"),
+    ("no_such_database.odb", "no database"),
+])
+def test_revision_identity_cannot_compare(identity_databases, second, message):
+    status, output = run_check("revision_identity.py", str(identity_databases / "reference.odb"),
+                               str(identity_databases / second))
+    assert status == 2, output
+    assert "cannot run" in output and message in output
