@@ -12,7 +12,22 @@ FLOW_DIR    := build/$(REVISION)
 THREADS     := 8
 PLACED      := $(FLOW_DIR)/detail_place/detail_place.odb
 
-RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# Final revision
+# It is synthesized from the patched copy in build/final/src, and its floorplan
+# and placement start from the base revision's final database. With
+# FINAL_DESIGN=design.json it is built from the base RTL instead, which must
+# give back the base layout. It runs at 4 threads beside the base's runs.
+ifeq ($(REVISION),final)
+FINAL_DESIGN   ?= build/final/src/design.json
+BASE_FINAL     := build/base/final/6_final.odb
+THREADS        := 4
+FLOORPLAN_STEP := final_floorplan
+PLACE_STEP     := final_place
+export BASE_DB := $(BASE_FINAL)
+endif
+
+DESIGN_JSON := $(if $(filter final,$(REVISION)),$(FINAL_DESIGN),design.json)
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')))
 
 .PHONY: all FORCE
 all: place
@@ -31,14 +46,15 @@ endef
 
 FLOW_SETTINGS = flow/settings.tcl flow/session.tcl constraints/func.sdc
 
-# $(call stage,NAME,UPSTREAM): flow/NAME.tcl turns UPSTREAM into NAME/NAME.odb
+# $(call stage,NAME,UPSTREAM[,SCRIPT]): flow/NAME.tcl, or flow/SCRIPT.tcl if
+# given, turns UPSTREAM into NAME/NAME.odb
 define stage
-$(FLOW_DIR)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/$(1)/inputs.sha: $(2) flow/$(or $(3),$(1)).tcl $(FLOW_SETTINGS) FORCE
 	$$(hash_inputs)
 
 $(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha
 	cd $(PROJECT_DIR) && FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit \
-	  flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/$(1)/$(1).log
+	  flow/$(or $(3),$(1)).tcl 2>&1 | tee $(FLOW_DIR)/$(1)/$(1).log
 
 .PHONY: $(1)
 $(1): $(FLOW_DIR)/$(1)/$(1).odb
@@ -51,11 +67,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        PROJECT_DIR=$(PROJECT_DIR) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(THREADS)
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/rohc_gse/base
 
-$(FLOW_DIR)/synth/inputs.sha: $(RTL_FILES) flow/config.mk constraints/func.sdc FORCE
+$(FLOW_DIR)/synth/inputs.sha: $(FINAL_DESIGN) $(RTL_FILES) flow/config.mk constraints/func.sdc FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/synth/rohc_gse.odb: $(FLOW_DIR)/synth/inputs.sha
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	rm -rf $(FLOW_DIR)/orfs
 	$(ORFS) synth 2>&1 | tee $(FLOW_DIR)/synth/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth/rohc_gse.v
@@ -66,10 +82,10 @@ $(FLOW_DIR)/synth/rohc_gse.odb: $(FLOW_DIR)/synth/inputs.sha
 synth: $(FLOW_DIR)/synth/rohc_gse.odb
 
 # Own stages, in flow order
-$(eval $(call stage,floorplan,$(FLOW_DIR)/synth/rohc_gse.odb))
+$(eval $(call stage,floorplan,$(FLOW_DIR)/synth/rohc_gse.odb $(BASE_FINAL),$(FLOORPLAN_STEP)))
 $(eval $(call stage,scan_replace,$(FLOW_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_replace/scan_replace.odb))
-$(eval $(call stage,global_place,$(FLOW_DIR)/power_grid/power_grid.odb))
+$(eval $(call stage,global_place,$(FLOW_DIR)/power_grid/power_grid.odb $(BASE_FINAL),$(PLACE_STEP)))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/global_place.odb))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/scan_stitch/scan_stitch.odb))
 $(eval $(call stage,clock_tree,$(PLACED)))
@@ -80,6 +96,12 @@ $(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb flow/extract.t
 .PHONY: place route
 place: detail_place
 route: detail_route
+
+# The base revision's final database, built only when it is missing
+ifeq ($(REVISION),final)
+$(BASE_FINAL):
+	$(MAKE) --no-print-directory REVISION=base final
+endif
 
 # Final database, DEF and GDS
 # The ECO stage stands between routing and the final database only while the
@@ -162,15 +184,32 @@ OWN_DIR     := $(SIGNOFF_DIR)/own
 SIGNOFF_SPEF = --spef slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
                --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
+SIGNOFF_CONFIG = $(if $(filter final,$(REVISION)),signoff/rohc_gse_final.toml,signoff/rohc_gse.toml -D revision=$(REVISION))
+
+# Without REVISION both revisions are signed off, base first, because the final
+# revision starts from the base's final database. The identity script then
+# compares their pins, SRAM places and power grid.
 .PHONY: signoff
+ifeq ($(origin REVISION),file)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base signoff || status=1; \
+	{ $(MAKE) --no-print-directory REVISION=final final-src && \
+	  $(MAKE) --no-print-directory REVISION=final signoff; } || status=1; \
+	mkdir -p build/signoff_full; \
+	scripts/revision_identity.py build/base/final/6_final.odb build/final/final/6_final.odb \
+	  2>&1 | tee build/signoff_full/revision_identity.log || status=1; \
+	exit $$status
+else
 signoff: $(FLOW_DIR)/final/6_final.gds
 	status=0; \
-	signoff run signoff/rohc_gse.toml -D revision=$(REVISION) -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) --out $(SIGNOFF_DIR) || status=1; \
 	scripts/scan_shift.py $(FINAL) --work $(OWN_DIR)/scan_shift || status=1; \
-	scripts/reset_xcheck.py --netlist $(FLOW_DIR)/final/6_final.v --work $(OWN_DIR)/reset_xcheck || status=1; \
+	scripts/reset_xcheck.py --design $(DESIGN_JSON) --netlist $(FLOW_DIR)/final/6_final.v --work $(OWN_DIR)/reset_xcheck || status=1; \
 	scripts/clock_report.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/clock_report || status=1; \
 	scripts/sram_pins.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/sram_pins || status=1; \
 	exit $$status
+endif
 
 # ---------------------------------------------------------------------------
 # Function checks
