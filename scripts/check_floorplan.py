@@ -525,25 +525,26 @@ def main():
     return 0
 
 
-def run():
+def run(name="check_floorplan", function=main, script=__file__):
+    """Runs function in OpenROAD's Python: 1 for a failed target, 2 when it cannot run."""
     global odb
     try:
         import odb
     except ImportError:
         openroad = shutil.which("openroad")
         if openroad is None:
-            print("check_floorplan: openroad is not installed", file=sys.stderr)
+            print(f"{name}: openroad is not installed", file=sys.stderr)
             sys.exit(2)
-        os.execv(openroad, [openroad, "-python", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
+        os.execv(openroad, [openroad, "-python", "-no_splash", os.path.abspath(script)] + sys.argv[1:])
     try:
-        status = main()
+        status = function()
     except CannotRun as error:
-        print(f"check_floorplan: cannot run: {error}", file=sys.stderr)
+        print(f"{name}: cannot run: {error}", file=sys.stderr)
         status = 2
     except SystemExit as error:
         status = error.code if isinstance(error.code, int) else 2
     except Exception as error:
-        print(f"check_floorplan: cannot run: {type(error).__name__}: {error}", file=sys.stderr)
+        print(f"{name}: cannot run: {type(error).__name__}: {error}", file=sys.stderr)
         status = 2
     sys.stdout.flush()
     sys.stderr.flush()

@@ -6,20 +6,21 @@
 
 import argparse
 import os
-import shutil
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan
+from check_floorplan import CannotRun
+
 EXAMPLES = 10
-
-
-class CannotRun(Exception):
-    pass
 
 
 # ---------------------------------------------------------------------------
 # Frozen layout of one database
 # ---------------------------------------------------------------------------
 def frozen_layout(path):
+    import odb
+
     if not os.path.isfile(path):
         raise CannotRun(f"no database {path}")
     database = odb.read_db(odb.dbDatabase.create(), path)
@@ -132,31 +133,5 @@ def main():
     return 0
 
 
-def run():
-    global odb
-    try:
-        import odb
-    except ImportError:
-        openroad = shutil.which("openroad")
-        if openroad is None:
-            print("revision_identity: cannot run: openroad is not installed", file=sys.stderr)
-            sys.exit(2)
-        os.execv(openroad, [openroad, "-python", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:])
-    try:
-        status = main()
-    except CannotRun as error:
-        print(f"revision_identity: cannot run: {error}", file=sys.stderr)
-        status = 2
-    except SystemExit as error:
-        status = error.code if isinstance(error.code, int) else 2
-    except Exception as error:
-        print(f"revision_identity: cannot run: {type(error).__name__}: {error}", file=sys.stderr)
-        status = 2
-    sys.stdout.flush()
-    sys.stderr.flush()
-    # OpenROAD's interpreter turns every sys.exit into status 1, so leave directly.
-    os._exit(status)
-
-
 if __name__ == "__main__":
-    run()
+    check_floorplan.run("revision_identity", main, __file__)

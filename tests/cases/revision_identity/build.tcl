@@ -25,12 +25,9 @@ place_macro -macro_name u_fragment_0.u_macro -location {1000.0 200.0} -orientati
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
 write_db $out_dir/no_grid.odb
 
-# Grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$}
+# Grid of rails and TopMetal1 stripes, whose stripes are the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD} -power
+add_global_connection -net VSS -pin_pattern {^VSS} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
