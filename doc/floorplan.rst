@@ -260,3 +260,70 @@ The figures rest on the SRAMs' Liberty and LEF views, which give the read and
 setup times at each corner, and global route estimates its wires, so these
 figures are estimates. The routed and extracted figures are in the run
 record.
+
+11. Final revision
+==================
+
+The final revision is laid out in the base revision's floorplan, which is
+frozen. Its flow starts from the base revision's final database
+(``build/base/final/6_final.odb``) and keeps the items listed below.
+
+================================  ======================================  ==================================
+Item                              Kept by                                 Compared by
+================================  ======================================  ==================================
+die, core, rows and tracks        copy from the base database             sign-off, ``[frozen]`` outline
+signal pins (name, layer, shape)  copy from the base database             sign-off, ``[frozen]`` ports, pins
+                                                                          and pin order; identity script
+SRAM places and orientations      copy from the base database             identity script
+power grid and supply pins        base grid script on the same rows and   identity script
+                                  macros
+constraints and limits            the same SDC files and limits file      sign-off configuration
+================================  ======================================  ==================================
+
+The final floorplan script runs the base floorplan script on the new netlist
+first, so that synthesis buffers, tie cells and keep-outs are treated alike,
+and then replaces the outline, rows, tracks, pins and SRAM places with those
+of the base database. It stops when a macro or a signal port of either
+revision is missing from the other. The identity script
+(``scripts/revision_identity.py``) compares every pin shape, every SRAM's
+master, place and orientation, and every shape of the supply nets of two
+final databases, and ``make signoff`` runs it on both revisions.
+
+Global placement is anchored to the base, following "Analytical Placement and
+Flow-Based Spreading with Heterogeneous Cells", part 2, which ties each cell
+to its earlier place with a two-pin net to a fixed anchor (after Darav et
+al., "Multi-Commodity Flow-Based Spreading in a Commercial Analytic Placer",
+FPGA 2019). Registers, clock gates and cells named in the RTL keep their names
+through flat synthesis, so they are matched to the base by name. They are
+held at their base places, which is the strong end of that method, while the
+placer solves the rest quadratically around them and spreads it. They are
+then released for scan stitching and legalization. The placer's
+density-driven spreading stands in for flow-based spreading. Synthesis
+numbers the combinational cells anew and tie cells carry a numbered suffix,
+so these are placed afresh. The stage writes how far the matched cells and
+the numbered cells lie from their base places to
+``global_place/displacement.rpt``. Scan replacement, the power grid, scan
+stitching, detailed placement, clock tree, routing and ECO are the base's own
+stages.
+
+The final revision must stay at or below 56% utilization, overall and in
+each region of section 3. The clock report of its sign-off run measures this
+on the final database.
+
+The flow was tried with the base RTL in place of the final revision's, which
+must give back the base layout. The figures of that run ("final trial" in the
+run table) are listed below against the base's run "freeze base". Distances
+are from the base's final database, after global placement.
+
+==========================================  ================  ================
+Figure                                      freeze base       final trial
+==========================================  ================  ================
+pins, SRAM places, power grid               --                identical
+registers and gates moved, mean / maximum   --                0.00 / 0.24 um
+numbered cells moved, mean / 95th pct.      --                17.7 / 51.4 um
+placed setup WNS (ns)                       +0.401            +0.179
+global route setup WNS (ns)                 -0.083            -0.334
+overflow (gcell edges)                      0                 0
+utilization at global route, overall        51.6%             51.5%
+central column                              55.4%             55.3%
+==========================================  ================  ================

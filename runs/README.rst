@@ -20,6 +20,7 @@ density 0.50   placement       +0.273     0.000      -0.53       --          -- 
 outline 51.5   placement       -0.629     -1.97      -0.59       --          --     44.1%
 routed base    ECO, GDS        -0.62      -9.76      +0.068      0           1      55.5%
 freeze base    ECO, GDS        -1.565     -41.27     +0.044      0           0      51.9%
+final trial    global route    -0.334     -5.945     -0.63       0           --     51.5%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 For the unrouted runs WNS and TNS are taken at global route and hold at
