@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 70 "[llength $anchored] cells anchored at their base places, $fresh placed afresh"
+if {![llength $anchored]} {
+  utl::error FLW 72 "no cell of the new netlist matches the base revision by name"
+}
 
 # ---------------------------------------------------------------------------
 # Placement
