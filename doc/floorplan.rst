@@ -311,7 +311,8 @@ each region of section 3. The clock report of its sign-off run measures this
 on the final database.
 
 The flow was tried with the base RTL in place of the final revision's, which
-must give back the base layout. The figures of that run ("final trial" in the
+must give back the base layout, and was taken through routing and ECO without
+sign-off. The figures of that run ("final trial" in the
 run table) are listed below against the base's run "freeze base". Distances
 are from the base's final database, after global placement.
 
@@ -326,4 +327,6 @@ global route setup WNS (ns)                 -0.083            -0.334
 overflow (gcell edges)                      0                 0
 utilization at global route, overall        51.6%             51.5%
 central column                              55.4%             55.3%
+utilization of the final database           51.9%             51.7%
+central column                              55.6%             55.6%
 ==========================================  ================  ================

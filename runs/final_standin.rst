@@ -4,15 +4,18 @@ Run: final trial, the final flow with the base RTL as stand-in
 
 The final revision's flow was run before its RTL existed, with the base RTL in
 its place, so that it had to give back the base layout. The command was
-``make REVISION=final FINAL_DESIGN=design.json global_route`` at 4 threads,
+``make REVISION=final FINAL_DESIGN=design.json final`` at 4 threads,
 starting from the final database of the run "freeze base". Synthesis gave the
-base netlist again, equal to it but for the source paths in its attributes.
+base netlist again, equal to it but for the source paths in its attributes. The
+flow scripts were those of the commit that added the flow. The placement
+script gained only a stop for a netlist with no matching cell after the run.
 
 1. Frozen layout
 ================
 
-The identity script found the pins, SRAM places and power grid of the placed
-and of the globally routed database equal to the base's final database::
+The identity script found the pins, SRAM places and power grid of the placed,
+the globally routed and the final database equal to the base's final
+database::
 
     pass  pins  208 ports with 375 shapes equal
     pass  SRAM  10 macros equal
@@ -20,8 +23,9 @@ and of the globally routed database equal to the base's final database::
     revision_identity: pins, SRAM places and power grid are identical
 
 The sign-off's ``[frozen]`` check, run with ``--only frozen`` on a copy of the
-final configuration that pointed at the power-grid database, passed ports,
-pins, pin order and outline with 0 changes.
+final configuration that read the base's ``design.json``, passed ports, pins,
+pin order and outline with 0 changes on the final database. It passed the
+same way on the power-grid database.
 
 2. Anchors
 ==========
@@ -81,5 +85,28 @@ the 0.25 ns. This was not analysed further. The central column stands at
 55.3% with the base netlist, which leaves less than one point for the
 revision's growth in that region.
 
-Sign-off was not run, and detailed routing, ECO and the final database of
-this run are recorded below only if they finished.
+4. Routing and ECO
+==================
+
+Detailed routing ended with 0 router violations and 9 antenna nets, and the
+ECO stage ended with 0 violations and 0 antenna nets after two antenna rounds.
+The final database holds 118,413 instances. The flow's own figures on its own
+extraction are listed below. Both runs met setup there, and the base then
+missed by 1.565 ns in sign-off, so these figures say little about sign-off.
+
+==============================  ============  ============
+Figure (ECO stage)              freeze base   final trial
+==============================  ============  ============
+setup WNS before repair (ns)    -0.412        -0.770
+setup WNS (ns)                  +0.069        +0.072
+hold WNS (ns)                   +0.080        +0.080
+utilization, final database     51.9%         51.7%
+central column                  55.6%         55.6%
+==============================  ============  ============
+
+In the final database the registers lie 0.12 um on average and 46 um at
+most from their base places, and the numbered cells 17.9 um on average and
+51.4 um at the 95th percentile, from the outside session.
+
+Neither the GDS nor the sign-off run was made on this database, so its
+timing at sign-off, DRC and LVS are not known.
