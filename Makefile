@@ -44,7 +44,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-FLOW_SETTINGS = flow/settings.tcl flow/session.tcl constraints/func.sdc
+FLOW_SETTINGS = flow/settings.tcl flow/session.tcl flow/clock_skew.tcl flow/extract.tcl constraints/func.sdc
 
 # $(call stage,NAME,UPSTREAM[,SCRIPT]): flow/NAME.tcl, or flow/SCRIPT.tcl if
 # given, turns UPSTREAM into NAME/NAME.odb
@@ -88,10 +88,11 @@ $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_replace/scan_replace.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid/power_grid.odb $(BASE_FINAL),$(PLACE_STEP)))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/global_place.odb))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/scan_stitch/scan_stitch.odb))
-$(eval $(call stage,clock_tree,$(PLACED)))
+$(eval $(call stage,clock_gates,$(PLACED)))
+$(eval $(call stage,clock_tree,$(FLOW_DIR)/clock_gates/clock_gates.odb))
 $(eval $(call stage,global_route,$(FLOW_DIR)/clock_tree/clock_tree.odb))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route/global_route.odb))
-$(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb flow/extract.tcl))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb))
 
 .PHONY: place route
 place: detail_place
@@ -133,16 +134,25 @@ HANDOFF := $(FLOW_DIR)/handoff
 
 $(HANDOFF)/rohc_gse.spef: $(FINAL) flow/extract.tcl
 	mkdir -p $(HANDOFF)
-	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl
+	EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$@ openroad -threads $(THREADS) -no_init -no_splash -exit flow/extract.tcl \
+	  2>&1 | tee $(HANDOFF)/extract.log
 
-$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl constraints/func.sdc
-	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* openroad -no_init -no_splash -exit flow/handoff.tcl
+# Each corner's model is written in a session that has loaded only that corner.
+$(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl flow/session.tcl constraints/func.sdc
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$*.log
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
 	cp $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse.gds
 	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
 	ls -l $(HANDOFF)
+
+# Every view read back by its own tool and compared with the others. The views
+# are not rebuilt here, so that the check never starts the flow.
+.PHONY: handoff-check
+handoff-check:
+	scripts/handoff_check.py --revision $(REVISION) --work build/checks/handoff/$(REVISION)
 
 # Layout picture
 $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
@@ -152,6 +162,37 @@ $(FLOW_DIR)/detail_place/placed.png: $(PLACED) flow/picture.py
 
 .PHONY: picture
 picture: $(FLOW_DIR)/detail_place/placed.png
+
+# ---------------------------------------------------------------------------
+# Final revision sources
+# ---------------------------------------------------------------------------
+# The frozen RTL, bench and vectors are copied and every eco/*.patch is
+# applied in name order. Patches are applied without fuzz, so a reject or a
+# hunk that needs fuzz fails the target. The copy's design.json points into
+# the copy, so that the final synthesis and sign-off read the patched files.
+FINAL_SRC   := build/final/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FROZEN_SRC  := design.json $(shell find rtl tb tests/cases -type f 2>/dev/null)
+
+$(FINAL_SRC)/design.json: $(FROZEN_SRC) $(ECO_PATCHES)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)/tests
+	cp -r rtl tb design.json $(FINAL_SRC)/
+	cp -r tests/cases $(FINAL_SRC)/tests/
+	for eco in $(ECO_PATCHES); do \
+	  echo "applying $$eco"; \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(FINAL_SRC) < $$eco || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  path, root = sys.argv[1:]; \
+	  design = json.load(open(path)); \
+	  design["files"] = [root + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [root + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [root + "/" + name for name in design["bench"]["data"]]; \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $@ $(FINAL_SRC)
+
+.PHONY: final-src
+final-src: $(FINAL_SRC)/design.json
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -214,13 +255,17 @@ endif
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench model ci-signoff ci
+.PHONY: cases bench bench-frag2 model ci-signoff ci
 
 cases:
 	python3 model/gen_cases.py
 
 bench:
 	bash scripts/run_bench.sh
+
+# The RTL is built with 2 fragment IDs, the smallest size that the design accepts.
+bench-frag2:
+	bash scripts/run_bench.sh --frag-ids 2 workload frag_short bulk_order
 
 # The Murphi models run for about six minutes, so they stay outside CI.
 model:

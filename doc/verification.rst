@@ -38,7 +38,8 @@ Unit                   Function
 ``scripts/run_bench.sh`` builds the testbench in ``build/bench`` from the
 files of ``design.json``, the kit's SRAM models (with ``FUNCTIONAL``) and a
 behavioural model of ``sg13g2_slgcp_1`` in ``tb/sim``, and then runs every
-``+test`` entry of ``design.json``. It exits non-zero when a run fails.
+``+test`` entry of ``design.json``, or the runs named on its command line. It
+exits non-zero when a run fails.
 
 2. Checks
 =========
@@ -110,6 +111,13 @@ Full-rate beats           a beat marked full rate is accepted in the first
 Access in core reset      completes within 4 wait states with
                           ``apb_pslverr`` set
 Throughput                flag bit 0: at least 4.0 bytes a cycle
+Long fields               flag bit 2: ``s_axis_tready`` low only after an
+                          ingress pause of 25 cycles or more, once for each
+                          such pause; low from the 108th beat after the pause,
+                          high again 13 cycles after the last beat of the
+                          field in progress, and low for ceil(*F*/4) - *G* - 52
+                          cycles, with *F* the padding bytes of that field and
+                          *G* the pause
 Watchdog                  an ingress beat, a GSE packet other than padding or
                           an APB access at least every 20,000 cycles plus the
                           longest idle count of the vectors
@@ -186,6 +194,82 @@ included. It is printed as ``FIGURE rtp48_bytes_per_cycle``. Because a beat
 holds at most 4 bytes, the figure reaches 4.000 only when ``s_axis_tready``
 never falls between those beats.
 
+4.1 Runs with 7,264-byte fields
+-------------------------------
+
+Two more runs request 7,264-byte fields at the egress rate, the longest data
+field of a DVB-S2 normal frame. Their cases are not in ``design.json``,
+because the sign-off bench takes twelve runs at most, so they are run by name:
+
+.. code-block:: sh
+
+   scripts/run_bench.sh long_field long_field_gap
+
+Both send 3,300 back-to-back 48-byte RTP packets of one flow, seven fields of
+traffic, with the long-field checks of section 2. In ``long_field_gap`` the
+ingress pauses three times: for 24 cycles in field 2, which must not close
+it, for 64 cycles in field 3 and for 25 cycles in field 6. Each run prints the
+figures below.
+
+====================================  =========================================
+Figure                                Meaning
+====================================  =========================================
+``long_field_bytes_per_cycle``        ingress bytes accepted after the first
+                                      field's last beat, divided by the cycles
+                                      in which ``s_axis_tvalid`` was high
+``long_field_later_stall_cycles``     longest run of ``s_axis_tready`` low
+                                      with ``s_axis_tvalid`` high, starting
+                                      after the first field
+``long_field_stall_cycles``           the same over the whole run
+====================================  =========================================
+
+Each run of ``s_axis_tready`` low is also printed with its start cycle, field,
+pause and padding bytes. The results of ``scripts/run_bench.sh long_field
+long_field_gap`` are given below.
+
+==================  ======  =========  ===============================================
+Run                 Result  Rate       ``s_axis_tready`` low
+==================  ======  =========  ===============================================
+``long_field``      pass    4.000      never; first field accepted at cycle 34, first
+                                       ingress beat at cycle 364
+``long_field_gap``  pass    3.763      649 cycles from cycle 16,160 in field 3 (64-cycle
+                                       pause, 3,060 padding bytes); 1,472 cycles from
+                                       cycle 30,034 in field 6 (25-cycle pause, 6,194
+                                       padding bytes); none after the 24-cycle pause
+==================  ======  =========  ===============================================
+
+The rate of ``long_field_gap`` is below 4.0 only because of those two runs.
+A start-up in which the first PDU arrives after the 1,024-cycle hold of an
+empty field is not covered by any run. ``scripts/test_checks.py`` builds the
+testbench with a packer hold of 40 cycles and requires ``long_field_gap`` to
+fail, so that the long-field checks are seen to reject a wrong design.
+
+4.2 Runs at 2 fragment IDs
+--------------------------
+
+``FRAG_IDS`` is a localparam of ``rohc_gse_pkg``, which neither a Verilator
+``-G`` option nor a define can reach, and the sign-off bench overrides no
+parameter. ``make bench-frag2`` therefore runs ``scripts/run_bench.sh
+--frag-ids 2``, which compiles a copy of the package with ``FRAG_IDS`` set to
+2 in place of the original and runs each case from a copy whose
+``config.hex`` expects 2 IDs. The RTL files are not changed. The runs and
+their results are given below.
+
+==============  ======  ==============================================================
+Run             Result  Notes
+==============  ======  ==============================================================
+``workload``    pass    4.000 bytes a cycle, no PDU split
+``frag_short``  pass    211 PDUs, both IDs used
+``bulk_order``  pass    182 PDUs, only ID 0 used, because the one flow resumes its own
+                        rest first
+==============  ======  ==============================================================
+
+The same bench built at 4 IDs fails the 2-ID ``frag_short`` case at its second
+field (a start fragment with ID 2 where the fill policy gives ID 0), so the
+runs do depend on the ID count. ``mixed``, ``reset_core`` and ``reset_both``
+also passed once at 2 IDs by hand, but are not part of the target. A build
+at 3 IDs was not run.
+
 5. Readings of the specification
 ================================
 
@@ -228,9 +312,10 @@ The following points were decided where the documents leave a choice.
 6. Limits
 =========
 
-The testbench cannot set ``FRAG_IDS``, so every run uses the value of the RTL
-package and checks the fragment IDs against line 5 of ``config.hex``. The
-behaviour at 2 IDs is covered only by the reference model. Each run holds one
+The testbench cannot set ``FRAG_IDS``, so every sign-off run uses the value
+of the RTL package and checks the fragment IDs against line 5 of
+``config.hex``. The runs at 2 IDs of section 4.1 stay outside the sign-off
+bench, so they have no gate-level, coverage or mutant runs. Each run holds one
 reset, so the requirement to reset in every cycle of an APB transfer and at
 every word of a field is met only at the positions that the three reset cases
 choose. The ROHC headers are compared byte for byte with the model and not
@@ -382,3 +467,289 @@ Run         Result       Notes
 ``both``    pass         before the assertions were held off until the first
                          reset, they fired on the random start state
 ==========  ===========  ========================================================
+
+8. Hand-off view check
+======================
+
+``scripts/handoff_check.py`` (``make handoff-check``) reads the hand-off views
+back with their own tools, as the integration notes describe in their section
+6.2. Its tests in ``scripts/test_checks.py`` build a small abstract and GDS
+and require status 0 for matching pins, status 1 when one pin of the GDS lies
+1 um from its abstract shape, and status 2 for a missing folder. The other
+mismatches were seen once by hand on copies of the base views, each with
+status 1:
+
+=========================================  ==================================================
+Bad input                                  Lines that failed
+=========================================  ==================================================
+slow model renamed as the fast one         fast corner conditions, and clock to
+                                           ``m_axis_tvalid`` (2.336 ns at both corners)
+fast model written with both corners       fast corner conditions (1.08 V, 125 C), and clock
+loaded (``write_timing_model -scene``)     to ``m_axis_tvalid`` (2.340 ns at fast)
+one abstract pin moved by 1 um             Metal4 pin shapes, and the label of
+                                           ``apb_paddr[0]``
+SDC naming a port that does not exist      SDC read with 1 warning (STA-0366)
+SPEF without its first net                 1 loaded net without parasitics (``_41854_/Y``)
+=========================================  ==================================================
+
+9. Open weaknesses
+==================
+
+Every weakness found so far is listed below, with where it was seen and its
+state. The sign-off misses also stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Weakness
+     - Seen in
+     - State
+   * - Setup at slow misses by 1.565 ns on 135 endpoints (packer clock-gate
+       enables behind drive-1 repair buffers on long wires)
+     - sign-off, run record "base in the freeze outline"
+     - open, pending
+   * - 9 slew and 48 load misses at slow, and 99 ports meet logic without a
+       buffer
+     - sign-off
+     - open, pending
+   * - Clock slew of 4 clock pins up to 182.5 ps against 150 ps
+     - sign-off
+     - open, pending
+   * - Register skew 0.489 ns at slow and 0.303 ns at fast against 150 ps
+     - ``clock_report``
+     - open, pending
+   * - Routed utilization 51.9% against 51.5%, because the routed netlist
+       holds 0.8% more cell area than the netlist that sized the outline
+     - run record "base in the freeze outline"
+     - open
+   * - The final revision is not built. The profile part of S3, its views and
+       the comparison of pins and SRAM placement between the revisions are
+       missing
+     - design review S3
+     - open
+   * - A ``TS_STRIDE`` write between a packet's context read and its encode
+       (D2) is covered only by the context-loop model
+     - design review D2
+     - bench window not reached
+   * - Throughput is stated and tested only for fields of up to 1,000 bytes
+       (D4)
+     - design review D4
+     - open, limit stated
+   * - 2 fragment IDs are run in three cases outside the sign-off bench, 3 IDs
+       not at all, and no netlist at 2 IDs has been built
+     - section 4.1
+     - open
+   * - The top-level runs hold one reset each. The reset sweep covers every
+       cycle of an APB transfer, but the words of one 97-byte field only
+     - sections 6 and 7
+     - open
+   * - ROHC headers are compared byte for byte with the model and not decoded
+       by the testbench
+     - section 6
+     - open
+   * - The APB master drives 1 ns after the ``apb_clk`` edge, so no
+       simulation exercises input hold on the APB side
+     - section 6
+     - open, simulator limit
+   * - The lowest free fragment ID is checked only in settled fields, and the
+       padding hold with 4 cycles below and 12 above
+     - section 5
+     - open, reading of the specification
+   * - The hand-off SPEF is one nominal extraction, and both timing models are
+       built on it, while the sign-off timing extracts at maximum and minimum
+       RC
+     - hand-off views
+     - open
+   * - The timing models hold no OCV derating, no power data, and ``VDD`` and
+       ``VSS`` as plain inputs without ``pg_pin``
+     - hand-off views
+     - open, model writer
+   * - The hand-off SDC holds the functional mode only, and its port delays
+       refer to register clock pins of the netlist
+     - hand-off views
+     - open
+   * - Not read back: abstract obstructions against the GDS, the models path by
+       path against the flat timing, the SPEF at the fast corner
+     - section 8
+     - open
+   * - The Liberty, SPEF and SDC mismatches of the view check were seen
+       failing only by hand on copies of the real views, not in a test
+     - section 8
+     - open
+   * - ``make handoff`` depends on the whole flow, so views from an existing
+       final database need ``make -o FLOW_DIR/final/6_final.odb -o
+       FLOW_DIR/final/6_final.gds handoff``
+     - hand-off views
+     - open
+   * - Standalone OpenSTA crashes on ``get_property`` of an arrival at a pin
+       of the model's instance, so the view check reads path objects instead
+     - section 8
+     - tool fault, worked around
+   * - Figures that involve the SRAMs rest on the kit's Liberty and LEF
+       abstracts and are estimates to that extent
+     - integration notes, section 6.4
+     - stated
+   * - Final revision: a ``TS_STRIDE`` write between an IP/UDP packet's
+       context read and its encode (IR with the SN read) is in no run
+     - section 10.4
+     - open, model has no such outcome
+   * - Final revision: link loss is decoded only in the model's tests
+     - section 10.4
+     - open
+   * - Final revision: ``frag_short``, ``bulk_order``, ``malformed`` and
+       ``stride_write`` must run as an extra bench of the final sign-off
+       configuration, which does not count them at a release
+     - section 10.2
+     - open
+   * - Final revision: ``apb_rst_n`` during a ``PROFILE7`` write is swept at
+       one ``core_clk`` phase, and ``core_rst_n`` during it not at all
+     - section 10.1
+     - open
+   * - ``eco/20_ip_udp_bench.patch`` is a diff against the base ``tb/`` and
+       ``design.json``; a later change to either needs the patch made again
+     - section 10.1
+     - open
+
+10. Final revision testbench
+============================
+
+10.1 Changes
+------------
+
+The testbench of the final revision is the base testbench with the patch
+``eco/20_ip_udp_bench.patch``, which ``make final-src`` applies after the RTL
+patch. It was written from the specification, section 6.9, the interface
+specification, section 5.1, and the reference model, without reference to the
+RTL patch. The top-level testbench itself is not changed, because the IP/UDP
+formats reach it only as PDU bytes, which it compares with ``expect.hex``. The
+patch changes the following.
+
+* The run list of ``design.json``, given in section 10.2.
+* The reset sweep expects ``ID`` to read 0x52470002 and keeps ``PROFILE7``
+  in its register model, between ``TS_STRIDE1`` and ``TS_STRIDE2``. It is
+  written with 0xC3A55A3C at every configuration, so every core reset must
+  clear it and every APB reset must leave it. ``apb_rst_n`` is also asserted
+  in every ``apb_clk`` cycle of a ``PROFILE7`` write, at one ``core_clk``
+  phase (0.6), and the register must then hold its old or its new value.
+  Flows 224 to 255 carry no traffic in the sweep, so the write changes no
+  context.
+
+10.2 Runs
+---------
+
+The sign-off bench takes twelve runs at most, so the final revision keeps
+four base runs whose units the profile change reaches and moves four to
+another bench. The runs are listed below.
+
+======================  =========================================================
+Run                     Purpose
+======================  =========================================================
+``workload_ipudp``      throughput over RTP and IP/UDP 48-byte packets back to
+                        back; prints ``FIGURE rtp48_bytes_per_cycle``
+``mixed``               base run
+``voice_pt``            base run; full-rate context loop with static reads
+``static_rewrite``      base run; static writes racing a packet
+``apb_traffic``         base run; register file during traffic
+``ipudp_alone``         profile registers from reset, IP/UDP type rows and
+                        W-LSB selection, candidate rules, full-rate IP/UDP
+``ipudp_mixed``         both profiles and pass-through together, stride and
+                        static writes with IP/UDP flows
+``profile_write``       profile bit flipped at 29 offsets around a packet in
+                        both directions (D10), multi-flow writes in traffic
+``ipudp_loss``          upstream losses as IP-ID steps, drops and uncompressed
+                        packets that do not step the generated SN (D11)
+``reset_core_ipudp``    as ``reset_core`` with IP/UDP flows; ``PROFILE`` read 0
+                        after the reset
+``reset_apb_ipudp``     as ``reset_apb`` with IP/UDP flows; ``PROFILE`` kept
+``reset_both_ipudp``    as ``reset_both`` with IP/UDP flows
+======================  =========================================================
+
+``frag_short``, ``bulk_order``, ``malformed`` and ``stride_write`` leave the
+list. Their units (packer, fragment store, ingress and parser) are not
+changed by the RTL patch, and ``ipudp_mixed`` holds a ``TS_STRIDE`` write.
+They must stand in the final sign-off configuration as an extra bench of
+``rohc_gse_tb`` with the same files, so that coverage and mutants still see
+them.
+
+10.3 Results
+------------
+
+The runs were made with these commands, on the merge of the specification,
+the RTL patch and this patch.
+
+.. code-block:: sh
+
+   make final-src
+   DESIGN_JSON=build/final/src/design.json BENCH_BUILD=build/final/bench \
+     scripts/run_bench.sh
+
+Both patches applied without offset or fuzz. Every run passed, in 7.1 s for
+all twelve. The results are given below.
+
+======================  ======  ===============================================
+Run                     Result  Notes
+======================  ======  ===============================================
+``workload_ipudp``      pass    4.000 bytes a cycle, ``s_axis_tready`` never
+                                low after the first beat
+``mixed``               pass
+``voice_pt``            pass
+``static_rewrite``      pass
+``apb_traffic``         pass
+``ipudp_alone``         pass
+``ipudp_mixed``         pass
+``profile_write``       pass    the 58 pairs came out 27 times as before and
+                                31 times as after the write
+``ipudp_loss``          pass
+``reset_core_ipudp``    pass
+``reset_apb_ipudp``     pass
+``reset_both_ipudp``    pass
+======================  ======  ===============================================
+
+The patched reset sweep was built from the same copy and its four runs
+passed. Their results are given below.
+
+==========  ======  ==================================================
+Run         Points  Notes
+==========  ======  ==================================================
+``apb``     168     11 more than the base, for the ``PROFILE7`` write
+``core``    89      0 refused reads and 0 refused writes with data
+``field``   53
+``both``    111     from a random start state
+==========  ======  ==================================================
+
+Coverage was measured once by ``signoff run`` with ``--only
+design,bench,coverage``, on a configuration that was written for the trial
+and not kept, because the final sign-off configuration does not exist yet.
+It named ``build/final/src/design.json`` and held the reset sweep and the
+four moved runs as extra benches, as section 10.2 requires. All runs passed.
+Lines reached 100% (2,039 of 2,039) and branches 99.65% (864 of 867), and the
+twelve runs alone reached 98.3% and 96.7%. The arms not reached are two
+``else`` arms in ``crc32_gse`` and the ``scan_mode`` arm of ``reset_sync``,
+which the base revision misses too.
+
+Mutants were run once on the same configuration with ``--only mutants``. All
+30 of the general draw and all 20 of the control draw were caught (one more
+control mutant, in ``pdu_builder``, was proved equivalent and replaced). The
+twelve runs alone caught 93.3% and 100%. Eleven of the 50 mutants fell in the
+six modules that the RTL patch changes, and the first failing run was most
+often ``workload_ipudp``.
+
+On the base RTL with the same patch, the eight new runs fail as they must:
+``ipudp_alone`` at its first read (``ID`` 0x52470001) and the others at the
+first IP/UDP packet, which the base revision sends uncompressed. The four
+base runs pass there.
+
+10.4 Limits
+-----------
+
+* A ``TS_STRIDE`` write that meets an IP/UDP packet between its context read
+  and its encode sends an IR that keeps the SN it was read with. The model
+  has no such outcome, so the vectors place stride writes between packets
+  and no run reaches this case.
+* Link loss is checked in the model's tests only (testbench vectors,
+  section 8). The testbench does not decompress.
+* Profile writes race a packet only one flow at a time. The writes that move
+  several flows are placed where none of them has a packet in the loop.
+* The runs moved to an extra bench do not count at a release, and no run of
+  the final revision has been made on a netlist.
