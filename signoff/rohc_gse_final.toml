@@ -66,6 +66,18 @@ plusargs = [
     "+sweep=both +verilator+rand+reset+2 +verilator+seed+1 +verilator+error+limit+1000",
 ]
 
+# The sign-off bench takes twelve runs, and the final revision's list holds
+# its eight IP/UDP runs, so four base runs move here.
+[[extra_bench]]
+top      = "rohc_gse_tb"
+files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv"]
+plusargs = [
+    "+test=frag_short",
+    "+test=bulk_order",
+    "+test=malformed",
+    "+test=stride_write",
+]
+
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
