@@ -287,3 +287,41 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        context loop of the base revision. (specification 6.9.1)
      - model test ``test_ip_udp_candidates_and_static_miss``
      - open, limit stated
+   * - F1
+     - Setup against routed parasitics. Run "freeze base" missed setup by
+       1.565 ns. Its repair had seen placement and global-route estimates
+       only, long nets came out 40% heavier once routed, and drive-1
+       buffers carried 168 to 215 fF on the worst path.
+     - high
+     - Wire RC with sign-off's corner scaling and a measured factor of 1.14,
+       drive-1 buffers out of repair, nets split at 500 um, margins of
+       0.3 and 0.2 ns, ECO rounds on extracted wires.
+     - run record "closure of the base revision"
+     - open: -0.919 ns routed before any ECO round
+   * - F2
+     - 99 ports met logic without a buffer, and SRAM data inputs saw up to
+       2.621 ns of slew on long routed nets.
+     - medium
+     - A port buffer at every data, reset and scan pin in the placement
+       stage. Macro-pin slew is left to the ECO rounds.
+     - run record "closure of the base revision"
+     - open: ports buffered, 50 electrical misses before the ECO
+   * - F3
+     - Register skew of 0.489 ns at slow on routed wires, and gate enables
+       losing 0.8 ns to gates clocked near the root.
+     - medium
+     - Gate copies of at most four registers within 60 um, a tree on the
+       root nets only, clock routes on Metal4 and Metal5, padding again on
+       global routes.
+     - run record "closure of the base revision"
+     - open: 0.336 ns on placement wires, not measured routed
+   * - F5
+     - Area headroom for the final revision. The routed base sits at 51.9%
+       with the central column at 55.6%, and the final revision adds 7.7%
+       of cells (6.1% of cell area) there.
+     - high
+     - None yet. The gate copies and padding of F3 raised the central
+       column to 58.8% at global route, so the clock structure must give
+       area back before the final revision can fit.
+     - floorplan check and clock_report
+     - open
