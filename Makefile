@@ -16,11 +16,10 @@ PLACED      := $(FLOW_DIR)/detail_place/detail_place.odb
 # It is synthesized from the patched copy in build/final/src, and its floorplan
 # and placement start from the base revision's final database. With
 # FINAL_DESIGN=design.json it is built from the base RTL instead, which must
-# give back the base layout. It runs at 4 threads beside the base's runs.
+# give back the base layout. Both revisions run at 8 threads.
 ifeq ($(REVISION),final)
 FINAL_DESIGN   ?= build/final/src/design.json
 BASE_FINAL     := build/base/final/6_final.odb
-THREADS        := 4
 FLOORPLAN_STEP := final_floorplan
 PLACE_STEP     := final_place
 export BASE_DB := $(BASE_FINAL)
@@ -92,7 +91,8 @@ $(eval $(call stage,clock_gates,$(PLACED)))
 $(eval $(call stage,clock_tree,$(FLOW_DIR)/clock_gates/clock_gates.odb))
 $(eval $(call stage,global_route,$(FLOW_DIR)/clock_tree/clock_tree.odb))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route/global_route.odb))
-$(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb flow/eco_round.tcl))
+$(eval $(call stage,eco_fix,$(FLOW_DIR)/eco/eco.odb flow/eco_round.tcl))
 
 .PHONY: place route
 place: detail_place
@@ -105,10 +105,11 @@ $(BASE_FINAL):
 endif
 
 # Final database, DEF and GDS
-# The ECO stage stands between routing and the final database only while the
-# routed run has violations (ECO = 1).
+# The ECO stages (repair rounds, then sizing of the last electrical misses)
+# stand between routing and the final database only while the routed run has
+# violations (ECO = 1).
 ECO    ?= 1
-ROUTED := $(if $(filter 1,$(ECO)),eco,detail_route)
+ROUTED := $(if $(filter 1,$(ECO)),eco_fix,detail_route)
 FINAL  := $(FLOW_DIR)/final/6_final.odb
 
 $(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/$(ROUTED)/$(ROUTED).odb flow/final.tcl flow/session.tcl flow/settings.tcl FORCE
@@ -249,6 +250,7 @@ signoff: $(FLOW_DIR)/final/6_final.gds
 	scripts/reset_xcheck.py --design $(DESIGN_JSON) --netlist $(FLOW_DIR)/final/6_final.v --work $(OWN_DIR)/reset_xcheck || status=1; \
 	scripts/clock_report.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/clock_report || status=1; \
 	scripts/sram_pins.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/sram_pins || status=1; \
+	mkdir -p $(OWN_DIR); scripts/check_floorplan.py --revision $(REVISION) $(FINAL) 2>&1 | tee $(OWN_DIR)/check_floorplan.log || status=1; \
 	exit $$status
 endif
 

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/session.tcl
+source flow/eco_round.tcl
 set ::clock_tree_built 1
 open_stage detail_route
 
@@ -11,28 +12,6 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 routing_resources
-
-# Pins and places of every signal net, to find the nets that the fixes touch
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-proc violation_count {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set report [sta::redirect_string_end]
-  return [regexp -all -line {\(VIOLATED\)$} $report]
-}
 
 # Nets over the Liberty fanout limit of 8, clock nets among them, which the
 # repair leaves alone, get a buffer for each group of up to 8 loads.
@@ -62,15 +41,6 @@ proc split_fanout {} {
 }
 
 # ---------------------------------------------------------------------------
-# Global routes for the repaired nets
-# ---------------------------------------------------------------------------
-# The repair re-estimates every net that it touches. Those estimates come from
-# the nets' global routes, so the whole design is routed globally first, and
-# every untouched net keeps its extracted parasitics.
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_start.rpt
-est::set_parasitics_src global_routing
-
-# ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
 # A round reads the extracted wires of the last one, repairs on them, and
@@ -83,7 +53,14 @@ set best_round 0
 set best_slack -1e9
 set best_electrical 1000000000
 for {set round 0} {1} {incr round} {
+  # Every routed net carries its extracted parasitics. A net that the repair
+  # makes or changes is estimated on placement wires, with the corner scaling
+  # and the signal factor measured against extraction (settings.tcl), until
+  # the next round extracts it; each round is judged on extraction alone.
+  # Estimates from global routes are not used, because incremental routing
+  # leaves some nets without a complete global route (RSZ-0074).
   read_routed_parasitics $round_db $report_dir/round_$round.spef
+  est::set_parasitics_src placement
   set setup [sta::worst_slack_cmd max]
   set tns   [sta::total_negative_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
@@ -93,23 +70,21 @@ for {set round 0} {1} {incr round} {
   utl::info FLW 52 [format "round %d: setup %.3f ns, TNS %.3f ns, hold %.3f ns, %d electrical" \
     $round [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}] $electrical]
 
-  if {$round > 0 && $setup <= $best_slack + 0.005e-9 && $electrical >= $best_electrical} {
+  # A round is judged on its worst slack, setup or hold, and its electrical
+  # misses.
+  set slack [expr {min($setup, $hold)}]
+  if {$round > 0 && $slack <= $best_slack + 0.005e-9 && $electrical >= $best_electrical} {
     utl::info FLW 53 "round $round gains nothing"
     break
   }
-  if {$setup > $best_slack || $electrical < $best_electrical} {
+  if {$slack > $best_slack || $electrical < $best_electrical} {
     set best_round $round
-    set best_slack $setup
+    set best_slack $slack
     set best_electrical $electrical
   }
   if {($setup >= 0 && $hold >= 0 && $electrical == 0) || $round == $eco_rounds} break
 
-  remove_fillers
-  set before [net_signatures]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  begin_changes
 
   # Fixes
   # Antennas are left to the rounds after detailed routing, because a diode
@@ -121,54 +96,7 @@ for {set round 0} {1} {incr round} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   repair_design -slew_margin 20 -cap_margin 20
 
-  # Only new and resized cells may move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-
-  # Nets whose pins changed or moved lose their wires and are routed again.
-  set after [net_signatures]
-  set rerouted 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  utl::info FLW 50 "round [expr {$round + 1}]: $rerouted nets rerouted"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_[expr {$round + 1}].rpt
-  detailed_route -output_drc $report_dir/drc_[expr {$round + 1}].rpt -drc_report_iter_step 5 -verbose 1
-
-  # Antennas on the routed wires
-  # Rerouted nets can break the antenna rule again, and the router repairs
-  # only what global routing saw, so diodes are added on the detailed wires
-  # and the touched nets routed again.
-  set antenna_round 0
-  while {[check_antennas] > 0 && $antenna_round < 3} {
-    incr antenna_round
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $report_dir/drc_antenna_$antenna_round.rpt -drc_report_iter_step 5 -verbose 1
-  }
-
-  # Fill
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  check_supply_pins
-  check_antennas -report_file $report_dir/antennas_[expr {$round + 1}].rpt
+  finish_changes $report_dir [expr {$round + 1}] "round [expr {$round + 1}]"
   set round_db $report_dir/round_[expr {$round + 1}].odb
   write_db $round_db
 }

@@ -220,7 +220,7 @@ class Checker:
         return west, east
 
     # Utilization and keep-outs ----------------------------------------------
-    def check_regions(self):
+    def check_regions(self, estimate_final=True):
         west, east = self.column()
         regions = {
             "west bank, bands A to C": [self.core[0], self.core[1], west, self.core[3]],
@@ -269,7 +269,10 @@ class Checker:
             if percent > REGION_LIMIT_PCT:
                 self.failures.append(f"utilization of {region}")
 
-        # Final revision: its growth lands where the compressor's cells lie
+        # Final revision: its growth lands where the compressor's cells lie.
+        # A database of the final revision is measured as it stands.
+        if not estimate_final:
+            return
         compressor_total = sum(compressor_area.values())
         if compressor_total <= 0:
             self.fail(f"no cell of {FINAL_UNIT} found to place the final revision's growth")
@@ -350,13 +353,9 @@ class Checker:
                 continue
             wire = net.getWire()
             if wire is not None:
-                shapes = odb.dbWireShapeItr()
-                shapes.begin(wire)
-                shape = odb.dbShape()
-                while shapes.next(shape):
-                    if not shape.isVia() and shape.getTechLayer().getName() not in SIGNAL_LAYERS:
-                        self.fail(f"{net.getName()} routed on {shape.getTechLayer().getName()}")
-                        break
+                layer = wire_layer_outside(wire, SIGNAL_LAYERS)
+                if layer is not None:
+                    self.fail(f"{net.getName()} routed on {layer}")
         for name in SUPPLY_NETS:
             net = self.block.findNet(name)
             if net is None or not net.getBTerms():
@@ -497,12 +496,27 @@ def area(box):
     return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
 
 
+def wire_layer_outside(wire, layers):
+    """The first layer outside layers on which wire has a point, or None."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return None
+        if opcode in points and decoder.getLayer().getName() not in layers:
+            return decoder.getLayer().getName()
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--revision", choices=("base", "final"), default="base",
+                        help="final: the database holds the final revision, so no growth is estimated")
     parser.add_argument("database")
     arguments = parser.parse_args()
 
@@ -515,7 +529,7 @@ def main():
         raise CannotRun(f"{arguments.database} holds no design")
     checker = Checker(database.getChip().getBlock(), settings)
     checker.check_macros()
-    checker.check_regions()
+    checker.check_regions(estimate_final=arguments.revision == "base")
     checker.check_pins()
     checker.check_scan()
     if checker.failures:

@@ -1,0 +1,133 @@
+# ---------------------------------------------------------------------------
+# eco_fix.tcl : last electrical misses on the routed database, by cell sizing
+# ---------------------------------------------------------------------------
+# The repair rounds of the ECO stage leave a few slew and load misses that
+# repair_design does not take up on extracted nets: drivers a few percent over
+# their load limit, and SRAM inputs slightly over the macro's slew limit. Each
+# such driver, on the extracted wires, is given the next drive strength of the
+# same cell, up to three steps; an SRAM input whose driver is already the
+# strongest gets a buffer just outside the macro. The changed cells are
+# legalized and their nets routed again, and the result is judged on a new
+# extraction.
+
+source flow/session.tcl
+source flow/eco_round.tcl
+set ::clock_tree_built 1
+open_stage eco
+
+set report_dir $flow_dir/eco_fix
+file mkdir $report_dir
+set block [ord::get_db_block]
+routing_resources
+
+# Slew and load violators, each as its driver instance and, where the
+# violator is an input pin, that pin. Ports are left alone.
+proc violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set load ""
+    if {[get_property $pin direction] ne "output"} {
+      set load $pin
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$pin eq ""} continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pin 0]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend found [list [$inst getName] $load]
+  }
+  return [lsort -unique $found]
+}
+
+# A buffer just outside the macro, in front of a macro input pin, for a net
+# whose driver has no stronger size: the slew at the pin then comes from a
+# short wire.
+proc buffer_macro_pin {pin} {
+  set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$macro getMaster] isBlock] || [get_full_name $pin] in $::buffered} {
+    return 0
+  }
+  lappend ::buffered [get_full_name $pin]
+  set iterm [$macro findITerm [get_property $pin lib_pin_name]]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box   [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set clearance [expr {$::macro_halo_y + 2.0}]
+  if {$y - [$macro_box yMin] / double($dbu) < [$macro_box yMax] / double($dbu) - $y} {
+    set y [expr {[$macro_box yMin] / double($dbu) - $clearance}]
+  } else {
+    set y [expr {[$macro_box yMax] / double($dbu) + $clearance}]
+  }
+  set net [get_nets -of_objects $pin]
+  set name "macro_pin_[string map {. _ / _ [ _ ] _} [get_full_name $pin]]"
+  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $pin -location [list $x $y] -buffer_name $name
+  utl::info FLW 64 "[get_full_name $pin]: $::port_buffer $name at ([format %.1f $x], [format %.1f $y])"
+  return 1
+}
+
+# The next stronger master of the same cell (sg13g2_NAME_N), or "".
+proc next_drive {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} { return "" }
+  set next ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem]_(\\d+)\$" [$candidate getName] -> size]
+          && $size > $drive && ($next eq "" || $size < [lindex $next 1])} {
+        set next [list [$candidate getName] $size]
+      }
+    }
+  }
+  return [lindex $next 0]
+}
+
+proc report_figures {label} {
+  utl::info FLW 60 [format "%s: setup %.3f ns, hold %.3f ns, %d electrical" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] [violation_count]]
+}
+
+read_routed_parasitics $flow_dir/eco/eco.odb $report_dir/start.spef
+est::set_parasitics_src placement
+report_figures "start"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_start.rpt
+
+if {[llength [violators]] == 0} {
+  utl::info FLW 61 "no electrical misses, the database is kept as it is"
+  write_db $report_dir/eco_fix.odb
+  report_stage $report_dir
+  exit
+}
+
+begin_changes
+global_route -start_incremental
+set buffered {}
+for {set step 1} {$step <= 3 && [llength [violators]] > 0} {incr step} {
+  foreach entry [violators] {
+    lassign $entry name load
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [next_drive $master]
+    if {$stronger ne ""} {
+      replace_cell $name $stronger
+      utl::info FLW 63 "step $step: $name $master -> $stronger"
+    } elseif {$load eq "" || ![buffer_macro_pin $load]} {
+      utl::warn FLW 62 "$name ($master) has no stronger size"
+    }
+  }
+}
+report_figures "sized, on the old wires"
+finish_changes $report_dir 1 "sizing"
+write_db $report_dir/eco_fix.odb
+
+# Judged on a new extraction
+read_routed_parasitics $report_dir/eco_fix.odb $report_dir/eco_fix.spef
+report_figures "routed again"
+report_stage $report_dir
