@@ -143,8 +143,13 @@ $(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl flow/sessio
 	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$*.log
 
+$(HANDOFF)/rohc_gse_shift.sdc: $(FINAL) flow/handoff.tcl flow/session.tcl constraints/shift.sdc
+	mkdir -p $(HANDOFF)
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) HANDOFF_DIR=$(HANDOFF) CORNER=slow MODE=shift \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_shift.log
+
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib
+handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib $(HANDOFF)/rohc_gse_shift.sdc
 	cp $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse.gds
 	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
 	ls -l $(HANDOFF)

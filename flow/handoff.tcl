@@ -22,9 +22,25 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 
+# Constraints of one mode: the shift mode's are only written out.
 set ::clock_tree_built 1
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  read_sdc constraints/shift.sdc
+  write_sdc -no_timestamp $handoff_dir/rohc_gse_shift.sdc
+  exit
+}
 read_sdc constraints/func.sdc
-read_spef $::env(SPEF)
+
+# Parasitics of this corner: the nominal extraction with its capacitance
+# scaled as sign-off scales it (settings.tcl, corner_cap_scale), written out
+# as the corner's SPEF view.
+set scale [dict get $corner_cap_scale $corner]
+set corner_spef $handoff_dir/rohc_gse_$corner.spef
+exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(SPEF) > $corner_spef
+if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $corner_spef}]} {
+  utl::error FLW 80 "no capacitance unit in $::env(SPEF)"
+}
+read_spef $corner_spef
 
 # Timing model
 write_timing_model -library_name rohc_gse_$corner -cell_name rohc_gse $handoff_dir/rohc_gse_$corner.lib

@@ -13,6 +13,10 @@ import check_floorplan
 from check_floorplan import CannotRun
 
 EXAMPLES = 10
+# Cells named in the RTL (registers, clock gates, kept cells) are common to
+# both revisions where their names match; the flow's gate copies are not.
+RTL_PREFIX = "u_"
+COPY_MARK = "_copy_"
 
 
 # ---------------------------------------------------------------------------
@@ -37,10 +41,14 @@ def frozen_layout(path):
         pins[bterm.getName()] = shapes
 
     srams = {}
+    cells = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             x, y = inst.getLocation()
             srams[inst.getName()] = (inst.getMaster().getName(), x, y, str(inst.getOrient()))
+        elif inst.getName().startswith(RTL_PREFIX) and COPY_MARK not in inst.getName():
+            box = inst.getBBox()
+            cells[inst.getName()] = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
     grid = {}
     for net in block.getNets():
@@ -59,7 +67,7 @@ def frozen_layout(path):
     for name, found in (("pins", pins), ("SRAMs", srams), ("power grid shapes", grid)):
         if not found:
             raise CannotRun(f"{path} holds no {name}")
-    return block.getDbUnitsPerMicron(), pins, srams, grid
+    return block.getDbUnitsPerMicron(), pins, srams, grid, cells
 
 
 # ---------------------------------------------------------------------------
@@ -93,8 +101,8 @@ def main():
     parser.add_argument("second", help="final database of the other revision (.odb)")
     arguments = parser.parse_args()
 
-    dbu, first_pins, first_srams, first_grid = frozen_layout(arguments.first)
-    second_dbu, second_pins, second_srams, second_grid = frozen_layout(arguments.second)
+    dbu, first_pins, first_srams, first_grid, first_cells = frozen_layout(arguments.first)
+    second_dbu, second_pins, second_srams, second_grid, second_cells = frozen_layout(arguments.second)
     if dbu != second_dbu:
         raise CannotRun(f"database units differ, {dbu} and {second_dbu} per um")
     print(f"revision_identity: {arguments.first} against {arguments.second}")
@@ -125,6 +133,15 @@ def main():
         if not found:
             print(f"pass  {kind:<5} {summary} equal")
         differences += found
+
+    # How far the common cells moved; a figure for the record, not a check
+    moves = sorted(((first_cells[name][0] - second_cells[name][0]) ** 2 +
+                    (first_cells[name][1] - second_cells[name][1]) ** 2) ** 0.5 / dbu
+                   for name in set(first_cells) & set(second_cells))
+    if moves:
+        print(f"      cells {len(moves)} common cells moved by {sum(moves) / len(moves):.2f} um on average, "
+              f"{moves[int(0.95 * (len(moves) - 1))]:.2f} um at the 95th percentile, {moves[-1]:.2f} um at most; "
+              f"{len(first_cells) - len(moves)} only in the first, {len(second_cells) - len(moves)} only in the second")
 
     if differences:
         print(f"revision_identity: {differences} {'entry differs' if differences == 1 else 'entries differ'}")
