@@ -287,3 +287,11 @@ ci:
 	python3 -m pytest -q model scripts
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
+
+# Global route of the clock-tree database cut to five overflow iterations, to
+# read a congested database's overflow and hot spots (a diagnostic, no stage)
+.PHONY: congestion-probe
+congestion-probe: $(FLOW_DIR)/clock_tree/clock_tree.odb
+	mkdir -p $(FLOW_DIR)/global_route_probe
+	cd $(PROJECT_DIR) && FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -no_init -no_splash -exit \
+	  flow/congestion_probe.tcl 2>&1 | tee $(FLOW_DIR)/global_route_probe/congestion_probe.log

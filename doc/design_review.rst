@@ -295,17 +295,20 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - high
      - Wire RC with sign-off's corner scaling and a measured factor of 1.14,
        drive-1 buffers out of repair, nets split at 500 um, margins of
-       0.3 and 0.2 ns, ECO rounds on extracted wires.
-     - run record "closure of the base revision"
-     - open: -0.919 ns routed before any ECO round
+       0.3 and 0.2 ns, ECO rounds on extracted wires with placement
+       estimates only for the nets that a round changes.
+     - run record "closure of the base revision", section 6
+     - passes: +0.338 ns signed (SIGNOFF PASS)
    * - F2
      - 99 ports met logic without a buffer, and SRAM data inputs saw up to
        2.621 ns of slew on long routed nets.
      - medium
      - A port buffer at every data, reset and scan pin in the placement
-       stage. Macro-pin slew is left to the ECO rounds.
-     - run record "closure of the base revision"
-     - open: ports buffered, 50 electrical misses before the ECO
+       stage. Drivers still over their limit after the ECO rounds get the
+       next drive strength, and an SRAM input whose driver is the strongest
+       gets a buffer outside the macro (ECO stage ``eco_fix``).
+     - run record "closure of the base revision", section 6
+     - passes: 0 electrical misses signed
    * - F3
      - Register skew of 0.489 ns at slow on routed wires, and gate enables
        losing 0.8 ns to gates clocked near the root.
@@ -313,15 +316,19 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - Gate copies of at most four registers within 60 um, a tree on the
        root nets only, clock routes on Metal4 and Metal5, padding again on
        global routes.
-     - run record "closure of the base revision"
-     - open: 0.336 ns on placement wires, not measured routed
+     - run record "closure of the base revision", section 6
+     - enables and clock slew pass (124.7 ps signed); register skew open:
+       0.497 ns at slow (clock_report)
    * - F5
      - Area headroom for the final revision. The routed base sits at 51.9%
        with the central column at 55.6%, and the final revision adds 7.7%
        of cells (6.1% of cell area) there.
      - high
-     - None yet. The gate copies and padding of F3 raised the central
-       column to 58.8% at global route, so the clock structure must give
-       area back before the final revision can fit.
-     - floorplan check and clock_report
-     - open
+     - None yet. The gate copies and padding of F3 (about 101,600 um2)
+       raised the routed base to 55.7% overall and the central column to
+       59.8%, so the clock structure must give area back before the final
+       revision can fit.
+     - floorplan check, clock_report; run record "final revision"
+     - open: the final revision reached 57.4% (west bank) and 59.7%
+       (central column) at the clock tree and its global route did not
+       converge

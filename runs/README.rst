@@ -20,12 +20,15 @@ density 0.50   placement       +0.273     0.000      -0.53       --          -- 
 outline 51.5   placement       -0.629     -1.97      -0.59       --          --     44.1%
 routed base    ECO, GDS        -0.62      -9.76      +0.068      0           1      55.5%
 freeze base    ECO, GDS        -1.565     -41.27     +0.044      0           0      51.9%
-closure base   detailed route  -0.919     -16.41     -0.028      0           0      --
+closure base   ECO, GDS        +0.338     0.000      +0.065      0           0      55.7%
 final trial    ECO             -0.334     -5.945     -0.63       0           0      51.7%
+final          clock tree      +0.279     0.000      +0.039      1,266       --     --
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
-The closure run's routed figures are the flow's extraction, since its ECO
-stopped and sign-off did not run. For the unrouted runs WNS and TNS are taken at global route and hold at
+The closure run's figures are sign-off's (SIGNOFF PASS), on the final
+database after its ECO stages. The final revision's run stopped in global
+route: its timing is the flow's after the tree, and its overflow is that of
+the five-iteration probe of its record. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is
 not run before detailed routing. The DRC count of the routed run is the
 kit's deck, and the router's own check found none. The final trial was routed

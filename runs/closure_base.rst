@@ -11,7 +11,8 @@ through eight ``sg13g2_buf_1`` fanout buffers to 64 ``header_shift`` flops,
 and the packer's clock gates received their clock up to 0.8 ns before their
 registers. The changes below were judged at global route, then taken through
 detailed routing, the ECO rounds and the whole sign-off with ``make gds`` and
-``make signoff RECORD=1`` at 8 threads.
+``make signoff RECORD=1`` at 8 threads. The picture is the final database of
+that run.
 
 1. Correlation
 ==============
@@ -121,24 +122,123 @@ hold WNS                       +0.044 ns             -0.028 ns
 electrical violations          57                    50
 =============================  ====================  ======================
 
-The ECO stopped again with RSZ-0074 in its first repair, this time in
+The first ECO stopped with RSZ-0074 in its first repair, in
 ``repair_design`` on net ``_16526_``, before any round was routed. The
 estimate of a touched net from its global route fails when the incremental
 router has not routed every pin of that net, so the global-route source for
-touched nets does not serve as written. No final database, GDS or sign-off
-run followed, and the pending list keeps the figures of "freeze base".
+touched nets does not serve as written.
 
-5. Not done and not checked
+5. ECO on extracted wires
+=========================
+
+The ECO was rewritten (commit f36c978): every routed net keeps its extracted
+parasitics, and only a net that the repair makes or changes is estimated, on
+placement wires with the corner scaling and the signal factor of section 2,
+until the next round extracts it. Each round is judged on the new extraction
+alone, by its worst setup or hold slack and its electrical misses, and the
+rounds stop when one gains less than 5 ps and no electrical miss. A probe on
+the routed database showed the cause of the worst paths: ``sg13g2_inv_1``
+cells driving 240 and 267 fF, which two resizes took from -0.919 ns to
++0.012 ns on the extracted wires. The rounds (``build/base/eco/rounds.rpt``,
+flow's extraction, slow corner for setup, both corners for hold)::
+
+    round   setup_ns    tns_ns   hold_ns  electrical
+    0         -0.919   -16.407    -0.028          50
+    1          0.329     0.000     0.071          10
+    2          0.338     0.000     0.071           7
+    3          0.340     0.000     0.071           7
+
+Round 1 resized 50 cells and added 17 repair buffers, 46 hold buffers and 27
+diodes, and rerouted 255 nets; round 2 rerouted 14 and round 3 two, and
+round 2 was kept. ``repair_design`` left seven misses on extracted nets:
+four drivers 1 to 3% over their 0.30 pF load limit, one flop output at the
+limit, and two SRAM address inputs of ``u_fragment_2`` at 0.40 and 0.39 ns
+against the macro's 0.38 ns, driven by ``sg13g2_buf_16`` across 300 um. A
+last scripted stage, ``eco_fix``, gives each such driver the next drive
+strength and puts an ``sg13g2_buf_4`` in front of each SRAM input whose
+driver is already the strongest (``build/base/eco_fix/eco_fix.log``)::
+
+    [INFO FLW-0060] start: setup 0.338 ns, hold 0.071 ns, 7 electrical
+    [INFO FLW-0063] step 1: _41156_ sg13g2_inv_1 -> sg13g2_inv_2
+    [INFO FLW-0063] step 1: _41241_ sg13g2_a21o_1 -> sg13g2_a21o_2
+    [INFO FLW-0064] u_fragment_store.g_fragment_2.u_fragment_2.u_macro/B_ADDR[1]: sg13g2_buf_4 ...
+    [INFO FLW-0060] routed again: setup 0.338 ns, hold 0.071 ns, 0 electrical
+
+Detailed routing ended with no violations in every round and in ``eco_fix``.
+
+6. Sign-off
+===========
+
+The whole sign-off ran on the final database of this run with
+``make REVISION=base signoff RECORD=1`` at 8 threads (flow of commit
+f36c978, ``signoff`` 1.6d). A first run failed only because the pending rows
+of setup, electrical and clock slew had nothing left under them; the rows
+were removed and the run repeated. Its verdict::
+
+    SIGNOFF PASS rohc_gse-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ====================  ======================
+Figure                         freeze base (signed)  closure base (signed)
+=============================  ====================  ======================
+setup WNS, slow                -1.565 ns             +0.338 ns
+hold WNS, all corners          +0.044 ns             +0.065 ns
+electrical misses              57                    0
+clock-pin slew, typical        182.5 ps (4 over)     124.7 ps
+register skew (sign-off)       --                    0.474 ns
+port-register skew             --                    0.225 ns
+mean clock arrival, slow       about 2.2 ns          1.851 ns
+static IR drop                 0.17%                 0.169% (2.03 mV)
+power on the workload          38.3 mW               53.8 mW (clock 34.4)
+cell area                      890,847 um2           955,846 um2
+wire length                    3.23 m                3.43 m
+DRC, LVS, antenna, routing     pass                  pass
+=============================  ====================  ======================
+
+The flow's own extraction gave +0.338 ns of setup on the same database, so
+after this change the flow and sign-off agree on the worst slack. The power
+rose by 15 mW, nearly all in the clock: the 1,734 gate copies and the 3,314
+padding buffers switch on every edge.
+
+The own checks in ``make signoff`` on the same database:
+
+=================  ======  ====================================================
+Check              Result  Figure
+=================  ======  ====================================================
+scan_shift         pass    9 chains, 7,809 flops, 1,030 shifts on each clock
+reset_xcheck       pass    6 control outputs known after every reset
+sram_pins          pass    every SRAM input meets setup and hold, both corners
+clock_report       FAIL    core_clk skew 0.497 ns slow, 0.283 ns fast
+                           (150 ps); central column 59.8% (56%); SRAM clock
+                           lead 0.589 to 0.792 ns at slow passes
+check_floorplan    FAIL    central column 59.8%; final-revision estimate
+                           60.1% west bank, 65.7% central column
+=================  ======  ====================================================
+
+Utilization by region (``clock_report``): 55.7% overall, 54.9% in the west
+bank, 59.8% in the central column, 47.6% in bands D and E. The central
+column holds 472,898 um2 of cells at detailed route, of which 256,810 um2 are
+flops, 32,418 um2 gate copies, 51,497 um2 clock-tree and padding buffers and
+21,747 um2 placement repair buffers (a count by cell name on the routed
+database, not a committed script).
+
+7. Not done and not checked
 ===========================
 
-* No sign-off run of the closure flow. Its routed figures above are the
-  flow's own extraction, which now uses sign-off's corner scaling and cut
-  resistance but has not been compared with sign-off on this database.
-* The clock slew, the routed skew and the routed utilization of the new tree
-  were not measured.
-* Area: gate copies (1,734) and two rounds of padding (1,155 and 2,159
-  buffers) cost more than the tree buffers they replaced, and the central
-  column reached 58.8% at global route in the trial of section 3.
-* The next attempt should estimate touched nets on placement wires scaled by
-  the measured factor, or repair by sizing alone between extractions, and
-  pad leaves once, on global-route wires only.
+* The register skew stays at 0.497 ns against the 150 ps of the
+  floorplan document. Three trees have been routed (freeze base: 0.489 ns
+  signed; the first routed trial, whose wide gate groups spread arrivals to
+  3.3 ns; this run: 0.497 ns), and none came near 150 ps: the tree builder balances gated and free branches
+  only coarsely, and the padding is sized on estimates that the routed
+  wires move again.
+* Area: the 1,734 gate copies (53,485 um2) and 3,314 padding buffers
+  (48,103 um2) cost about 101,600 um2 in all (a count by cell name on the
+  final database, not a committed script), and the
+  central column is at 59.8% in the base revision itself. The outline was
+  sized for 884,003 um2 of cells at 51.5%; this run holds 955,846 um2. No
+  area recovery was run.
+* The ECO's new nets are estimated on placement wires until the next round
+  extracts them, so a repair decision on a net made in the same round rests
+  on an estimate; every round is judged on extraction alone.
+* The kit's stricter antenna deck of ``signoff help closing`` was not run on
+  this GDS.
+* The clean-checkout sign-off run of both revisions has not been made.

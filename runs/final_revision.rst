@@ -1,0 +1,104 @@
+==============================================================
+Run: final revision, its own RTL in the frozen outline
+==============================================================
+
+The final revision's flow ran with its own RTL (``eco/`` patches applied by
+``make final-src``) as ``make REVISION=final gds`` at 8 threads, from the
+final database of the run "closure base" (flow of commit a76cfed). It reached
+the clock tree, and its global route did not converge. There is no routed
+database of the final revision, and no layout sign-off of it.
+
+1. Netlist
+==========
+
+Synthesis gave 40,808 cells against the base's 37,888 (+7.7%), and a chip
+area of 1,871,119 um2 against 1,831,152 um2, macros included (+39,967 um2),
+from ``build/*/synth/synth_stat.txt``.
+
+2. Frozen layout and anchors
+============================
+
+The placement script held 7,900 registers, clock gates and RTL-named cells
+at their base places through global placement and placed 25,714 cells
+afresh (``[INFO FLW-0070]``); the held cells moved 0.00 um on average and
+0.24 um at most. The cells numbered by synthesis (``_12345_``) are other
+cells in a changed netlist, so the placement script's line for them
+(730 um mean) compares unrelated cells and is no measure of movement.
+
+The identity script on the base's final database against the final
+revision's clock-tree database (``scripts/revision_identity.py``)::
+
+    pass  pins  208 ports with 375 shapes equal
+    pass  SRAM  10 macros equal
+    pass  grid  2 nets with 45712 shapes equal
+          cells 8455 common cells moved by 2.36 um on average, 5.39 um at the 95th percentile, 1093.31 um at most; 414 only in the first, 725 only in the second
+    revision_identity: pins, SRAM places and power grid are identical
+
+The common cells are those named in the RTL, without the flow's gate copies.
+Which cell moved by 1,093 um, after global placement held it, was not looked
+up; the stages after placement (port buffers, clock-gate grouping, repair)
+may move such cells.
+
+3. Placement and clock tree
+===========================
+
+=============================  ====================  ======================
+Figure (flow's estimates)      base, closure run     final revision
+=============================  ====================  ======================
+setup WNS after the tree       +0.300 ns             +0.279 ns
+hold WNS after the tree        +0.043 ns             +0.039 ns
+instances after the tree       42,008                45,059
+west bank at the tree          52.5%                 57.4%
+central column at the tree     56.8%                 59.7%
+bands D and E at the tree      45.5%                 45.5%
+SRAM clock lead, slow          0.540 ns              0.541 ns
+=============================  ====================  ======================
+
+Utilization is from ``scripts/check_floorplan.py`` on each clock-tree
+database (``--revision final`` for the final one). All of the growth landed
+in the west bank and the central column, where the compressor lies, as the
+design review's row R9 foresaw; both regions were already over 56% or close
+to it in the base revision.
+
+4. Global route
+===============
+
+The flow's global route ran for 55 minutes: 50 overflow iterations, then
+the router took the non-default rule off one clock net at a time
+(``[WARNING GRT-0273]`` for ``clknet_2_1_1_core_clk_regs``,
+``clknet_2_0_1_core_clk_regs`` and ``clknet_2_0_1_core_clk``) and began 50
+more each time. It was stopped in its third such round. The base's global
+route had ended after 10 iterations with no overflow.
+
+To read the overflow, ``make REVISION=final congestion-probe`` routed the
+same clock-tree database with the flow's routing resources and 5
+iterations (``build/final/global_route_probe``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          160908         91227           56.70%             0 /  3 / 99
+    Metal3          385907        204412           52.97%             2 /  0 / 59
+    Metal4          431629        123468           28.61%             1 /  3 / 836
+    Metal5          537319        122940           22.88%             4 /  0 / 272
+    Total          1515763        542047           35.76%             7 /  6 / 1266
+
+Of its 1,127 congested gcells, 865 have no capacity on the layer in use,
+that is, routes pushed over a macro or a blockage, and 196 carry clock nets.
+They cluster in two places (counts in 100 um squares): over the fragment
+tiers at x 1,800 to 2,000 um and y 500 to 800 um, where ``u_fragment_1`` and
+``u_fragment_2`` stand back to back, and at x 700 um, y 500 to 800 um, the
+east end of the context banks around band B, where the compressor's new
+logic sits.
+
+5. Not done and not checked
+===========================
+
+* No detailed route, ECO, GDS or sign-off run of the final revision's
+  layout. Its function checks pass (``signoff run signoff/rohc_gse_final.toml
+  --only lock,design,bench,coverage,mutants``, run on the same patches).
+* Only one layout attempt was made. Well-founded next attempts: recover the
+  base's area first (fewer padding buffers, gate groups of up to eight where
+  the clock slew allows) so that both regions start below 56%; open the
+  routing resources over the fragment tiers' seam; and judge the final
+  revision at global route before any detailed route.
+* The hot spots were counted from the probe's report, not by a committed
+  script, and the probe's 5 iterations are not the flow's 50.
