@@ -274,6 +274,18 @@ setup times at each corner, and global route estimates its wires, so these
 figures are estimates. The routed and extracted figures are in the run
 record.
 
+After detailed routing, two ECO stages work on the routed database. The
+first runs rounds of extraction, repair on the extracted wires (nets that a
+round changes are estimated on placement wires until the next extraction),
+incremental global and detailed route and antenna repair, and keeps the best
+round by its worst setup or hold slack and its electrical misses. The second
+(``eco_fix``) gives each driver still over its slew or load limit the next
+drive strength, and puts a buffer outside the macro in front of an SRAM input
+whose driver is already the strongest. On the run "closure base" the rounds
+took setup from -0.919 ns to +0.338 ns and the electrical misses from 50 to
+7, and ``eco_fix`` took those 7 to 0 (run record "closure of the base
+revision", section 5).
+
 11. Final revision
 ==================
 

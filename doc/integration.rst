@@ -78,24 +78,27 @@ files that the sign-off run judged. Each timing model is written in an
 ``openroad`` session that has loaded only its own corner, because with both
 corners loaded the fast model takes the slow clock-to-output.
 
-====================  =====================  =========================================
-View                  File                   Content
-====================  =====================  =========================================
-GDS                   ``rohc_gse.gds``       whole layout with the kit's cells and SRAMs
-LEF abstract          ``rohc_gse.lef``       outline, pins, obstructions by layer
-Liberty, slow         ``rohc_gse_slow.lib``  timing model at 1.08 V, 125 C
-Liberty, fast         ``rohc_gse_fast.lib``  timing model at 1.32 V, -40 C
-Netlist               ``rohc_gse.v``         flat routed netlist, without supply ports
-SPEF                  ``rohc_gse.spef``      parasitics of the routed database
-SDC                   ``rohc_gse.sdc``       functional-mode constraints as read
-====================  =====================  =========================================
+=============  ======================  ===========================================
+View           File                    Content
+=============  ======================  ===========================================
+GDS            ``rohc_gse.gds``        whole layout with the kit's cells and SRAMs
+LEF abstract   ``rohc_gse.lef``        outline, pins, obstructions by layer
+Liberty, slow  ``rohc_gse_slow.lib``   timing model at 1.08 V, 125 C
+Liberty, fast  ``rohc_gse_fast.lib``   timing model at 1.32 V, -40 C
+Netlist        ``rohc_gse.v``          flat routed netlist, without supply ports
+SPEF           ``rohc_gse.spef``       parasitics of the routed database, nominal
+SPEF, slow     ``rohc_gse_slow.spef``  the same, capacitance times 1.12
+SPEF, fast     ``rohc_gse_fast.spef``  the same, capacitance times 0.88
+SDC            ``rohc_gse.sdc``        functional-mode constraints as read
+SDC, shift     ``rohc_gse_shift.sdc``  shift-mode constraints as read
+=============  ======================  ===========================================
 
-The SPEF is one extraction with the kit's nominal rules, and both timing
-models are built on it. The sign-off timing extracts again at maximum RC for
-the slow corner and minimum RC for the fast one, so the models differ from
-it by the wire share of each path. The SDC holds the functional mode only.
-Its port delays name a register clock pin of this netlist as reference, so
-it applies to the netlist and not to the timing model.
+The SPEF is one extraction with the kit's nominal rules and cut resistance.
+Each corner's copy scales its capacitance as the sign-off timing does (1.12
+at slow, 0.88 at fast), and each timing model is built on its corner's copy.
+The SDC files hold one mode each. Their port delays name a register clock pin
+of this netlist as reference, so they apply to the netlist and not to the
+timing model.
 
 6.2 Read-back
 -------------
@@ -103,10 +106,9 @@ it applies to the netlist and not to the timing model.
 ``make handoff-check`` reads every view back once with the tool that will use
 it and compares the views with each other (``REVISION=final`` for the final
 revision). It exits with 1 on a mismatch and with 2 when a view is missing or
-cannot be read. The results below are from the views of the run record "base
-in the freeze outline", rebuilt from its final database with ``make
-handoff``. They were identical to the set written after that run, the SPEF
-aside from its date.
+cannot be read. The results below are from the views of the signed-off base
+revision (run record "closure of the base revision"), written with ``make
+handoff`` from its final database.
 
 ============  ==========================================  ===========================================  ======
 View          Read by                                     Compared with                                Result
@@ -115,7 +117,7 @@ LEF           OpenROAD ``read_lef`` with the kit's        netlist ports (names, 
               technology LEF                              pins
 Liberty       OpenSTA, alone and instantiated in a        netlist ports, corner conditions, a path     pass
               small top with propagated clocks            through the model, fast against slow
-Netlist       OpenROAD with the kit's LEF and slow        links, 118,486 instances, 206 ports          pass
+Netlist       OpenROAD with the kit's LEF and slow        links, 117,642 instances, 206 ports          pass
               Liberty
 SPEF          OpenSTA on the netlist                      every loaded net annotated                   pass
 SDC           OpenSTA on the netlist                      no warning, both clocks, ``check_setup``     pass
@@ -129,8 +131,9 @@ SRAMs, one unused read bit of ``u_dynamic_2`` and ``apb_paddr[1:0]``.
 The following was not read back. The obstructions of the abstract were not
 compared with the GDS, and the abstract has not been placed in a chip. The
 models were not compared path by path with the flat timing of the block. The
-SPEF was read at the slow corner only. The views of the final revision do not
-exist yet.
+nominal SPEF was read at the slow corner only, and the corner copies and the
+shift-mode SDC were not read back. The views of the final revision do not
+exist, because its layout has not been routed.
 
 6.3 Timing models
 -----------------
@@ -142,20 +145,21 @@ insertion inside the block as ``min_clock_tree_path`` and
 =============  ==================  ==================
 Clock          Slow                Fast
 =============  ==================  ==================
-``core_clk``   1.362 to 2.216 ns   0.640 to 1.129 ns
-``apb_clk``    0.742 to 0.776 ns   0.329 to 0.346 ns
+``core_clk``   1.096 to 2.149 ns   0.489 to 1.017 ns
+``apb_clk``    0.548 to 0.626 ns   0.241 to 0.273 ns
 =============  ==================  ==================
 
 These figures and the ones below are printed by ``make handoff-check`` on the
 views of section 6.2.
 
-Because the registers see the clock after this insertion, the inputs need hold time at the clock pin, at most 1.380 ns at
-slow and 0.687 ns at fast (``s_axis_tkeep[2]``). The chip's tree must
-therefore balance the block's clock pins with their insertion against the
-neighbouring registers. Clock to output reaches 2.827 ns at slow and
-1.262 ns at fast (``m_axis_tdata[1]``, at 1 fF). Note that the port budgets
-of section 5 are counted from the mean clock arrival at the registers, and
-the model's arcs from the clock pin.
+Because the registers see the clock after this insertion, the inputs need
+hold time at the clock pin, at most 1.392 ns at slow and 0.648 ns at fast
+(``scan_in[5]``). The chip's tree must therefore balance the block's clock
+pins with their insertion against the neighbouring registers. Clock to output
+reaches 2.952 ns at slow and 1.300 ns at fast (``scan_out[0]``), and
+``core_clk`` to ``m_axis_tvalid`` takes 2.460 ns at slow and 1.087 ns at fast.
+Note that the port budgets of section 5 are counted from the mean clock
+arrival at the registers, and the model's arcs from the clock pin.
 
 The models must be timed with propagated clocks. With ideal clocks, OpenSTA
 takes the insertion out of every arc, as if the registers were clocked at the
