@@ -23,12 +23,13 @@ freeze base    ECO, GDS        -1.565     -41.27     +0.044      0           0  
 closure base   ECO, GDS        +0.338     0.000      +0.065      0           0      55.7%
 final trial    ECO             -0.334     -5.945     -0.63       0           0      51.7%
 final          clock tree      +0.279     0.000      +0.039      1,266       --     --
+final, no pad  clock tree      +0.287     0.000      +0.040      --          --     --
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
-database after its ECO stages. The final revision's run stopped in global
-route: its timing is the flow's after the tree, and its overflow is that of
-the five-iteration probe of its record. For the unrouted runs WNS and TNS are taken at global route and hold at
+database after its ECO stages. The final revision's two runs (with and without
+leaf padding) stopped in global route: their timing is the flow's after the
+tree, and the overflow is that of the five-iteration probe in its record. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is
 not run before detailed routing. The DRC count of the routed run is the
 kit's deck, and the router's own check found none. The final trial was routed

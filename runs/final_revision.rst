@@ -89,15 +89,43 @@ tiers at x 1,800 to 2,000 um and y 500 to 800 um, where ``u_fragment_1`` and
 east end of the context banks around band B, where the compressor's new
 logic sits.
 
-5. Not done and not checked
+5. Trial without leaf padding
+=============================
+
+To see whether the padding buffers alone stand between the final revision
+and a global route, the same flow ran with ``runs/final_no_padding.patch``
+applied (``skew_step`` of 100 ns, so that no leaf is padded at the tree or
+at global route), from floorplan to global route at 8 threads on a copy of
+the same base database. It is a trial; the committed flow keeps the padding.
+
+=============================  ====================  ======================
+Figure (flow's estimates)      final, with padding   final, no padding
+=============================  ====================  ======================
+instances after the tree       45,059                43,967
+setup / hold after the tree    +0.279 / +0.039 ns    +0.287 / +0.040 ns
+SRAM clock lead, slow          0.541 ns              0.594 ns
+west bank at the tree          57.4%                 56.5%
+central column at the tree     59.7%                 58.6%
+global route                   no convergence        no convergence
+=============================  ====================  ======================
+
+Without padding the route again ran 50 overflow iterations, dropped the
+non-default rule of ``clknet_1_0_1_core_clk_regs`` and began 50 more, and
+was stopped after 25 minutes. The padding at the tree costs about one point
+in each of the two regions; the rest of the excess lies in the logic, the
+gate copies and the repair buffers, so padding alone does not make room.
+
+6. Not done and not checked
 ===========================
 
 * No detailed route, ECO, GDS or sign-off run of the final revision's
   layout. Its function checks pass (``signoff run signoff/rohc_gse_final.toml
   --only lock,design,bench,coverage,mutants``, run on the same patches).
-* Only one layout attempt was made. Well-founded next attempts: recover the
-  base's area first (fewer padding buffers, gate groups of up to eight where
-  the clock slew allows) so that both regions start below 56%; open the
+* One layout attempt and one trial were made. Well-founded next attempts:
+  recover the base's area first (gate groups of up to eight where the clock
+  slew allows, fewer repair buffers, cells of the central column moved to
+  bands D and E, which stand at 45%) so that both regions start below 56%;
+  open the
   routing resources over the fragment tiers' seam; and judge the final
   revision at global route before any detailed route.
 * The hot spots were counted from the probe's report, not by a committed
