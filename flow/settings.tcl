@@ -96,4 +96,9 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 # Metal3 (horizontal) there.
 if {[info exists ::env(FLOW_DIR)] && [file tail $::env(FLOW_DIR)] eq "final"} {
   set route_adjustment  {Metal2 0.45 Metal3 0.15 Metal4-Metal5 0.05}
+  # Each ECO round's incremental detailed route takes one to one and a half
+  # hours on the final revision (15 to 25 minutes on the base; record "final
+  # revision", section 8), where round 2 already meets setup and hold. The
+  # rounds stop there, and eco_fix sizes the electrical misses left.
+  set eco_rounds        2
 }
