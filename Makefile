@@ -143,13 +143,16 @@ $(HANDOFF)/rohc_gse_%.lib: $(HANDOFF)/rohc_gse.spef flow/handoff.tcl flow/sessio
 	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) SPEF=$< HANDOFF_DIR=$(HANDOFF) CORNER=$* \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$*.log
 
-$(HANDOFF)/rohc_gse_shift.sdc: $(FINAL) flow/handoff.tcl flow/session.tcl constraints/shift.sdc
+# The SDC of each mode, as written by the tool from the block's constraints
+$(HANDOFF)/rohc_gse.sdc: MODE = func
+$(HANDOFF)/rohc_gse_shift.sdc: MODE = shift
+$(HANDOFF)/rohc_gse.sdc $(HANDOFF)/rohc_gse_shift.sdc: $(HANDOFF)/%.sdc: $(FINAL) flow/handoff.tcl flow/session.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(HANDOFF)
-	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) HANDOFF_DIR=$(HANDOFF) CORNER=slow MODE=shift \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_shift.log
+	FLOW_DIR=$(FLOW_DIR) FINAL_DB=$(FINAL) HANDOFF_DIR=$(HANDOFF) CORNER=slow MODE=$(MODE) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/handoff_$(MODE).log
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib $(HANDOFF)/rohc_gse_shift.sdc
+handoff: $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse_slow.lib $(HANDOFF)/rohc_gse_fast.lib $(HANDOFF)/rohc_gse.sdc $(HANDOFF)/rohc_gse_shift.sdc
 	cp $(FLOW_DIR)/final/6_final.gds $(HANDOFF)/rohc_gse.gds
 	cp $(FLOW_DIR)/final/6_final.v $(HANDOFF)/rohc_gse.v
 	ls -l $(HANDOFF)

@@ -76,7 +76,15 @@ Ports            Budget        Outside the block
 the final database of the revision. The GDS and the netlist are copies of the
 files that the sign-off run judged. Each timing model is written in an
 ``openroad`` session that has loaded only its own corner, because with both
-corners loaded the fast model takes the slow clock-to-output.
+corners loaded the fast model takes the slow clock-to-output. The models are
+written from the functional constraints without their two
+``set_driving_cell`` lines: with them, ``write_timing_model`` counts the
+driving cell of a port into every arc from it, which the top counts again
+behind its own drivers. On the base revision's final database the fast
+model's clock-to-output arcs were 22 ps longer with the driving cells (0.463
+against 0.441 ns at the smallest load on the first arc), and 636 table lines
+differed. The SDC views are written in sessions of their own and keep the
+driving cells.
 
 =============  ======================  ===========================================
 View           File                    Content

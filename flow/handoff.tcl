@@ -22,14 +22,39 @@ foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 
-# Constraints of one mode: the shift mode's are only written out.
+# Constraints of one mode, written out as a view in a session of their own
 set ::clock_tree_built 1
-if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-  read_sdc constraints/shift.sdc
-  write_sdc -no_timestamp $handoff_dir/rohc_gse_shift.sdc
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $handoff_dir/[expr {$mode eq "func" ? "rohc_gse.sdc" : "rohc_gse_$mode.sdc"}]
   exit
 }
-read_sdc constraints/func.sdc
+
+# The timing model is written without the SDC's driving cells. With them,
+# write_timing_model counts a port's driving cell into every arc from it
+# (22 ps more clock-to-output at the fast corner on the base revision's final
+# database), which the top counts again behind its own drivers.
+set model_sdc $handoff_dir/model_$corner.sdc
+set sdc_text [read [set channel [open constraints/func.sdc]]]
+close $channel
+set kept {}
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+if {$dropped == 0} {
+  utl::error FLW 81 "constraints/func.sdc has no set_driving_cell to leave out of the model"
+}
+set channel [open $model_sdc w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+utl::info FLW 82 "timing model read $model_sdc: func.sdc without its $dropped set_driving_cell lines"
+read_sdc $model_sdc
 
 # Parasitics of this corner: the nominal extraction with its capacitance
 # scaled as sign-off scales it (settings.tcl, corner_cap_scale), written out
@@ -45,8 +70,7 @@ read_spef $corner_spef
 # Timing model
 write_timing_model -library_name rohc_gse_$corner -cell_name rohc_gse $handoff_dir/rohc_gse_$corner.lib
 
-# Abstract and constraints, once
+# Abstract, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/rohc_gse.lef
-  write_sdc -no_timestamp $handoff_dir/rohc_gse.sdc
 }
