@@ -124,7 +124,9 @@ View          Read by                                     Compared with         
 LEF           OpenROAD ``read_lef`` with the kit's        netlist ports (names, directions), supply    pass
               technology LEF                              pins
 Liberty       OpenSTA, alone and instantiated in a        netlist ports, corner conditions, a path     pass
-              small top with propagated clocks            through the model, fast against slow
+              small top with propagated clocks            through the model, fast against slow, the
+                                                          same path in the flat netlist with the
+                                                          corner's SPEF copy
 Netlist       OpenROAD with the kit's LEF and slow        links, 117,642 instances, 206 ports          pass
               Liberty
 SPEF          OpenSTA on the netlist                      every loaded net annotated                   pass
@@ -136,11 +138,18 @@ The SPEF leaves 227 drivers unannotated. Every one of them drives a net
 without a load, and so without a wire: the unused ``B_DOUT`` of five two-port
 SRAMs, one unused read bit of ``u_dynamic_2`` and ``apb_paddr[1:0]``.
 
+Each model is compared with the flat netlist at one path, from ``core_clk``
+to ``m_axis_tvalid``, with the same boundary in both (ideal input edges, no
+output load): the late and early arrivals may differ by at most 10 ps. On the
+base revision's views they agree to 0.0 ps at both corners (slow 2.350 and
+2.299 ns, fast 1.058 and 1.038 ns). The comparison was seen to fail on the
+fast model written with the driving cells: 29.1 ps apart.
+
 The following was not read back. The obstructions of the abstract were not
 compared with the GDS, and the abstract has not been placed in a chip. The
-models were not compared path by path with the flat timing of the block. The
-nominal SPEF was read at the slow corner only, and the corner copies and the
-shift-mode SDC were not read back. The views of the final revision do not
+models were compared with flat timing at that one path only, not path by
+path. The nominal SPEF was read at the slow corner only, the corner copies
+only in the flat comparison, and the shift-mode SDC was not read back. The views of the final revision do not
 exist, because its flow stopped in its ECO stage before the final database
 (run record "final revision", section 8).
 

@@ -25,19 +25,27 @@ VIEWS = {
     "netlist": "rohc_gse.v",
     "spef":    "rohc_gse.spef",
     "sdc":     "rohc_gse.sdc",
+    "slow_spef": "rohc_gse_slow.spef",
+    "fast_spef": "rohc_gse_fast.spef",
 }
 NEEDS = {
     "lef":     ("lef", "netlist"),
-    "liberty": ("slow", "fast", "netlist"),
+    "liberty": ("slow", "fast", "netlist", "slow_spef", "fast_spef"),
     "netlist": ("netlist",),
     "spef":    ("netlist", "spef"),
     "sdc":     ("netlist", "sdc"),
     "pins":    ("lef", "gds"),
 }
 CORNERS = {
-    "slow": {"voltage": 1.08, "temperature": 125.0},
-    "fast": {"voltage": 1.32, "temperature": -40.0},
+    "slow": {"voltage": 1.08, "temperature": 125.0,
+             "cells": "sg13g2_stdcell_slow_1p08V_125C", "srams": "slow_1p08V_125C"},
+    "fast": {"voltage": 1.32, "temperature": -40.0,
+             "cells": "sg13g2_stdcell_fast_1p32V_m40C", "srams": "fast_1p32V_m55C"},
 }
+# Largest difference between the model's clock-to-output and the flat netlist's
+# with the corner's SPEF, in ns. A port's driving cell counted into the model
+# (22 ps at fast on the base revision) exceeds it.
+FLAT_TOLERANCE = 0.010
 CLOCKS = {"core_clk": 8.333, "apb_clk": 20.0}
 SUPPLY_PINS = {"VDD", "VSS"}
 SRAM_MASTERS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist",
@@ -70,7 +78,7 @@ def records(log, tag):
 def warnings(log, start, end):
     """OpenSTA and OpenROAD warnings printed between two section markers."""
     text = log.split(start, 1)[-1].split(end, 1)[0]
-    return re.findall(r"^\[WARNING [A-Z]+-\d+\][^\n]*", text, re.M)
+    return re.findall(r"^(?:\[WARNING [A-Z]+-\d+\]|Warning: )[^\n]*", text, re.M)
 
 
 # ---------------------------------------------------------------------------
@@ -231,15 +239,7 @@ def check_spef(result, log):
 # ---------------------------------------------------------------------------
 # Liberty models in OpenSTA, alone and instantiated in a small top
 # ---------------------------------------------------------------------------
-LIBERTY = """
-read_liberty {{{lib}}}
-puts "LIBRARY [get_name [lindex [get_libs *] 0]]"
-puts "CELLS [llength [get_lib_cells */*]]"
-read_verilog {{{top}}}
-link_design handoff_top
-foreach pin [get_pins u_block/*] {{
-  puts "LIBPIN [get_property $pin lib_pin_name] [get_property $pin direction]"
-}}
+BOUNDARY = """
 create_clock -name core_clk -period 8.333 [get_ports core_clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 foreach port [all_inputs -no_clocks] {{
@@ -251,7 +251,18 @@ foreach port [all_outputs] {{
   set_output_delay 0.0 -clock $clock $port
 }}
 set_propagated_clock [all_clocks]
+"""
 
+LIBERTY = """
+read_liberty {{{lib}}}
+puts "LIBRARY [get_name [lindex [get_libs *] 0]]"
+puts "CELLS [llength [get_lib_cells */*]]"
+read_verilog {{{top}}}
+link_design handoff_top
+foreach pin [get_pins u_block/*] {{
+  puts "LIBPIN [get_property $pin lib_pin_name] [get_property $pin direction]"
+}}
+""" + BOUNDARY + """
 # Arrival at the output port and slack at the model's input pin
 set input [get_pins u_block/{input}]
 foreach side {{max min}} {{
@@ -264,6 +275,24 @@ foreach side {{max min}} {{
 report_checks -path_delay max -to [get_ports {output}] -digits 3
 report_checks -path_delay min -to $input -digits 3
 report_checks -path_delay max -to $input -digits 3
+"""
+
+# The flat netlist of the block at one corner, with that corner's SPEF and the
+# same boundary as the small top: ideal input edges, no output load.
+FLAT = """
+read_liberty {{{platform}/lib/{cells}.lib}}
+foreach master {{{srams}}} {{ read_liberty {sram}/lib/${{master}}_{sram_corner}.lib }}
+read_verilog {{{netlist}}}
+link_design {design}
+puts "SECTION SPEF"
+read_spef {{{spef}}}
+puts "SECTION SPEF_END"
+""" + BOUNDARY + """
+foreach side {{max min}} {{
+  set path [find_timing_paths -path_delay $side -to [get_ports {output}]]
+  puts "FLAT $side [expr {{$path eq "" ? "none" : [get_property [lindex [get_property $path points] end] arrival]}}]"
+}}
+report_checks -path_delay max -to [get_ports {output}] -digits 3
 """
 
 
@@ -363,6 +392,24 @@ def check_liberty(result, views, folder, ports):
                     f"{corner}: {TIMED_INPUT} checked in the model, setup slack {ns(setup)}, hold slack {ns(hold)} "
                     f"at zero input delay")
         arrivals[corner] = late
+
+        # The model against the flat netlist that it was written from
+        platform, sram_lib = clock_report.kit_paths()
+        log = clock_report.run_session(f"flat_{corner}", FLAT.format(
+            platform=platform, cells=nominal["cells"], sram=os.path.dirname(sram_lib),
+            srams=" ".join(SRAM_MASTERS), sram_corner=nominal["srams"], netlist=os.path.abspath(views["netlist"]),
+            design=DESIGN, spef=os.path.abspath(views[f"{corner}_spef"]), output=TIMED_OUTPUT), folder, tool="sta")
+        found = warnings(log, "SECTION SPEF\n", "SECTION SPEF_END")
+        result.line(not found, "liberty", f"{corner}: {VIEWS[corner + '_spef']} read against the netlist with "
+                    f"{len(found)} warnings" + (f", first: {found[0]}" if found else ""))
+        flat = {side: number(arrival) for side, arrival in records(log, "FLAT")}
+        if flat.get("max") is None or flat.get("min") is None or late is None or early is None:
+            raise CannotRun(f"{corner}: no arrival at {TIMED_OUTPUT} in the flat netlist or the model")
+        gap = max(abs(late - flat["max"]), abs(early - flat["min"]))
+        result.line(gap <= FLAT_TOLERANCE, "liberty",
+                    f"{corner}: model against flat netlist at {TIMED_OUTPUT}, late {ns(late)} / {ns(flat['max'])}, "
+                    f"early {ns(early)} / {ns(flat['min'])}, at most {gap * 1000:.1f} ps apart "
+                    f"({FLAT_TOLERANCE * 1000:.0f} ps allowed)")
 
     # A fast model that carries the slow clock-to-output hides hold misses at the top.
     slow, fast = arrivals["slow"], arrivals["fast"]
