@@ -238,21 +238,21 @@ class Checker:
         return west, east
 
     # Utilization and keep-outs ----------------------------------------------
-    def check_regions(self, estimate_final=True):
+    def regions(self):
+        """The three regions of the floorplan: west bank, central column, bands D and E."""
         west, east = self.column()
-        regions = {
+        return {
             "west bank, bands A to C": [self.core[0], self.core[1], west, self.core[3]],
             "central column": [west, self.core[1], east, self.core[3]],
             "bands D and E": [east, self.core[1], self.core[2], self.core[3]],
         }
-        cell_area = dict.fromkeys(regions, 0.0)
-        compressor_area = dict.fromkeys(regions, 0.0)
-        halo_x = float(setting(self.settings, "macro_halo_x"))
-        halo_y = float(setting(self.settings, "macro_halo_y"))
-        if halo_x <= 0 or halo_y <= 0:
-            self.fail(f"macro keep-outs of {halo_x} x {halo_y} um, both must be positive")
-        keepouts = [(name, grow(self.box(inst), halo_x, halo_y)) for name, inst in self.macros.items()]
-        intruders = 0
+
+    def free_area(self, outline):
+        """Area of an outline less the SRAMs over it."""
+        return area(outline) - sum(area(intersection(outline, self.box(inst))) for inst in self.macros.values())
+
+    def placed_cells(self):
+        """Each placed standard cell but fill, with its box; unplaced cells are failures."""
         for inst in self.block.getInsts():
             master = inst.getMaster()
             if master.isBlock() or any(fnmatch.fnmatch(master.getName(), pattern) for pattern in FILL_MASTERS):
@@ -260,15 +260,32 @@ class Checker:
             if not inst.isPlaced():
                 self.fail(f"{inst.getName()} is not placed")
                 continue
-            box = self.box(inst)
+            yield inst, self.box(inst)
+
+    def cell_areas(self, regions):
+        """Cell area by region, cells by their centre: in all, and of the final revision's unit."""
+        cell_area = dict.fromkeys(regions, 0.0)
+        compressor_area = dict.fromkeys(regions, 0.0)
+        for inst, box in self.placed_cells():
             centre_x = (box[0] + box[2]) / 2
-            centre_y = (box[1] + box[3]) / 2
             for region, outline in regions.items():
                 if outline[0] <= centre_x < outline[2] or (region == "bands D and E" and centre_x == outline[2]):
-                    cell_area[region] += (box[2] - box[0]) * (box[3] - box[1])
+                    cell_area[region] += area(box)
                     if inst.getName().startswith(FINAL_UNIT):
-                        compressor_area[region] += (box[2] - box[0]) * (box[3] - box[1])
+                        compressor_area[region] += area(box)
                     break
+        return cell_area, compressor_area
+
+    def check_regions(self, estimate_final=True):
+        regions = self.regions()
+        cell_area, compressor_area = self.cell_areas(regions)
+        halo_x = float(setting(self.settings, "macro_halo_x"))
+        halo_y = float(setting(self.settings, "macro_halo_y"))
+        if halo_x <= 0 or halo_y <= 0:
+            self.fail(f"macro keep-outs of {halo_x} x {halo_y} um, both must be positive")
+        keepouts = [(name, grow(self.box(inst), halo_x, halo_y)) for name, inst in self.macros.items()]
+        intruders = 0
+        for inst, box in self.placed_cells():
             for name, keepout in keepouts:
                 if overlap(box, keepout):
                     intruders += 1
@@ -279,7 +296,7 @@ class Checker:
         self.report(f"keep-outs {halo_x:.1f} um east and west, {halo_y:.1f} um north and south")
 
         for region, outline in regions.items():
-            free = area(outline) - sum(area(intersection(outline, self.box(inst))) for inst in self.macros.values())
+            free = self.free_area(outline)
             percent = 100.0 * cell_area[region] / free if free > 0 else 100.0
             verdict = "FAIL" if percent > REGION_LIMIT_PCT else "pass"
             print(f"{verdict:<5} utilization {region:<24} {percent:5.1f}% of {free / 1e6:6.3f} mm2 "
@@ -297,7 +314,7 @@ class Checker:
             return
         growth = FINAL_GROWTH * sum(cell_area.values())
         for region, outline in regions.items():
-            free = area(outline) - sum(area(intersection(outline, self.box(inst))) for inst in self.macros.values())
+            free = self.free_area(outline)
             grown = cell_area[region] + growth * compressor_area[region] / compressor_total
             percent = 100.0 * grown / free if free > 0 else 100.0
             verdict = "FAIL" if percent > REGION_LIMIT_PCT else "pass"

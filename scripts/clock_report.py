@@ -5,7 +5,6 @@
 """Utilization by region, register clock skew and insertion delay, and SRAM clock arrival."""
 
 import argparse
-import fnmatch
 import os
 import re
 import shutil
@@ -205,36 +204,16 @@ def utilization(database, settings):
         raise CannotRun("the database holds no design")
     block = database.getChip().getBlock()
     checker = check_floorplan.Checker(block, check_floorplan.read_settings(settings))
+    failures_before = len(checker.failures)
 
-    # Regions as the floorplan check defines them, cells by their centre
-    west, east = checker.column()
-    core = checker.core
-    regions = {
-        "west bank, bands A to C": [core[0], core[1], west, core[3]],
-        "central column": [west, core[1], east, core[3]],
-        "bands D and E": [east, core[1], core[2], core[3]],
-    }
-    cells = dict.fromkeys(regions, 0.0)
-    failures = len(checker.failures)
-    for inst in block.getInsts():
-        master = inst.getMaster().getName()
-        if inst.getMaster().isBlock() or any(fnmatch.fnmatch(master, pattern) for pattern in check_floorplan.FILL_MASTERS):
-            continue
-        if not inst.isPlaced():
-            raise CannotRun(f"{inst.getName()} is not placed")
-        box = checker.box(inst)
-        centre = (box[0] + box[2]) / 2
-        region = next((name for name, outline in regions.items() if outline[0] <= centre < outline[2]), "bands D and E")
-        cells[region] += check_floorplan.area(box)
-
-    overall_free = check_floorplan.area(core) - sum(
-        check_floorplan.area(check_floorplan.intersection(core, checker.box(inst))) for inst in checker.macros.values())
-    rows = [("overall", sum(cells.values()), overall_free)]
-    for name, outline in regions.items():
-        free = check_floorplan.area(outline) - sum(
-            check_floorplan.area(check_floorplan.intersection(outline, checker.box(inst)))
-            for inst in checker.macros.values())
-        rows.append((name, cells[name], free))
+    # Regions and cell areas as the floorplan check defines them
+    regions = checker.regions()
+    cells, _ = checker.cell_areas(regions)
+    if len(checker.failures) > failures_before:
+        raise CannotRun(checker.failures[failures_before])
+    rows = [("overall", sum(cells.values()), checker.free_area(checker.core))]
+    rows += [(name, cells[name], checker.free_area(outline)) for name, outline in regions.items()]
+    failures = failures_before
     for name, area, free in rows:
         percent = 100.0 * area / free if free > 0 else 100.0
         verdict = "FAIL" if percent > UTILIZATION_LIMIT_PCT else "pass"
