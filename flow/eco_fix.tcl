@@ -109,8 +109,9 @@ if {[llength [violators]] == 0} {
 begin_changes
 global_route -start_incremental
 set buffered {}
-for {set step 1} {$step <= 3 && [llength [violators]] > 0} {incr step} {
-  foreach entry [violators] {
+# The violators are read once a step, on the wires as they stand.
+for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr step} {
+  foreach entry $found {
     lassign $entry name load
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
