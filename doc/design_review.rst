@@ -326,7 +326,9 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - high
      - Routing only, so far: the final revision's global route keeps 45% of
        Metal2 and 15% of Metal3 in reserve, against 65% and 30% in the base.
-       No area has been recovered. The gate copies and padding of F3 (about 101,600 um2)
+       Downsizing off the critical paths gives back 0.8% of the cells' area
+       and 0.2 points in the central column (run record "area recovery
+       trial"), so it was not put into the flow. The gate copies and padding of F3 (about 101,600 um2)
        raised the routed base to 55.7% overall and the central column to
        59.8%, so the clock structure must give area back before the final
        revision can fit.
