@@ -128,28 +128,46 @@ gate copies and the repair buffers, so padding alone does not make room.
 6. Cause of the overflow
 ========================
 
-The probe's 1,266 overflow (section 4) was read gcell by gcell from its
-congestion report, by a short script that is not committed:
+The probe's congestion report (section 4) was read gcell by gcell with
+``scripts/congestion_hotspots.py``, and the nets that must go round the
+fragment tiers were counted with ``scripts/crossing_nets.py``::
+
+    scripts/congestion_hotspots.py build/final/global_route_probe/congestion_probe.rpt \
+      --window fragment-tiers:1700,400,2100,900 --window channel-B-mouth:700,500,800,850 \
+      --window west-channel:0,750,100,850
+    scripts/crossing_nets.py build/base/clock_tree/clock_tree.odb
+    scripts/crossing_nets.py build/final/clock_tree/clock_tree.odb
+
+Lines from the first::
+
+    whole die                  1127 gcells   1256 overflow    865 without capacity    891 vertical    236 horizontal
+    fragment-tiers              714 gcells    714 overflow    714 without capacity    714 vertical      0 horizontal
+                             nets seen most: net21303 (57), net25677 (57), net25247 (57)
+    channel-B-mouth             209 gcells    296 overflow     59 without capacity     18 vertical    191 horizontal
+    west-channel                 70 gcells    105 overflow     17 without capacity     66 vertical      4 horizontal
+
+The report sums to 1,256 overflow, where the router's log gave 1,266.
 
 * 865 of its 1,127 congested gcells had no capacity left on their layer. Of
   these, 714 were vertical edges over the fragment tiers (x 1,700 to 2,100 um,
-  y 400 to 900 um), and the same 12 nets ran through about 60 of them each.
+  y 400 to 900 um), and the nets seen most ran through 57 of them each.
   ``u_fragment_2`` (pins on its south edge, y 483 um) and ``u_fragment_1``
   (pins on its north edge, y 927 um) stand back to back with a 3.78 um seam,
-  so they form one block 444 um tall that no vertical layer crosses: the
-  SRAMs block Metal2 to Metal4, and Metal5 runs horizontally. A net with
-  pins in the channels south and north of that block must go round it
-  through the central column. Such nets were counted by their pin places:
-  159 in the base's clock-tree database, 154 in the final revision's, so the
-  final revision has no more of them; their detours ran out of room in the
-  central column, which the final revision fills to 59.7% against 56.8%.
-* The next cluster (293 overflow) lay at x 700 to 800 um, y 500 to 850 um:
-  the east mouth of the channel between ``u_dynamic_2`` and ``u_dynamic_1``,
-  where every wire between the compressor's logic in that channel and the
-  central column leaves through 204 um of height.
-* The third (117) lay in the 40 um channel west of the dynamic tiers at
-  y 800 um, where nets go round the west end of the back-to-back block of
-  ``u_dynamic_1`` and ``u_dynamic_0``.
+  so they form one block 443 um tall and 685 um wide (x 1,415 to 2,101 um)
+  that no vertical layer crosses: the SRAMs block Metal2 to Metal4, and
+  Metal5 runs horizontally. A net with pins south and north of that block,
+  within its width, must go round it through the central column. There are
+  161 such nets in the base's clock-tree database and 156 in the final
+  revision's (pins at their cells' centres), so the final revision has no
+  more of them; their detours ran out of room in the central column, which
+  the final revision fills to 59.7% against 56.8%.
+* The next cluster (296 overflow, mostly horizontal) lay at x 700 to 800 um,
+  y 500 to 850 um: the east mouth of the channel between ``u_dynamic_2`` and
+  ``u_dynamic_1``, where every wire between the compressor's logic in that
+  channel and the central column leaves through 204 um of height.
+* The third (105, mostly vertical) lay in the channel west of the dynamic
+  tiers at y 750 to 850 um, where nets go round the west end of the
+  back-to-back block of ``u_dynamic_1`` and ``u_dynamic_0``.
 
 The first and third are vertical demand that only Metal2 and Metal4 can
 carry, the second horizontal demand on Metal3 and Metal5. The flow held back
@@ -291,5 +309,5 @@ driver is the strongest); it has not run on this database.
   clock tree and not judged at global route.
 * ``make REVISION=final handoff`` was not run, so the final revision has no
   hand-off views.
-* The hot spots of section 6 and the crossing nets were counted by short
-  scripts that are not committed.
+* The windows of section 6 were chosen by reading the report; the counts
+  inside them come from the committed scripts.

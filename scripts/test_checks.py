@@ -328,3 +328,60 @@ def test_settings_revision_block_applies_to_its_revision(tmp_path):
     path.write_text(path.read_text()[:-len("}\n")])
     with pytest.raises(check_floorplan.CannotRun, match="block for revision final is not closed"):
         check_floorplan.read_settings(str(path), "final")
+
+
+# ---------------------------------------------------------------------------
+# Congestion hot spots
+# ---------------------------------------------------------------------------
+CONGESTION = os.path.join(CASES, "congestion", "probe.rpt")
+
+
+def test_congestion_hotspots_counts_report():
+    status, output = run_check("congestion_hotspots.py", CONGESTION, "--window", "mouth:740,580,760,620")
+    assert status == 0, output
+    assert "whole die                     4 gcells      5 overflow      3 without capacity" in output
+    assert "mouth                         2 gcells      3 overflow      1 without capacity" in output
+    assert "nets seen most: net25746 (1), clknet_6_8_0_core_clk_regs (1), net25747 (1)" in output
+
+
+@pytest.mark.parametrize("edit, message", [
+    (lambda text: text.replace("capacity:26", "capacity:many"), "unparsed line"),
+    (lambda text: text + "trailing words\n", "unparsed line"),
+    (lambda text: "", "lists no congested gcell"),
+])
+def test_congestion_hotspots_cannot_read(tmp_path, edit, message):
+    report = tmp_path / "probe.rpt"
+    report.write_text(edit(open(CONGESTION).read()))
+    status, output = run_check("congestion_hotspots.py", str(report))
+    assert status == 2, output
+    assert message in output
+
+
+def test_congestion_hotspots_missing_report(tmp_path):
+    status, output = run_check("congestion_hotspots.py", str(tmp_path / "none.rpt"))
+    assert status == 2, output
+    assert "cannot read" in output
+
+
+# ---------------------------------------------------------------------------
+# Nets round a block of SRAMs, on the identity check's small layout
+# ---------------------------------------------------------------------------
+def test_crossing_nets_counts_nets_round_sram(identity_databases):
+    status, output = run_check("crossing_nets.py", str(identity_databases / "reference.odb"),
+                               "--srams", "u_fragment_0.u_macro")
+    assert status == 0, output
+    assert "0 nets have pins both south and north" in output
+    status, output = run_check("crossing_nets.py", str(identity_databases / "crossing.odb"),
+                               "--srams", "u_fragment_0.u_macro")
+    assert status == 0, output
+    assert "2 nets have pins both south and north" in output
+
+
+@pytest.mark.parametrize("database, srams, message", [
+    ("reference.odb", "u_no_such_sram", "no SRAM instance ending in u_no_such_sram"),
+    ("no_such_database.odb", "u_fragment_0.u_macro", "no database"),
+])
+def test_crossing_nets_cannot_run(identity_databases, database, srams, message):
+    status, output = run_check("crossing_nets.py", str(identity_databases / database), "--srams", srams)
+    assert status == 2, output
+    assert message in output

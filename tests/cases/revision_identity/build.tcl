@@ -75,3 +75,23 @@ set block [reference_copy]
 set swire [lindex [[$block findNet VDD] getSWires] 0]
 odb::dbSBox_destroy [lindex [$swire getWires] 0]
 odb::write_db [$block getDb] $out_dir/grid_cut.odb
+
+# For crossing_nets.py: the first net that joins two standard cells, with one
+# cell placed south of u_fragment_0 and the other north of it
+set block [reference_copy]
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [lsearch $cells $inst] < 0} { lappend cells $inst }
+  }
+  if {[llength $cells] >= 2} break
+}
+lassign $cells south north
+$south setLocation [expr {1200 * $dbu}] [expr {100 * $dbu}]
+$south setPlacementStatus PLACED
+$north setLocation [expr {1200 * $dbu}] [expr {500 * $dbu}]
+$north setPlacementStatus PLACED
+puts "crossing net [$net getName]: [$south getName] south, [$north getName] north"
+odb::write_db [$block getDb] $out_dir/crossing.odb
