@@ -6,7 +6,8 @@
 # their load limit, and SRAM inputs slightly over the macro's slew limit. Each
 # such driver, on the extracted wires, is given the next drive strength of the
 # same cell, up to three steps; an SRAM input whose driver is already the
-# strongest gets a buffer just outside the macro. The changed cells are
+# strongest gets a buffer just outside the macro, and any other driver without
+# a stronger size a buffer at its output. The changed cells are
 # legalized and their nets routed again, and the result is judged on a new
 # extraction.
 
@@ -74,6 +75,30 @@ proc buffer_macro_pin {pin} {
   return 1
 }
 
+# A buffer at the output of a driver that has no stronger size, in front of
+# every load of its net: the buffer then drives the long wire, and the weak
+# cell only the buffer beside it.
+proc buffer_driver {name} {
+  if {$name in $::buffered_drivers} { return 0 }
+  set cell [sta::find_instance $name]
+  if {$cell eq "" || $cell eq "NULL"} { return 0 }
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  if {[llength $output] != 1} { return 0 }
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq ""} { return 0 }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $loads] == 0} { return 0 }
+  lappend ::buffered_drivers $name
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer "driver_out_[string map {. _ / _ [ _ ] _ \\ _ $ _} $name]"
+  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $loads -location [list $x $y] -buffer_name $buffer
+  utl::info FLW 65 "$name: $::port_buffer $buffer at its output, in front of [llength $loads] loads"
+  return 1
+}
+
 # The next stronger master of the same cell (sg13g2_NAME_N), or "".
 proc next_drive {master} {
   if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} { return "" }
@@ -109,6 +134,7 @@ if {[llength [violators]] == 0} {
 begin_changes
 global_route -start_incremental
 set buffered {}
+set buffered_drivers {}
 # The violators are read once a step, on the wires as they stand.
 for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr step} {
   foreach entry $found {
@@ -119,8 +145,8 @@ for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr ste
     if {$stronger ne ""} {
       replace_cell $name $stronger
       utl::info FLW 63 "step $step: $name $master -> $stronger"
-    } elseif {$load eq "" || ![buffer_macro_pin $load]} {
-      utl::warn FLW 62 "$name ($master) has no stronger size"
+    } elseif {($load eq "" || ![buffer_macro_pin $load]) && ![buffer_driver $name]} {
+      utl::warn FLW 62 "$name ($master) has no stronger size and is buffered already"
     }
   }
 }
