@@ -130,13 +130,15 @@ def main():
                 raise CannotRun("a GDS and a work folder are needed, or --report")
             if not os.path.isfile(arguments.gds):
                 raise CannotRun(f"GDS {arguments.gds} not found")
-            os.makedirs(arguments.work, exist_ok=True)
-            deck = write_deck(arguments.work)
-            report = os.path.join(arguments.work, "antenna_strict.lyrdb")
+            # KLayout reads a relative report path against the GDS's folder.
+            work = os.path.abspath(arguments.work)
+            os.makedirs(work, exist_ok=True)
+            deck = write_deck(work)
+            report = os.path.join(work, "antenna_strict.lyrdb")
             if os.path.exists(report):
                 os.remove(report)
-            run_deck(deck, arguments.gds, arguments.top, report, arguments.threads,
-                     os.path.join(arguments.work, "antenna_strict.log"))
+            run_deck(deck, os.path.abspath(arguments.gds), arguments.top, report, arguments.threads,
+                     os.path.join(work, "antenna_strict.log"))
         gates = read_report(report)
     except CannotRun as error:
         print(f"antenna_strict: cannot run: {error}")
