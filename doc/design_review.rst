@@ -317,8 +317,9 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        root nets only, clock routes on Metal4 and Metal5, padding again on
        global routes.
      - run record "closure of the base revision", section 6
-     - enables and clock slew pass (124.7 ps signed); register skew open:
-       0.497 ns at slow (clock_report)
+     - enables and clock slew pass (124.7 ps signed in the base, 147.6 ps
+       in the final revision); register skew open: 0.497 ns (base) and
+       0.633 ns (final revision) at slow (clock_report)
    * - F5
      - Area headroom for the final revision. The routed base sits at 51.9%
        with the central column at 55.6%, and the final revision adds 7.7%
@@ -335,5 +336,6 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - floorplan check, clock_report; run record "final revision"
      - open: the final revision reached 57.4% (west bank) and 59.7%
        (central column) at the clock tree, and routed only with a smaller
-       global-route reserve (commit 2d5743c); after its second ECO round it
-       stands at 60.6% and 63.2% (run record "final revision", section 8)
+       global-route reserve (commit 2d5743c); it is signed off (SIGNOFF PASS)
+       at 60.7% and 63.2% on its final database (run record "final
+       revision", section 9)

@@ -114,9 +114,11 @@ timing model.
 ``make handoff-check`` reads every view back once with the tool that will use
 it and compares the views with each other (``REVISION=final`` for the final
 revision). It exits with 1 on a mismatch and with 2 when a view is missing or
-cannot be read. The results below are from the views of the signed-off base
-revision (run record "closure of the base revision"), written with ``make
-handoff`` from its final database.
+cannot be read. The results below hold for the views of both signed-off
+revisions, written with ``make handoff`` from their final databases (run
+records "closure of the base revision" and "final revision", section 9);
+the netlist of the final revision has 117,325 instances, the base's
+117,642.
 
 ============  ==========================================  ===========================================  ======
 View          Read by                                     Compared with                                Result
@@ -127,7 +129,7 @@ Liberty       OpenSTA, alone and instantiated in a        netlist ports, corner 
               small top with propagated clocks            through the model, fast against slow, the
                                                           same path in the flat netlist with the
                                                           corner's SPEF copy
-Netlist       OpenROAD with the kit's LEF and slow        links, 117,642 instances, 206 ports          pass
+Netlist       OpenROAD with the kit's LEF and slow        links, 206 ports                             pass
               Liberty
 SPEF          OpenSTA on the netlist                      every loaded net annotated                   pass
 SDC           OpenSTA on the netlist                      no warning, both clocks, ``check_setup``     pass
@@ -142,16 +144,15 @@ Each model is compared with the flat netlist at one path, from ``core_clk``
 to ``m_axis_tvalid``, with the same boundary in both (ideal input edges, no
 output load): the late and early arrivals may differ by at most 10 ps. On the
 base revision's views they agree to 0.0 ps at both corners (slow 2.350 and
-2.299 ns, fast 1.058 and 1.038 ns). The comparison was seen to fail on the
+2.299 ns, fast 1.058 and 1.038 ns), on the final revision's to 0.1 ps (slow
+2.410 and 2.364 ns, fast 1.089 and 1.071 ns). The comparison was seen to fail on the
 fast model written with the driving cells: 29.1 ps apart.
 
 The following was not read back. The obstructions of the abstract were not
 compared with the GDS, and the abstract has not been placed in a chip. The
 models were compared with flat timing at that one path only, not path by
 path. The nominal SPEF was read at the slow corner only, the corner copies
-only in the flat comparison, and the shift-mode SDC was not read back. The views of the final revision do not
-exist, because its flow stopped in its ECO stage before the final database
-(run record "final revision", section 8).
+only in the flat comparison, and the shift-mode SDC was not read back.
 
 6.3 Timing models
 -----------------
@@ -160,22 +161,27 @@ The models give every arc from the block's clock pins, and the clock
 insertion inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. Their values are listed below.
 
-=============  ==================  ==================
-Clock          Slow                Fast
-=============  ==================  ==================
-``core_clk``   1.096 to 2.149 ns   0.489 to 1.017 ns
-``apb_clk``    0.548 to 0.626 ns   0.241 to 0.273 ns
-=============  ==================  ==================
+==========================  ==================  ==================
+Clock, revision             Slow                Fast
+==========================  ==================  ==================
+``core_clk``, base          0.986 to 2.041 ns   0.460 to 0.988 ns
+``core_clk``, final         0.994 to 2.183 ns   0.464 to 1.089 ns
+``apb_clk``, base           0.479 to 0.556 ns   0.219 to 0.251 ns
+``apb_clk``, final          0.473 to 0.555 ns   0.216 to 0.249 ns
+==========================  ==================  ==================
 
 These figures and the ones below are printed by ``make handoff-check`` on the
-views of section 6.2.
+views of section 6.2, written without the SDC's driving cells.
 
 Because the registers see the clock after this insertion, the inputs need
-hold time at the clock pin, at most 1.392 ns at slow and 0.648 ns at fast
-(``scan_in[5]``). The chip's tree must therefore balance the block's clock
+hold time at the clock pin, at most 1.314 ns at slow and 0.628 ns at fast in
+the base (``scan_in[5]``) and 1.283 and 0.621 ns in the final revision
+(``scan_in[6]``). The chip's tree must therefore balance the block's clock
 pins with their insertion against the neighbouring registers. Clock to output
-reaches 2.952 ns at slow and 1.300 ns at fast (``scan_out[0]``), and
-``core_clk`` to ``m_axis_tvalid`` takes 2.460 ns at slow and 1.087 ns at fast.
+reaches 2.842 ns at slow and 1.271 ns at fast in the base and 3.073 and
+1.365 ns in the final revision (``scan_out[0]``); ``core_clk`` to
+``m_axis_tvalid`` takes 2.350 and 1.058 ns in the base and 2.410 and
+1.089 ns in the final revision.
 Note that the port budgets of section 5 are counted from the mean clock
 arrival at the registers, and the model's arcs from the clock pin.
 

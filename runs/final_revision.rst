@@ -8,15 +8,16 @@ final database of the run "closure base" (flow of commit a76cfed). It reached
 the clock tree, and its global route did not converge (sections 1 to 6).
 With a smaller routing reserve (commit 2d5743c, section 7) it routed, and its
 ECO reached a second round; that database was signed off as a trial outside
-``make`` (section 8). There is no final database from ``make``, and the
-final revision is not signed off.
+``make`` (section 8). With the ECO rounds stopped after round 2 and a new
+remedy in ``eco_fix``, ``make`` built its final database and GDS, and
+``make REVISION=final signoff RECORD=1`` judged them (section 9).
 
 .. image:: final_revision.png
    :width: 600
 
-The picture is the final revision's database after ECO round 2 (section 8):
-the same SRAM places and pins as the base, with the added logic in the west
-bank and the central column.
+The picture is the final revision's final database, drawn by ``make
+REVISION=final routed-picture`` (section 9): the same SRAM places and pins
+as the base, with the added logic in the west bank and the central column.
 
 1. Netlist
 ==========
@@ -293,21 +294,121 @@ The electrical misses are of the kind that the ``eco_fix`` stage sized to
 zero in the base (drivers one size up, and a buffer at an SRAM input whose
 driver is the strongest); it has not run on this database.
 
-9. Not done and not checked
-===========================
+9. ECO through make, eco_fix and sign-off
+=========================================
 
-* The final revision is not signed off. Its ECO stage was stopped in round 3,
-  so ``eco_fix``, the final database and the GDS of ``make`` do not exist;
-  the trial sign-off of section 8 judged the round-2 database, which still
-  has the electrical misses that ``eco_fix`` exists to size.
-* Three attempts were made at global route: with padding, without padding,
-  and with a smaller routing reserve; the third routed. The utilization
-  target of 56% by region is missed in the west bank and the central column
-  in every attempt (design review F5). Area recovery in the base, the next
-  well-founded step, was not run.
+Two changes, each with its reason, and then the whole run from the routed
+database:
+
+* The ECO rounds of the final revision stop after round 2 (commit 4b9edf9,
+  ``eco_rounds`` in the final revision's block of ``flow/settings.tcl``):
+  each round's incremental detailed route takes one to one and a half hours
+  here (section 8), and round 2 already meets setup and hold on the flow's
+  extraction. The base keeps three rounds.
+* ``eco_fix`` buffers a driver that has no stronger size (commit 98cb711):
+  the first ``eco_fix`` run on this database found
+  ``_62460_``, an ``sg13g2_o21ai_1`` (the only size of that cell), driving
+  one load 344 um away through 858 um of routed wire, round the back-to-back
+  ``u_dynamic_0`` and ``u_dynamic_1``, at 3.18 ns of slew against 2.507. The
+  run was stopped 5 minutes in, and the stage now puts an ``sg13g2_buf_4``
+  at such a driver's output, in front of its loads. The base's ``eco_fix``
+  log has no such driver, so its database is unchanged.
+
+``make REVISION=final gds`` at 8 threads then redid the ECO stage from the
+routed database of section 8 (same rounds, same figures:
+``build/final/eco/rounds.rpt``) from 03:49 to 06:10; ``eco_fix``, started
+again with the change above, ran from 06:19 to 06:42, and the final database
+and the GDS followed by 06:44. Lines from ``eco_fix``::
+
+    [INFO FLW-0060] start: setup 0.142 ns, hold 0.078 ns, 15 electrical
+    [INFO FLW-0065] _62460_: sg13g2_buf_4 driver_out__62460_ at its output, in front of 1 loads
+    [INFO FLW-0064] u_context_store.u_static_2.u_macro/A_ADDR[5]: sg13g2_buf_4 macro_pin_u_context_store_u_static_2_u_macro_A_ADDR_5_ at (456.9, 136.1)
+    [INFO FLW-0064] u_context_store.u_static_2.u_macro/A_ADDR[3]: sg13g2_buf_4 macro_pin_u_context_store_u_static_2_u_macro_A_ADDR_3_ at (454.4, 136.1)
+    [INFO FLW-0064] u_fragment_store.u_fragment_1.u_macro/B_DIN[17]: sg13g2_buf_4 macro_pin_u_fragment_store_u_fragment_1_u_macro_B_DIN_17_ at (1844.0, 932.6)
+    [INFO FLW-0060] sized, on the old wires: setup 0.142 ns, hold 0.078 ns, 0 electrical
+    [INFO FLW-0050] sizing: 33 nets rerouted
+    [INFO FLW-0060] routed again: setup 0.146 ns, hold 0.080 ns, 0 electrical
+
+Ten other drivers went one size up. The stage took 23 minutes, its
+detailed route 5 minutes, and one antenna diode another route.
+
+``make REVISION=final signoff RECORD=1`` then ran the sign-off command on
+the final database and the own checks (``build/signoff_full/final``), from
+06:44 to 07:35. The verdict::
+
+    SIGNOFF PASS rohc_gse_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: synth_cells=40798 cell_area_um2=1.0172e+06 wire_length_um=3.9952e+06 power_mw=57.723
+             setup_slack_ns=0.14588 hold_slack_ns=0.073095
+    PASS  electrical   19 of 19 items passed, 348 s
+    PASS  drc          3 of 3 items passed, 2810 s
+
+==================================  ========================  =========================
+Figure                              trial, round 2 (sec. 8)   sign-off, this section
+==================================  ========================  =========================
+verdict                             FAIL (electrical)         PASS, 30 passed
+setup slack, slow                   +0.146 ns                 +0.146 ns
+hold slack, worst                   +0.073 ns                 +0.073 ns
+slew / load misses                  7 + 7 (slow), SRAM        0; worst slew 0.562 ns
+                                    address slew at typ,      against 0.595 at an SRAM
+                                    fast                      input
+clock-pin slew, typical             --                        147.6 ps against 150
+static IR drop, VDD / VSS           --                        0.181% / 0.161%
+power on ``workload_ipudp``         57.7 mW                   57.7 mW
+DRC, LVS, antenna, routing          clean                     clean
+frozen ports, pins, order, outline  equal                     equal
+==================================  ========================  =========================
+
+The worst setup path runs from ``u_rohc_compressor.context_repetitions[0]``
+to ``verdict_stride[12]``; the worst hold at slow is at
+``u_fragment_2`` ``B_DIN[18]`` (+0.195 ns). ``runs/signoff.csv`` holds the
+run's figures.
+
+Own checks in the same ``make signoff`` and after it:
+
+* scan_shift: pass, 8,111 flops in 9 chains;
+* reset_xcheck: pass, 6 control outputs known after every reset, RTL and
+  netlist;
+* sram_pins: pass, every SRAM input meets setup and hold at slow and fast
+  (the smallest margin is the hold of ``u_fragment_0`` ``A_ADDR`` at fast,
+  0.106 ns);
+* clock_report: FAIL. core_clk skew 0.633 ns at slow and 0.386 ns at fast
+  against 150 ps; SRAM clock lead of ``u_fragment_3``, ``u_fragment_0`` and
+  ``u_fragment_1`` 0.808 to 0.824 ns against 0.8 at slow; utilization 59.2%
+  overall, 60.7% west bank, 63.2% central column against 56%;
+* check_floorplan: FAIL on the same two regions;
+* identity script, base final database against this one: pins (208 ports,
+  375 shapes), SRAM places (10) and power grid (45,712 shapes) identical;
+  common cells moved 2.52 um on average, 6.24 um at the 95th percentile.
+
+The SRAM clock lead misses by 8 to 24 ps on the fragment buffers, whose
+clock pins arrive at 1.156 to 1.172 ns against a register mean of 1.980 ns.
+A delay on those clock pins would close it, but it would take from the hold
+margins of those SRAMs' inputs (the smallest is 0.106 ns at fast) and
+lengthen their read paths. It was not tried; the miss is listed.
+
+After sign-off, ``make REVISION=final handoff`` wrote the final
+revision's views and ``make REVISION=final handoff-check`` read every one
+back: ``pass  overall  every view read back and agrees``. Each timing model
+agrees with the flat netlist at ``core_clk`` to ``m_axis_tvalid`` to 0.1 ps
+(slow 2.410 ns, fast 1.089 ns late). ``make REVISION=final routed-picture``
+drew the picture at the top of this record.
+
+The stricter antenna deck on the final GDS is reported below when it has run.
+
+10. Not done and not checked
+============================
+
+* The utilization target of 56% by region is missed in the west bank
+  (60.7%) and the central column (63.2%); three attempts were made at
+  global route (with padding, without padding, with a smaller routing
+  reserve), and downsizing recovers too little (record "area recovery
+  trial"); design review F5.
+* Register skew (0.633 ns at slow) and the SRAM clock lead of three
+  fragment buffers (0.808 to 0.824 ns) miss their targets (F3).
+* The ECO rounds were stopped after round 2 by setting, not because a round
+  gained nothing; a third round was not judged.
 * The routability-driven placement and weak anchors were stopped at the
   clock tree and not judged at global route.
-* ``make REVISION=final handoff`` was not run, so the final revision has no
-  hand-off views.
 * The windows of section 6 were chosen by reading the report; the counts
   inside them come from the committed scripts.
+* No clean-checkout run of the final revision was made.
