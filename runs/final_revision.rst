@@ -393,7 +393,12 @@ agrees with the flat netlist at ``core_clk`` to ``m_axis_tvalid`` to 0.1 ps
 (slow 2.410 ns, fast 1.089 ns late). ``make REVISION=final routed-picture``
 drew the picture at the top of this record.
 
-The stricter antenna deck on the final GDS is reported below when it has run.
+The stricter antenna deck (``scripts/antenna_strict.py`` on
+``build/final/final/6_final.gds``, 4 threads, 07:20 to 07:50) found no
+gate over a rule: ``antenna_strict: pass, no gate breaks an antenna rule``
+(its report holds 0 items). A first attempt at 06:44 stopped with ``cannot
+run``, because KLayout wrote the report beside the GDS when given a relative
+path; the script now passes absolute paths (commit cba8295).
 
 10. Not done and not checked
 ============================
