@@ -355,3 +355,11 @@ central column                              55.4%             55.3%
 utilization of the final database           51.9%             51.7%
 central column                              55.6%             55.6%
 ==========================================  ================  ================
+
+With its own RTL, the final revision was routed with a smaller global-route
+reserve on Metal2 and Metal3 (``flow/settings.tcl``, final revision's block)
+and signed off in this floorplan (run record "final revision", section 9).
+Pins, SRAM places and power grid are identical to the base's final database,
+and the common cells moved 2.52 um on average. Its utilization misses the
+56%: 59.2% overall, 60.7% in the west bank, 63.2% in the central column and
+48.0% in bands D and E (design review F5).
