@@ -27,7 +27,7 @@ final          clock tree      +0.279     0.000      +0.039      1,266       -- 
 final, no pad  clock tree      +0.287     0.000      +0.040      --          --     --
 final routed   ECO round 2     +0.146     0.000      +0.073      0           0      59.2%
 area recovery  sizing only     +0.171     0.000      +0.057      --          --     55.2%
-final          ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
+final signed   ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -37,7 +37,7 @@ leaf padding) stopped in global route: their timing is the flow's after the
 tree, and the overflow is that of the five-iteration probe in its record. "final
 routed" is the same revision with the smaller routing reserve, signed off as
 a trial on its ECO round-2 database (SIGNOFF FAIL on 7 slew and 7 load
-misses, record "final revision", section 8). "final" is the same revision
+misses, record "final revision", section 8). "final signed" is the same revision
 through ``eco_fix`` and ``make REVISION=final signoff`` (SIGNOFF PASS,
 record "final revision", section 9). "area recovery" downsized the
 closure run's final database off its critical paths, on its extracted wires
