@@ -1,0 +1,117 @@
+==============================================================
+Run: release 1.0 from a clean checkout
+==============================================================
+
+Release 1.0 is commit 5b92807. Its sign-off run is ``make signoff`` in a
+fresh clone of that commit, with an empty build folder and an empty HOME, at
+8 threads: the base revision from synthesis to its sign-off run and own
+checks, then the final revision from its sources to its sign-off run and own
+checks, then the identity check of the two final databases. The run is still
+going. This record holds the base revision's half, which has finished, and
+the final revision's stages so far.
+
+1. Course of the run
+====================
+
+The run began at 08:05 on 25 December and was stopped by hand at 09:09,
+after the base's detailed route, at the end of a working session. It was
+started again in the same clone at 09:34, and ``make`` went on from the ECO
+stage, since every earlier stage's input hash was unchanged. A first restart
+in an environment holding only PATH and HOME had stopped at once, because
+synthesis needs FLOW_HOME; it built nothing.
+
+While the base's sign-off run was going, ``make REVISION=final final-src``
+and ``make REVISION=final global_route`` built the final revision's stages
+from synthesis to global route beside it (10:53 to 11:43). When ``make
+signoff`` reached the final revision, it found those stages' input hashes
+unchanged and began at detailed routing (11:55).
+
+The stage times below are the ends of each stage's log.
+
+=====================  ===============  ==================================
+Stage                  Base, ended      Final revision, ended
+=====================  ===============  ==================================
+synthesis              08:06            10:55 (beside the base's sign-off)
+global placement       08:10            11:00
+clock tree             08:26            11:23
+global route           08:38            11:43
+detailed route         09:05            running
+ECO rounds             10:40            --
+eco_fix                10:53            --
+sign-off run           11:51            --
+own checks             11:55            --
+=====================  ===============  ==================================
+
+2. Reproduction
+===============
+
+Every database of the base revision equals that of the working build, whose
+final database was signed off in run "closure base". The final databases
+have the same md5 (76dae307), and so do the global-route and detailed-route
+databases. The ECO rounds gave the same figures::
+
+    round   setup_ns    tns_ns   hold_ns  electrical
+    0         -0.919   -16.407    -0.028          50
+    1          0.329     0.000     0.071          10
+    2          0.338     0.000     0.071           7
+    3          0.340     0.000     0.071           7
+
+The final revision's databases from synthesis to global route equal those
+of the working build whose final database was signed off in record "final
+revision", section 9 (md5 d80d35aa for synthesis, 10e81e8c for the
+floorplan, be6e7923 for global placement, 37e596be for the clock tree and
+9e5546e2 for global route).
+
+3. Base revision: sign-off
+==========================
+
+``SIGNOFF PASS rohc_gse-base: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``. The lock check is not applicable in a clone
+without the neighbouring lock folder. Lines from the run::
+
+    PASS  bench        16 of 16 items passed, 104 s
+    PASS  slack        39 of 39 items passed, 337 s
+    PASS  coverage     3 of 3 items passed, 805 s
+    PASS  mutants      2 of 2 items passed, 1302 s
+    PASS  lvs          12 of 12 items passed, 1311 s
+    PASS  drc          3 of 3 items passed, 3498 s
+    figures: ... cell_area_um2=9.5585e+05 wire_length_um=3.428e+06
+             power_mw=53.754 setup_slack_ns=0.33814 hold_slack_ns=0.065153
+
+Lines are covered to 100% and branches to 99.6% (822 of 825). The mutants
+are caught to 100% and the control mutants to 100%; by the design's own
+bench alone, which binds at a release, 96.7% and 100%.
+
+4. Base revision: own checks
+============================
+
+The own checks ran in the same ``make`` and gave the figures of run "closure
+base".
+
+=================  =======  ====================================================
+Check              Result   Figure
+=================  =======  ====================================================
+scan_shift         pass     every chain shifts, 7,809 flops in 9 chains
+reset_xcheck       pass     6 control outputs known after every reset
+sram_pins          pass     every SRAM input meets setup and hold, both corners
+clock_report       FAIL     core_clk skew 0.497 ns slow, 0.283 ns fast (150 ps);
+                            central column 59.8%
+check_floorplan    FAIL     central column 59.8% (56%); final estimate west
+                            bank 60.1%, central column 65.7%
+=================  =======  ====================================================
+
+Both failures stand in ``signoff/pending`` and the design review (F3 and
+F5).
+
+5. Base revision: hand-off views
+================================
+
+``make REVISION=base handoff`` and ``make REVISION=base handoff-check`` ran
+in the clone after the sign-off run, beside the final revision's detailed
+route. Every view was read back and agrees, and the timing models match the
+flat netlist at ``m_axis_tvalid`` to 0.0 ps at both corners::
+
+    pass  liberty  slow: model against flat netlist at m_axis_tvalid, late 2.350 ns / 2.350 ns, early 2.299 ns / 2.299 ns, at most 0.0 ps apart (10 ps allowed)
+    pass  liberty  fast: model against flat netlist at m_axis_tvalid, late 1.058 ns / 1.058 ns, early 1.038 ns / 1.038 ns, at most 0.0 ps apart (10 ps allowed)
+    pass  pins     208 abstract pins labelled in the GDS on their layer and shape
+    pass  overall  every view read back and agrees
