@@ -35,8 +35,8 @@ synthesis              08:06            10:55 (beside the base's sign-off)
 global placement       08:10            11:00
 clock tree             08:26            11:23
 global route           08:38            11:43
-detailed route         09:05            running
-ECO rounds             10:40            --
+detailed route         09:05            12:54
+ECO rounds             10:40            running
 eco_fix                10:53            --
 sign-off run           11:51            --
 own checks             11:55            --
@@ -59,8 +59,8 @@ databases. The ECO rounds gave the same figures::
 The final revision's databases from synthesis to global route equal those
 of the working build whose final database was signed off in record "final
 revision", section 9 (md5 d80d35aa for synthesis, 10e81e8c for the
-floorplan, be6e7923 for global placement, 37e596be for the clock tree and
-9e5546e2 for global route).
+floorplan, be6e7923 for global placement, 37e596be for the clock tree,
+9e5546e2 for global route and 7d0e69a8 for detailed route).
 
 3. Base revision: sign-off
 ==========================
@@ -81,6 +81,18 @@ without the neighbouring lock folder. Lines from the run::
 Lines are covered to 100% and branches to 99.6% (822 of 825). The mutants
 are caught to 100% and the control mutants to 100%; by the design's own
 bench alone, which binds at a release, 96.7% and 100%.
+
+The same final database was then judged at the release bars, ``signoff run
+signoff/rohc_gse.toml -D revision=base --release -j 4`` with its own output
+folder, beside the final revision's detailed route. It gave ``SIGNOFF PASS
+rohc_gse-base: 29 passed`` with the same figures. At a release of over
+10,000 cells the command leaves out the kit's extra DRC rules, and says
+so::
+
+    PASS  drc          3 of 3 items passed, 1768 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The run of ``make signoff`` had passed them.
 
 4. Base revision: own checks
 ============================
@@ -115,3 +127,9 @@ flat netlist at ``m_axis_tvalid`` to 0.0 ps at both corners::
     pass  liberty  fast: model against flat netlist at m_axis_tvalid, late 1.058 ns / 1.058 ns, early 1.038 ns / 1.038 ns, at most 0.0 ps apart (10 ps allowed)
     pass  pins     208 abstract pins labelled in the GDS on their layer and shape
     pass  overall  every view read back and agrees
+
+The stricter antenna deck (``make REVISION=base antenna-strict``) gave the
+figure of run "closure base", one net at a cumulative ratio of 202.7
+against 200::
+
+    antenna_strict: FAIL, 6 gates break an antenna rule, worst cumulative ratio 202.7
