@@ -400,6 +400,19 @@ gate over a rule: ``antenna_strict: pass, no gate breaks an antenna rule``
 run``, because KLayout wrote the report beside the GDS when given a relative
 path; the script now passes absolute paths (commit cba8295).
 
+The same final database was judged at the release bars on 25 December,
+``signoff run signoff/rohc_gse_final.toml --release -j 4`` with its own
+output folder: ``SIGNOFF PASS rohc_gse_final: 31 passed; not applicable:
+rebuilt, levels, faults``, with the figures above. The lock check counts
+here, as the run was made in the working tree. At a release of over 10,000
+cells the command leaves out the kit's extra DRC rules, which the run of
+``make REVISION=final signoff`` had passed::
+
+    PASS  frozen       4 of 4 items passed, 319 s
+    PASS  drc          3 of 3 items passed, 1136 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1585 s
+
 10. Not done and not checked
 ============================
 
@@ -416,4 +429,6 @@ path; the script now passes absolute paths (commit cba8295).
   clock tree and not judged at global route.
 * The windows of section 6 were chosen by reading the report; the counts
   inside them come from the committed scripts.
-* No clean-checkout run of the final revision was made.
+* This run was made in the working build. The final revision's
+  clean-checkout run is part of the release run (record "release 1.0 from
+  a clean checkout").
