@@ -36,7 +36,7 @@ global placement       08:10            11:00
 clock tree             08:26            11:23
 global route           08:38            11:43
 detailed route         09:05            12:54
-ECO rounds             10:40            running
+ECO rounds             10:40            14:50
 eco_fix                10:53            --
 sign-off run           11:51            --
 own checks             11:55            --
@@ -60,7 +60,13 @@ The final revision's databases from synthesis to global route equal those
 of the working build whose final database was signed off in record "final
 revision", section 9 (md5 d80d35aa for synthesis, 10e81e8c for the
 floorplan, be6e7923 for global placement, 37e596be for the clock tree,
-9e5546e2 for global route and 7d0e69a8 for detailed route).
+9e5546e2 for global route, 7d0e69a8 for detailed route and d0569469 for
+the ECO rounds). Its ECO rounds gave the same figures::
+
+    round   setup_ns    tns_ns   hold_ns  electrical
+    0         -0.507    -1.107    -0.011          47
+    1          0.077     0.000    -0.088          22
+    2          0.142     0.000     0.078          15
 
 3. Base revision: sign-off
 ==========================
