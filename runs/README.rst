@@ -42,8 +42,9 @@ misses, record "final revision", section 8). "final signed" is the same revision
 through ``eco_fix`` and ``make REVISION=final signoff`` (SIGNOFF PASS,
 record "final revision", section 9). "release base" is the base half of
 release 1.0's ``make signoff`` from a clean checkout of commit 5b92807, with
-the same final database as "closure base"; its final half is still running
-(record "release 1.0 from a clean checkout"). "area recovery" downsized the
+the same final database as "closure base". Its final half has built a
+final database equal to that of "final signed", which it has not yet
+judged (record "release 1.0 from a clean checkout"). "area recovery" downsized the
 closure run's final database off its critical paths, on its extracted wires
 and without routing again; its slack is the flow's. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is

@@ -2,13 +2,13 @@
 Run: release 1.0 from a clean checkout
 ==============================================================
 
-Release 1.0 is commit 5b92807. Its sign-off run is ``make signoff`` in a
+Release 1.0 is to be commit 5b92807. Its sign-off run is ``make signoff`` in a
 fresh clone of that commit, with an empty build folder and an empty HOME, at
 8 threads: the base revision from synthesis to its sign-off run and own
 checks, then the final revision from its sources to its sign-off run and own
-checks, then the identity check of the two final databases. The run is still
-going. This record holds the base revision's half, which has finished, and
-the final revision's stages so far.
+checks, then the identity check of the two final databases. The run has
+built every database of both revisions. The base's half has finished; the
+final revision's sign-off run, own checks and the identity check remain.
 
 1. Course of the run
 ====================
@@ -26,6 +26,11 @@ from synthesis to global route beside it (10:53 to 11:43). When ``make
 signoff`` reached the final revision, it found those stages' input hashes
 unchanged and began at detailed routing (11:55).
 
+The run was stopped by hand again at 15:22, at the end of a working
+session, one minute into the final revision's sign-off run. ``make signoff``
+in the clone goes on from there. Since the sign-off runs are not stages,
+that resumption runs the base's sign-off again before the final revision's.
+
 The stage times below are the ends of each stage's log.
 
 =====================  ===============  ==================================
@@ -37,8 +42,8 @@ clock tree             08:26            11:23
 global route           08:38            11:43
 detailed route         09:05            12:54
 ECO rounds             10:40            14:50
-eco_fix                10:53            --
-sign-off run           11:51            --
+eco_fix                10:53            15:21
+sign-off run           11:51            stopped at 15:22
 own checks             11:55            --
 =====================  ===============  ==================================
 
@@ -67,6 +72,10 @@ the ECO rounds). Its ECO rounds gave the same figures::
     0         -0.507    -1.107    -0.011          47
     1          0.077     0.000    -0.088          22
     2          0.142     0.000     0.078          15
+
+The final revision's ``eco_fix`` and final databases equal the working
+build's signed-off final database (md5 9565346d), whose sign-off is in
+record "final revision", section 9.
 
 3. Base revision: sign-off
 ==========================
