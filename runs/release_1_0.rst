@@ -61,7 +61,7 @@ databases. The ECO rounds gave the same figures::
     2          0.338     0.000     0.071           7
     3          0.340     0.000     0.071           7
 
-The final revision's databases from synthesis to global route equal those
+The final revision's databases from synthesis to the ECO rounds equal those
 of the working build whose final database was signed off in record "final
 revision", section 9 (md5 d80d35aa for synthesis, 10e81e8c for the
 floorplan, be6e7923 for global placement, 37e596be for the clock tree,
@@ -75,7 +75,10 @@ the ECO rounds). Its ECO rounds gave the same figures::
 
 The final revision's ``eco_fix`` and final databases equal the working
 build's signed-off final database (md5 9565346d), whose sign-off is in
-record "final revision", section 9.
+record "final revision", section 9. Since both final databases are
+byte-identical to the signed-off ones, the layout pictures of the records
+"closure of the base revision" and "final revision" show them, and no new
+picture was drawn.
 
 3. Base revision: sign-off
 ==========================
