@@ -50,10 +50,10 @@ own checks             11:55            --
 2. Reproduction
 ===============
 
-Every database of the base revision equals that of the working build, whose
-final database was signed off in run "closure base". The final databases
-have the same md5 (76dae307), and so do the global-route and detailed-route
-databases. The ECO rounds gave the same figures::
+Every stage database of both revisions, from synthesis to the final
+database (33 files), was compared by md5 with the working build's, and each
+is equal. The base's working build was signed off in run "closure base"
+(final database md5 76dae307). The ECO rounds gave the same figures::
 
     round   setup_ns    tns_ns   hold_ns  electrical
     0         -0.919   -16.407    -0.028          50
