@@ -337,5 +337,6 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - open: the final revision reached 57.4% (west bank) and 59.7%
        (central column) at the clock tree, and routed only with a smaller
        global-route reserve (commit 2d5743c); it is signed off (SIGNOFF PASS)
-       at 60.7% and 63.2% on its final database (run record "final
-       revision", section 9)
+       at 59.2% overall, 60.7% and 63.2% against 56% on its final database
+       (run record "final revision", section 9, and the same in the run
+       record "release 1.0 from a clean checkout")

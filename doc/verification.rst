@@ -508,26 +508,43 @@ state. The sign-off misses also stand in ``signoff/pending``.
    * - Setup at slow misses by 1.565 ns on 135 endpoints (packer clock-gate
        enables behind drive-1 repair buffers on long wires)
      - sign-off, run record "base in the freeze outline"
-     - open, pending
+     - closed: +0.338 ns (base, run record "closure of the base revision")
+       and +0.146 ns (final, run record "final revision", section 9)
    * - 9 slew and 48 load misses at slow, and 99 ports meet logic without a
        buffer
      - sign-off
-     - open, pending
+     - closed: port buffers at every data, reset and scan pin, and 0
+       electrical misses at sign-off in both revisions (same records)
    * - Clock slew of 4 clock pins up to 182.5 ps against 150 ps
      - sign-off
-     - open, pending
+     - closed: 124.7 ps (base) and 147.6 ps (final), same records
    * - Register skew 0.489 ns at slow and 0.303 ns at fast against 150 ps
      - ``clock_report``
-     - open, pending
+     - open, pending: 0.497 and 0.283 ns (base), 0.633 and 0.386 ns (final)
+       after three attempts (design review F3)
    * - Routed utilization 51.9% against 51.5%, because the routed netlist
        holds 0.8% more cell area than the netlist that sized the outline
      - run record "base in the freeze outline"
-     - open
+     - open, pending: the routed base holds 55.7% overall and 59.8% in the
+       central column; the final revision 59.2% overall, 60.7% in the west
+       bank and 63.2% in the central column, against 56% (``clock_report``
+       and ``check_floorplan``, design review F5)
    * - The final revision is not built. The profile part of S3, its views and
        the comparison of pins and SRAM placement between the revisions are
        missing
      - design review S3
-     - open
+     - closed: built, signed off and compared with the base by
+       ``revision_identity`` (run record "final revision", section 9)
+   * - SRAM clock lead of ``u_fragment_3``, ``u_fragment_0`` and
+       ``u_fragment_1`` at 0.808 to 0.824 ns against 0.8 ns at slow, final
+       revision only
+     - ``clock_report``, run record "final revision", section 9
+     - open, pending
+   * - One net of the base reaches a cumulative antenna ratio of 202.7
+       against 200 under the stricter antenna deck; the kit's deck, which
+       sign-off runs, passes it
+     - ``make antenna-strict``, run record "closure of the base revision"
+     - open, pending
    * - A ``TS_STRIDE`` write between a packet's context read and its encode
        (D2) is covered only by the context-loop model
      - design review D2
@@ -560,7 +577,9 @@ state. The sign-off misses also stand in ``signoff/pending``.
        built on it, while the sign-off timing extracts at maximum and minimum
        RC
      - hand-off views
-     - open
+     - narrowed: each model is built on its corner's copy of the extraction,
+       whose capacitance is scaled as the sign-off timing scales it
+       (integration notes, section 6.1); there is still one extraction
    * - The timing models hold no OCV derating, no power data, and ``VDD`` and
        ``VSS`` as plain inputs without ``pg_pin``
      - hand-off views
@@ -568,11 +587,15 @@ state. The sign-off misses also stand in ``signoff/pending``.
    * - The hand-off SDC holds the functional mode only, and its port delays
        refer to register clock pins of the netlist
      - hand-off views
-     - open
+     - narrowed: the shift mode has its own SDC; the port delays still refer
+       to register clock pins
    * - Not read back: abstract obstructions against the GDS, the models path by
        path against the flat timing, the SPEF at the fast corner
      - section 8
-     - open
+     - open: the obstructions, the models path by path and the shift-mode
+       SDC are not read back; the nominal SPEF is read at slow only and the
+       corner copies in the flat comparison only (integration notes,
+       section 6.2)
    * - The Liberty, SPEF and SDC mismatches of the view check were seen
        failing only by hand on copies of the real views, not in a test
      - section 8
@@ -610,6 +633,30 @@ state. The sign-off misses also stand in ``signoff/pending``.
        ``design.json``; a later change to either needs the patch made again
      - section 10.1
      - open
+   * - The design's own bench alone, which is what the sign-off counts at a
+       release, leaves two mutants alive: ``apb_bridge.sv`` line 87,
+       ``launch`` stuck at 0 in ``launch && !core_running`` (logic of
+       ``refusal``), in both revisions, and ``gse_encapsulator.sv`` line 310,
+       ``id_age[8]`` stuck at 1 in ``id_age[id] >= rest_age_limit`` (logic of
+       ``due_mask``), in the final revision. The full benches of the sign-off
+       run, the extra benches included, catch both (100%)
+     - ``signoff run --release``, run record "release 1.0 from a clean
+       checkout"
+     - open: no run of the own bench reaches them yet; a new run enters the
+       run list of the design file, which is an input of synthesis
+   * - ``eco_fix`` prints FLW-0062 ("has no stronger size and is buffered
+       already") for every violator that it could neither size nor buffer,
+       also when the cause is another one (no single output, no loads)
+     - reading of ``flow/eco_fix.tcl``
+     - open, message wording
+   * - ``buffer_driver`` in ``flow/eco_fix.tcl`` repeats the location logic of
+       ``buffer_macro_pin``, and ``flow/handoff.tcl`` repeats the SPEF
+       corner scaling of ``flow/session.tcl``; ``scripts/antenna_strict.py``
+       and ``scripts/scan_shift.py`` hold the same tool lookup
+     - reading of the scripts and the duplicate-code search
+     - open; left as they are in release 1.0, whose tree the clean-checkout
+       run built, since a change to a flow script also changes the input
+       hash of every stage that reads it
 
 10. Final revision testbench
 ============================

@@ -29,6 +29,7 @@ final routed   ECO round 2     +0.146     0.000      +0.073      0           0  
 area recovery  sizing only     +0.171     0.000      +0.057      --          --     55.2%
 final signed   ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 release base   ECO, GDS        +0.338     0.000      +0.065      0           0      55.7%
+release final  ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -40,11 +41,11 @@ routed" is the same revision with the smaller routing reserve, signed off as
 a trial on its ECO round-2 database (SIGNOFF FAIL on 7 slew and 7 load
 misses, record "final revision", section 8). "final signed" is the same revision
 through ``eco_fix`` and ``make REVISION=final signoff`` (SIGNOFF PASS,
-record "final revision", section 9). "release base" is the base half of
-release 1.0's ``make signoff`` from a clean checkout of commit 5b92807, with
-the same final database as "closure base". Its final half has built a
-final database equal to that of "final signed", which it has not yet
-judged (record "release 1.0 from a clean checkout"). "area recovery" downsized the
+record "final revision", section 9). "release base" and "release final"
+are the two halves of release 1.0's ``make signoff`` from a clean checkout
+of commit 5b92807 (SIGNOFF PASS for both), with final databases
+byte-identical to those of "closure base" and "final signed" (record
+"release 1.0 from a clean checkout"). "area recovery" downsized the
 closure run's final database off its critical paths, on its extracted wires
 and without routing again; its slack is the flow's. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is

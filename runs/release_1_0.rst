@@ -7,8 +7,13 @@ fresh clone of that commit, with an empty build folder and an empty HOME, at
 8 threads: the base revision from synthesis to its sign-off run and own
 checks, then the final revision from its sources to its sign-off run and own
 checks, then the identity check of the two final databases. The run has
-built every database of both revisions. The base's half has finished; the
-final revision's sign-off run, own checks and the identity check remain.
+finished. Both revisions gave SIGNOFF PASS (base 29 passed, final revision
+30 passed), each with the figures of its signed-off record, and the identity
+check passed. Two own checks fail in both revisions, clock skew and
+utilization by region (with the final revision's overall utilization and
+SRAM clock lead), as in the records, so ``make signoff`` ended with status
+2. The hand-off views of both revisions were written and read back in the
+clone, and both final databases pass the sign-off command's release bars.
 
 1. Course of the run
 ====================
@@ -27,9 +32,20 @@ signoff`` reached the final revision, it found those stages' input hashes
 unchanged and began at detailed routing (11:55).
 
 The run was stopped by hand again at 15:22, at the end of a working
-session, one minute into the final revision's sign-off run. ``make signoff``
-in the clone goes on from there. Since the sign-off runs are not stages,
-that resumption runs the base's sign-off again before the final revision's.
+session, one minute into the final revision's sign-off run. It was started
+again in the same clone at 15:44 with the same command. Since the sign-off
+runs are not stages, ``make`` ran the base's sign-off run and own checks
+again (15:45 to 16:41), with the same verdict and figures, then found every
+stage of the final revision unchanged and ran its sign-off run (16:41 to
+17:30), its own checks and the identity check (17:33). ``make`` exited with
+status 2, because ``clock_report`` and ``check_floorplan`` failed in each
+revision; every other check passed. Each final database was compared by
+md5 after the run: base 76dae307, final revision 9565346d, unchanged.
+
+Beside the repeated base sign-off run, the clone also ran ``make
+REVISION=final handoff`` and ``handoff-check`` (15:45 to 15:49), ``make
+REVISION=final antenna-strict`` (16:03 to 16:31) and the release bars on
+the final revision (16:03 to 16:40).
 
 The stage times below are the ends of each stage's log.
 
@@ -44,7 +60,9 @@ detailed route         09:05            12:54
 ECO rounds             10:40            14:50
 eco_fix                10:53            15:21
 sign-off run           11:51            stopped at 15:22
-own checks             11:55            --
+sign-off run, again    16:37            17:30
+own checks             16:41            17:33
+identity check         --               17:33
 =====================  ===============  ==================================
 
 2. Reproduction
@@ -95,6 +113,9 @@ without the neighbouring lock folder. Lines from the run::
     PASS  drc          3 of 3 items passed, 3498 s
     figures: ... cell_area_um2=9.5585e+05 wire_length_um=3.428e+06
              power_mw=53.754 setup_slack_ns=0.33814 hold_slack_ns=0.065153
+
+The repeated run (15:45 to 16:37) gave the same verdict and figures; its
+DRC took 3,172 s.
 
 Lines are covered to 100% and branches to 99.6% (822 of 825). The mutants
 are caught to 100% and the control mutants to 100%; by the design's own
@@ -151,3 +172,117 @@ figure of run "closure base", one net at a cumulative ratio of 202.7
 against 200::
 
     antenna_strict: FAIL, 6 gates break an antenna rule, worst cumulative ratio 202.7
+
+6. Final revision: sign-off
+===========================
+
+``SIGNOFF PASS rohc_gse_final: 30 passed; not applicable: lock, rebuilt,
+levels, faults``. The frozen check compares the database with the base's
+final database of the same clone (ports, pins, pin order, outline). Lines
+from the run::
+
+    PASS  bench        16 of 16 items passed, 331 s
+    PASS  frozen       4 of 4 items passed, 379 s
+    PASS  slack        39 of 39 items passed, 512 s
+    PASS  coverage     3 of 3 items passed, 716 s
+    PASS  mutants      2 of 2 items passed, 1030 s
+    PASS  lvs          12 of 12 items passed, 1131 s
+    PASS  drc          3 of 3 items passed, 2886 s
+    figures: ... cell_area_um2=1.0172e+06 wire_length_um=3.9952e+06
+             power_mw=57.723 setup_slack_ns=0.14588 hold_slack_ns=0.073095
+
+These are the figures of record "final revision", section 9. The typical
+clock-pin slew is 147.63 ps against 150. Lines are covered to 100% (2,039
+of 2,039) and branches to 99.65% (864 of 867); by the design's own bench
+alone, 98.3% and 96.7%. The mutants are caught to 100% (30 of 30) and the
+control mutants to 100% (20 of 20); by the design's own bench alone, 93.3%
+and 100%.
+
+7. Final revision: own checks
+=============================
+
+=================  =======  ====================================================
+Check              Result   Figure
+=================  =======  ====================================================
+scan_shift         pass     every chain shifts, 8,111 flops in 9 chains
+reset_xcheck       pass     6 control outputs known after every reset
+sram_pins          pass     every SRAM input meets setup and hold, both corners
+clock_report       FAIL     core_clk skew 0.633 ns slow, 0.386 ns fast (150
+                            ps); SRAM clock lead of u_fragment_3, u_fragment_0
+                            and u_fragment_1 0.808 to 0.824 ns (0.8 ns);
+                            utilization 59.2% overall, 60.7% west bank, 63.2%
+                            central column (56%)
+check_floorplan    FAIL     west bank 60.7%, central column 63.2% (56%); bands
+                            D and E 48.0%
+=================  =======  ====================================================
+
+Lines from ``clock_report``::
+
+    FAIL  overall                   59.2%   1.017 of  1.717 mm2
+    FAIL  west bank, bands A to C   60.7%   0.349 of  0.575 mm2
+    FAIL  central column            63.2%   0.501 of  0.793 mm2
+    FAIL  core_clk  slow     8020   1.768   1.980   2.401   0.633
+    FAIL  core_clk  fast     8020   0.786   0.894   1.173   0.386
+    FAIL  u_fragment_1/A_CLK       1.156   0.824   0.516   0.377
+
+These are the figures of record "final revision", section 9, and each
+stands in ``signoff/pending``.
+
+8. Identity of the two revisions
+================================
+
+``scripts/revision_identity.py`` compared the two final databases of the
+clone and passed::
+
+    pass  pins  208 ports with 375 shapes equal
+    pass  SRAM  10 macros equal
+    pass  grid  2 nets with 45712 shapes equal
+          cells 8455 common cells moved by 2.52 um on average, 6.24 um at the 95th percentile, 1093.31 um at most; 414 only in the first, 725 only in the second
+    revision_identity: pins, SRAM places and power grid are identical
+
+9. Final revision: hand-off views, antenna and release bars
+===========================================================
+
+``make REVISION=final handoff`` and ``make REVISION=final handoff-check``
+passed in the clone. The timing models match the flat netlist at
+``m_axis_tvalid`` to 0.0 ps at slow and 0.1 ps at fast::
+
+    pass  liberty  slow: model against flat netlist at m_axis_tvalid, late 2.410 ns / 2.410 ns, early 2.364 ns / 2.364 ns, at most 0.0 ps apart (10 ps allowed)
+    pass  liberty  fast: model against flat netlist at m_axis_tvalid, late 1.089 ns / 1.089 ns, early 1.071 ns / 1.071 ns, at most 0.1 ps apart (10 ps allowed)
+    pass  pins     208 abstract pins labelled in the GDS on their layer and shape
+    pass  overall  every view read back and agrees
+
+``make REVISION=final antenna-strict`` passed::
+
+    antenna_strict: pass, no gate breaks an antenna rule
+
+``signoff run signoff/rohc_gse_final.toml --release -j 4 --out
+build/signoff_release/final`` on the clone's final database gave ``SIGNOFF
+PASS rohc_gse_final: 30 passed`` with the same figures. As for the base, the
+kit's extra DRC rules were left out at a release of over 10,000 cells, and
+the command says so; the ``make signoff`` run had passed them. At the
+release bars the command counts the design's own bench only and names the
+mutants that it leaves alive: in the final revision ``gse_encapsulator.sv``
+line 310 (``id_age[8]`` stuck at 1) and ``apb_bridge.sv`` line 87
+(``launch`` stuck at 0), and in the base the same ``apb_bridge.sv`` mutant.
+Both are listed in the verification document, section 9.
+
+10. Result
+==========
+
+=============================  ===================  ===================
+Item                           Base revision        Final revision
+=============================  ===================  ===================
+sign-off command               PASS, 29 passed      PASS, 30 passed
+release bars                   PASS, 29 passed      PASS, 30 passed
+own checks passed              3 of 5               3 of 5
+identity of the revisions      pass                 pass
+hand-off views read back       pass                 pass
+stricter antenna deck          FAIL (202.7)         pass
+final database md5             76dae307             9565346d
+=============================  ===================  ===================
+
+The misses are those of the signed-off records, and each stands in
+``signoff/pending`` with its cause: register clock skew and utilization by
+region in both revisions, and the final revision's overall utilization and
+SRAM clock lead.
