@@ -519,27 +519,19 @@ def voice_pt():
     return case
 
 
-def frag_short():
-    case = Case("frag_short", 404)
-    rng = case.rng
-    large = RtpFlow(200, rng, payload=1360)
-    voice = RtpFlow(30, rng, payload=20)
-    lead = PlainFlow(21, rng)
-    bulk = [PlainFlow(flow, rng) for flow in range(10, 16)]
-    filler = PlainFlow(22, rng)
-    case.configure([large, voice, lead, *bulk, filler], ctrl=0x5A31)
-
-    # Settled fields at REST_AGE 5. Each field ends with a start or middle
-    # fragment or a whole packet that fills it, so every decision sees the
-    # next PDU waiting. Fields 1 to 4 open all four IDs, field 7 ends the
-    # rest of ID 1 and must then send a whole packet although ID 2 is one
-    # field short of due, and fields 12 to 15 leave a rest behind whole
-    # packets of another flow until it is due. Field 20 resumes the rest of
-    # the waiting PDU's flow, which is not the oldest, and the 16-byte field
-    # 23 resumes the oldest rest, in ID 2, because the 2,048-byte PDU can
-    # neither fit nor split there. Fields 40 to 42 end three rests for their
-    # own flows, so that the 10-byte field 43 resumes the rest of ID 3 as the
-    # oldest.
+def settled_rests(case, bulk, filler):
+    """Settled fields at REST_AGE 5 over six bulk flows and a filler flow,
+    from a start with every fragment ID free. Each field ends with a start
+    or middle fragment or a whole packet that fills it, so every decision
+    sees the next PDU waiting. Fields 1 to 4 open all four IDs, field 7 ends
+    the rest of ID 1 and must then send a whole packet although ID 2 is one
+    field short of due, and fields 12 to 15 leave a rest behind whole
+    packets of another flow until it is due. Field 20 resumes the rest of
+    the waiting PDU's flow, which is not the oldest, and the 16-byte field
+    23 resumes the oldest rest, in ID 2, because the 2,048-byte PDU can
+    neither fit nor split there. Fields 40 to 42 end three rests for their
+    own flows, so that the 10-byte field 43 resumes the rest of ID 3 as the
+    oldest."""
     sizes = [(0, 430), (1, 380), (2, 683), (3, 520), (4, 333), (6, 290), (6, 190), (6, 38),
              (5, 433), (6, 290), (6, 290), (6, 290), (6, 290), (6, 137),
              (0, 500), (1, 350), (2, 446), (1, 220), (0, 70), (3, 450), (4, 2048),
@@ -552,6 +544,18 @@ def frag_short():
     case.field(lengths[0], idle=30000, settled=True)
     for length in lengths[1:]:
         case.field(length, idle=3000, settled=True)
+
+
+def frag_short():
+    case = Case("frag_short", 404)
+    rng = case.rng
+    large = RtpFlow(200, rng, payload=1360)
+    voice = RtpFlow(30, rng, payload=20)
+    lead = PlainFlow(21, rng)
+    bulk = [PlainFlow(flow, rng) for flow in range(10, 16)]
+    filler = PlainFlow(22, rng)
+    case.configure([large, voice, lead, *bulk, filler], ctrl=0x5A31)
+    settled_rests(case, bulk, filler)
 
     # The next settled field leaves 14 bytes after the lead packet. The
     # 2,051-byte IR must not be split there, because its rest would be
@@ -1268,7 +1272,13 @@ def ipudp_loss():
     lossy = UdpFlow(9, rng, payload=30)
     wide = UdpFlow(140, rng, payload=16, checksum=True)
     voice = RtpFlow(10, rng, payload=20)
-    case.configure([lossy, wide, voice], ctrl=0x4A21)
+    bulk = [PlainFlow(flow, rng) for flow in range(40, 46)]
+    filler = PlainFlow(46, rng)
+    case.configure([lossy, wide, voice, *bulk, filler], ctrl=0x5A21)
+
+    # Fragment IDs aged at an odd REST_AGE ahead of the losses, since the
+    # runs that cover them in the base revision are outside this bench
+    settled_rests(case, bulk, filler)
 
     def run(count, ipid_step=1):
         for index in range(count):
