@@ -624,7 +624,8 @@ state. The sign-off misses also stand in ``signoff/pending``.
        ``stride_write`` must run as an extra bench of the final sign-off
        configuration, which does not count them at a release
      - section 10.2
-     - open
+     - narrowed: the settled fields of ``frag_short`` are repeated in
+       ``ipudp_loss``; the rest stays open
    * - Final revision: ``apb_rst_n`` during a ``PROFILE7`` write is swept at
        one ``core_clk`` phase, and ``core_rst_n`` during it not at all
      - section 10.1
@@ -639,11 +640,15 @@ state. The sign-off misses also stand in ``signoff/pending``.
        ``refusal``), in both revisions, and ``gse_encapsulator.sv`` line 310,
        ``id_age[8]`` stuck at 1 in ``id_age[id] >= rest_age_limit`` (logic of
        ``due_mask``), in the final revision. The full benches of the sign-off
-       run, the extra benches included, catch both (100%)
+       run, the extra benches included, catch both (100%). The first lives
+       because the probe in core reset skips its checks once ``core_rst_n``
+       has risen by the answer, and an access held until the release answers
+       only then
      - ``signoff run --release``, run record "release 1.0 from a clean
        checkout"
-     - open: no run of the own bench reaches them yet; a new run enters the
-       run list of the design file, which is an input of synthesis
+     - final revision closed: ``reset_core_ipudp`` and ``ipudp_loss`` catch
+       them, 100% by the own bench alone (section 10.3); base open, because
+       its bench is frozen with release 1.0
    * - ``eco_fix`` prints FLW-0062 ("has no stronger size and is buffered
        already") for every violator that it could neither size nor buffer,
        also when the cause is another one (no single output, no loads)
@@ -668,11 +673,18 @@ The testbench of the final revision is the base testbench with the patch
 ``eco/20_ip_udp_bench.patch``, which ``make final-src`` applies after the RTL
 patch. It was written from the specification, section 6.9, the interface
 specification, section 5.1, and the reference model, without reference to the
-RTL patch. The top-level testbench itself is not changed, because the IP/UDP
-formats reach it only as PDU bytes, which it compares with ``expect.hex``. The
-patch changes the following.
+RTL patch. The IP/UDP formats reach the top-level testbench only as PDU
+bytes, which it compares with ``expect.hex``, so it needs no change for them.
+The patch changes the following.
 
 * The run list of ``design.json``, given in section 10.2.
+* The access that the APB master makes during a core reset alone is judged
+  whether or not the reset has ended by its answer. The access is presented
+  at least four ``apb_clk`` edges after the fall and the reset lasts at
+  least 10, so it must be refused within 4 wait cycles (specification,
+  section 3.2). The base testbench judged it only while ``core_rst_n`` was
+  still low at the answer, so an access held until the release and then
+  served normally passed there.
 * The reset sweep expects ``ID`` to read 0x52470002 and keeps ``PROFILE7``
   in its register model, between ``TS_STRIDE1`` and ``TS_STRIDE2``. It is
   written with 0xC3A55A3C at every configuration, so every core reset must
@@ -705,9 +717,11 @@ Run                     Purpose
 ``profile_write``       profile bit flipped at 29 offsets around a packet in
                         both directions (D10), multi-flow writes in traffic
 ``ipudp_loss``          upstream losses as IP-ID steps, drops and uncompressed
-                        packets that do not step the generated SN (D11)
+                        packets that do not step the generated SN (D11); opens
+                        with the settled fields of ``frag_short`` at
+                        ``CTRL.REST_AGE`` 5, which age all four fragment IDs
 ``reset_core_ipudp``    as ``reset_core`` with IP/UDP flows; ``PROFILE`` read 0
-                        after the reset
+                        after the reset; access in reset judged at its answer
 ``reset_apb_ipudp``     as ``reset_apb`` with IP/UDP flows; ``PROFILE`` kept
 ``reset_both_ipudp``    as ``reset_both`` with IP/UDP flows
 ======================  =========================================================
@@ -717,7 +731,10 @@ list. Their units (packer, fragment store, ingress and parser) are not
 changed by the RTL patch, and ``ipudp_mixed`` holds a ``TS_STRIDE`` write.
 They must stand in the final sign-off configuration as an extra bench of
 ``rohc_gse_tb`` with the same files, so that coverage and mutants still see
-them.
+them. An extra bench does not count at a release, so the settled fields of
+``frag_short``, which reach the rest age of every fragment ID, are repeated
+at the start of ``ipudp_loss``. ``model/gen_cases.py`` builds them for both
+runs from one function.
 
 10.3 Results
 ------------
@@ -787,6 +804,51 @@ On the base RTL with the same patch, the eight new runs fail as they must:
 first IP/UDP packet, which the base revision sends uncompressed. The four
 base runs pass there.
 
+At 93.3%, the twelve runs alone left two mutants alive (section 9). The settled
+fields were then added to ``ipudp_loss`` and the probe in core reset was
+made strict, as sections 10.1 and 10.2 describe. The twelve runs were made
+again with the commands above, and every run passed, in 8.6 s for all twelve
+(2.0 s for ``ipudp_loss``). The mutant and coverage checks were then run on
+the final sign-off configuration, whose extra benches are the reset sweep
+and the four moved runs, with the commands below. A release run takes no
+``--only``, so the figures of the own bench come from the check's notes.
+
+.. code-block:: sh
+
+   signoff run signoff/rohc_gse_final.toml --only design,bench,mutants -j 4
+   signoff run signoff/rohc_gse_final.toml --only design,bench,coverage -j 4
+
+The figures before and after the change are given below. Both mutant runs
+drew the same 50 mutants.
+
+=========================================  ==================================  =====================
+Figure                                     Before                              After
+=========================================  ==================================  =====================
+mutants, general, twelve runs alone        93.3% (28 of 30)                    100% (30 of 30)
+mutants, control, twelve runs alone        100% (20 of 20)                     100% (20 of 20)
+mutants, general and control, all benches  100%, 100%                          100%, 100%
+first failing run, ``id_age`` mutant       ``frag_short`` (extra bench)        ``ipudp_loss``
+first failing run, ``launch`` mutant       reset sweep ``both`` (extra bench)  ``reset_core_ipudp``
+lines, all benches                         100% (2,039 of 2,039)               100% (2,039 of 2,039)
+lines, twelve runs alone                   98.3%                               98.3%
+branches, all benches                      99.65% (864 of 867)                 99.65% (864 of 867)
+branches, twelve runs alone                96.7%                               96.7%
+=========================================  ==================================  =====================
+
+The two mutants end their runs with these lines:
+
+.. code-block:: text
+
+   ERROR 401113.121 ns receiver: field 6 byte 100: a fragment of ID 2 sent where the fill policy gives a whole packet
+   ERROR 60051.000 ns apb: access during core reset took 16 wait cycles
+
+The first is the seventh field of the settled sequence, in which the rest of
+ID 2 is one field short of ``CTRL.REST_AGE`` 5. In the second, the access in
+reset waits until the core's release and is then served without an error.
+``build/final/src/design.json`` has the same SHA-256 before and after the
+change (``e260ef6f...``), so the run list and the synthesis input are
+unchanged.
+
 10.4 Limits
 -----------
 
@@ -798,5 +860,6 @@ base runs pass there.
   section 8). The testbench does not decompress.
 * Profile writes race a packet only one flow at a time. The writes that move
   several flows are placed where none of them has a packet in the loop.
-* The runs moved to an extra bench do not count at a release, and no run of
+* The runs moved to an extra bench do not count at a release, apart from the
+  settled fields of ``frag_short``, which ``ipudp_loss`` repeats. No run of
   the final revision has been made on a netlist.

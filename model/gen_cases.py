@@ -520,8 +520,8 @@ def voice_pt():
 
 
 def settled_rests(case, bulk, filler):
-    """Settled fields at REST_AGE 5 over six bulk flows and a filler flow,
-    from a start with every fragment ID free. Each field ends with a start
+    """Settled fields over six bulk flows and a filler flow, for CTRL.REST_AGE
+    5 and a start with every fragment ID free. Each field ends with a start
     or middle fragment or a whole packet that fills it, so every decision
     sees the next PDU waiting. Fields 1 to 4 open all four IDs, field 7 ends
     the rest of ID 1 and must then send a whole packet although ID 2 is one
@@ -1276,8 +1276,8 @@ def ipudp_loss():
     filler = PlainFlow(46, rng)
     case.configure([lossy, wide, voice, *bulk, filler], ctrl=0x5A21)
 
-    # Fragment IDs aged at an odd REST_AGE ahead of the losses, since the
-    # runs that cover them in the base revision are outside this bench
+    # Rests of every fragment ID aged at an odd REST_AGE ahead of the
+    # losses, which no other run of this revision's own bench reaches
     settled_rests(case, bulk, filler)
 
     def run(count, ipid_step=1):
