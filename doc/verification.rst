@@ -861,5 +861,7 @@ unchanged.
 * Profile writes race a packet only one flow at a time. The writes that move
   several flows are placed where none of them has a packet in the loop.
 * The runs moved to an extra bench do not count at a release, apart from the
-  settled fields of ``frag_short``, which ``ipudp_loss`` repeats. No run of
-  the final revision has been made on a netlist.
+  settled fields of ``frag_short``, which ``ipudp_loss`` repeats. The
+  sign-off's gate simulation runs the twelve runs on the synthesized and on
+  the final netlist (24 of 24 pass in the run record "release 1.0 from a
+  clean checkout"); the moved runs ran on no netlist of this revision.
