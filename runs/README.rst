@@ -30,6 +30,7 @@ area recovery  sizing only     +0.171     0.000      +0.057      --          -- 
 final signed   ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 release base   ECO, GDS        +0.338     0.000      +0.065      0           0      55.7%
 release final  ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
+bench 1.0+     ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -45,7 +46,10 @@ record "final revision", section 9). "release base" and "release final"
 are the two halves of release 1.0's ``make signoff`` from a clean checkout
 of commit 5b92807 (SIGNOFF PASS for both), with final databases
 byte-identical to those of "closure base" and "final signed" (record
-"release 1.0 from a clean checkout"). "area recovery" downsized the
+"release 1.0 from a clean checkout"). "bench 1.0+" judged the same final
+database (md5 9565346d) as "release final" again at the release bars with the stricter
+bench of the final revision (SIGNOFF PASS, record "final revision's bench
+after release 1.0"). "area recovery" downsized the
 closure run's final database off its critical paths, on its extracted wires
 and without routing again; its slack is the flow's. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is

@@ -2,7 +2,7 @@
 Run: release 1.0 from a clean checkout
 ==============================================================
 
-Release 1.0 is to be commit 5b92807. Its sign-off run is ``make signoff`` in a
+Release 1.0 is commit 5b92807 (tag v1.0). Its sign-off run is ``make signoff`` in a
 fresh clone of that commit, with an empty build folder and an empty HOME, at
 8 threads: the base revision from synthesis to its sign-off run and own
 checks, then the final revision from its sources to its sign-off run and own
