@@ -1,6 +1,20 @@
 # ---------------------------------------------------------------------------
-# clock_skew.tcl : register clock arrivals and leaf padding
+# clock_skew.tcl : clock regions, arrivals and region balance
 # ---------------------------------------------------------------------------
+
+# Clock cells and nets, placed in dbu
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
 
 # Arrival of one clock pin in ns at the slow corner
 proc pin_arrival {iterm} {
@@ -9,56 +23,423 @@ proc pin_arrival {iterm} {
   return [expr {[dict get $arrival core_clk slow] * 1e9}]
 }
 
-# Register clock pins of core_clk by leaf net, with their arrivals
+# Clock regions
+# {name clock x0 y0 x1 y1 root_x root_y} in um. The bands between the SRAM
+# strips of each bank and the two halves of the central column belong to
+# core_clk, and apb_clk is one region with its root at its port. A band's root
+# sits at its mouth on the column's edge, because no clock wire can cross a
+# strip from north to south.
+proc clock_regions {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  lassign [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] core_x0 core_y0 core_x1 core_y1
+  set context {}
+  set fragment {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set entry [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    if {[regexp {u_fragment_\d+} [$inst getName]]} {
+      lappend fragment $entry
+    } else {
+      lappend context $entry
+    }
+  }
+  set west [tcl::mathfunc::max {*}[lmap box $context { lindex $box 2 }]]
+  set east [tcl::mathfunc::min {*}[lmap box $fragment { lindex $box 0 }]]
+  set offset [expr {$::macro_halo_x + 6.0}]
+
+  set regions {}
+  set letter 0
+  foreach {macros x0 x1 root_x} [list $context $core_x0 $west [expr {$west + $offset}] \
+                                      $fragment $east $core_x1 [expr {$east - $offset}]] {
+    set sorted [lsort -real -decreasing -index 1 $macros]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set top    [lindex $sorted [expr {$index - 1}] 1]
+      set bottom [lindex $sorted $index 3]
+      if {$top - $bottom < 4 * $::macro_seam} continue
+      set name "band_[string index abcdefgh $letter]"
+      incr letter
+      lappend regions [list $name core_clk $x0 $bottom $x1 $top $root_x [expr {($top + $bottom) / 2}]]
+    }
+  }
+  set slices $::clock_column_slices
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set y0 [expr {$core_y0 + ($core_y1 - $core_y0) * $slice / $slices}]
+    set y1 [expr {$core_y0 + ($core_y1 - $core_y0) * ($slice + 1) / $slices}]
+    lappend regions [list column_$slice core_clk $west $y0 $east $y1 [expr {($west + $east) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+
+  set port [[$block findBTerm [get_full_name [get_property [get_clocks apb_clk] sources]]] getBBox]
+  set port_x [expr {[$port xCenter] / double($dbu)}]
+  set port_y [expr {min(max([$port yCenter] / double($dbu), $core_y0 + 20.0), $core_y1 - 20.0)}]
+  lappend regions [list apb apb_clk $core_x0 $core_y0 $core_x1 $core_y1 $port_x $port_y]
+  return $regions
+}
+
+# The region of a register at x, y in dbu: the one that holds it, else the
+# nearest, which puts registers beside a strip into the nearest band.
+proc register_region {regions clock x y} {
+  set x [expr {$x / double($::dbu)}]
+  set y [expr {$y / double($::dbu)}]
+  set best ""
+  foreach region $regions {
+    lassign $region name region_clock x0 y0 x1 y1
+    if {$region_clock ne $clock} continue
+    set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
+    set dy [expr {max($y0 - $y, 0.0, $y - $y1)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Register arrivals of core_clk by region, in ns
+# {region {corner {values}}}, regions taken from each register's leaf path
+# up to its region root.
+proc region_of_sink {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    if {[string match clock_region_net_* [$net getName]]} {
+      return [string range [$net getName] 17 end]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm [expr {[string match *lgcp* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc region_arrivals {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set grouped [dict create]
+  dict for {pin corners} $pins {
+    set region [region_of_sink [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]]
+    dict for {corner seconds} $corners {
+      dict lappend grouped $region/$corner [expr {$seconds * 1e9}]
+    }
+  }
+  return $grouped
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Register clock pins of core_clk by region, and their mean arrival at slow
+proc region_pins {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set found [dict create]
+  foreach pin [dict keys $pins] {
+    dict lappend found [region_of_sink [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]] $pin
+  }
+  return $found
+}
+
+proc pins_mean {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]}]
+  }
+  expr {$total / [llength $pins] * 1e9}
+}
+
+proc region_means {corner} {
+  set means [dict create]
+  dict for {key values} [region_arrivals] {
+    lassign [split $key /] region key_corner
+    if {$key_corner eq $corner && $region ne ""} {
+      dict set means $region [mean $values]
+    }
+  }
+  return $means
+}
+
+proc vertex_arrival {pin clock} {
+  set at [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $at $clock slow]} { return "" }
+  return [expr {[dict get $at $clock slow] * 1e9}]
+}
+
+# Mean register arrival below each leaf buffer of core_clk at slow, in ns
 proc leaf_arrivals {} {
-  mean_clock_arrival core_clk slow
-  set leaves [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match *lgcp* [$master getName]]} continue
-      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {[dict exists $arrival core_clk]} {
-        dict lappend leaves [$net getName] [list $iterm [expr {[dict get $arrival core_clk slow] * 1e9}]]
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set at [vertex_arrival "[[$iterm getInst] getName]/CLK" core_clk]
+      if {$at ne ""} { lappend loads $at }
+    }
+    if {[llength $loads]} {
+      dict set arrivals $inst [mean $loads]
+    }
+  }
+  return $arrivals
+}
+
+# Leaf sizing
+# A light leaf arrives early, because both its first stage and its own
+# buffer see little load, and the drive strengths do not order the delays at
+# light loads. Every leaf is therefore timed with each candidate cell in
+# turn, and keeps the one that lands nearest the median leaf of its region.
+# The slower cells are offered to light leaves only, for the clock slew.
+proc size_leaves {masters light_masters light_limit estimate} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  eval $estimate
+  set reference [leaf_arrivals]
+  set regions [dict create]
+  set by_region [dict create]
+  dict for {inst arrival} $reference {
+    set region [region_of_sink [$inst findITerm A]]
+    dict set regions $inst $region
+    dict lappend by_region $region $arrival
+  }
+  set targets [dict map {region values} $by_region {
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+  }]
+  set start [lmap inst $leaves { [$inst getMaster] getName }]
+
+  set best [dict create]
+  foreach master [concat $masters $light_masters] {
+    set light [expr {$master in $light_masters}]
+    foreach inst $leaves {
+      if {!$light || [[[$inst findITerm X] getNet] getITermCount] - 1 <= $light_limit} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    eval $estimate
+    dict for {inst arrival} [leaf_arrivals] {
+      if {![dict exists $regions $inst] || [[$inst getMaster] getName] ne $master} continue
+      set offset [expr {abs($arrival - [dict get $targets [dict get $regions $inst]])}]
+      if {![dict exists $best $inst] || $offset < [lindex [dict get $best $inst] 0]} {
+        dict set best $inst [list $offset $master]
       }
     }
   }
-  return $leaves
+
+  set counts [dict create]
+  foreach inst $leaves master $start {
+    if {[dict exists $best $inst]} {
+      set master [lindex [dict get $best $inst] 1]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict incr counts $master
+  }
+  eval $estimate
+  set offsets [lmap {inst arrival} [leaf_arrivals] {
+    expr {[dict exists $regions $inst] ? $arrival - [dict get $targets [dict get $regions $inst]] : [continue]}
+  }]
+  utl::info FLW 41 [format "leaves from %.3f to %.3f ns of their region's median, %s" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [join [lmap {master count} $counts { list $count $master }] ", "]]
 }
 
-# Leaf padding
-# Each leaf net whose registers arrive early gets buffers between its driver
-# and its registers, one a step of buffer delay, so that every leaf ends near
-# the late edge of the tree. The edge is a quantile, so that a few late leaves
-# do not pull the whole tree later.
-proc pad_leaves {prefix cell step_ns quantile} {
+# Region balance
+# The latest region sets the target. Each other region gets delay buffers in
+# front of its root while a buffer brings it nearer the target, and the last
+# one takes whichever size lands nearest. The caller estimates parasitics
+# with the given command.
+proc insert_balance {prefix region master} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set leaves [leaf_arrivals]
-  set means [dict create]
-  dict for {name entries} $leaves {
-    dict set means $name [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set late   [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
-  utl::info FLW 38 [format "%d leaf nets from %.3f to %.3f ns, late edge %.3f ns" \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $late]
+  set root  [$block findInst "clock_region_$region"]
+  set input [$root findITerm A]
+  set feed  [$input getNet]
+  lassign [$root getLocation] x y
+  set buffer [add_cell $master "${prefix}_[incr ::balance_index]" $x [expr {$y + 3780}]]
+  set net [add_clock_net "${prefix}_net_$::balance_index"]
+  $input disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $input connect $net
+  return $buffer
+}
 
-  set count 0
-  dict for {name mean} $means {
-    set iterms [lmap entry [dict get $leaves $name] { lindex $entry 0 }]
-    set loads  [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/CLK" }]
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]] / [llength $iterms] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $iterms] / double($dbu)}]
-    for {set step 0} {$step < round(($late - $mean) / $step_ns)} {incr step} {
-      incr count
-      insert_buffer -buffer_cell $cell -net [get_nets [[[lindex $iterms 0] getNet] getName]] -load_pins $loads \
-        -location [list $x $y] -buffer_name "${prefix}_$count" -net_name "${prefix}_net_$count"
-      [[lindex $iterms 0] getNet] setSigType CLOCK
+proc remove_balance {buffer} {
+  set feed  [[$buffer findITerm A] getNet]
+  set net   [[$buffer findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm [concat $loads [$buffer findITerm A] [$buffer findITerm X]] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  foreach iterm $loads {
+    $iterm connect $feed
+  }
+}
+
+proc balance_regions {prefix masters tolerance estimate} {
+  eval $estimate
+  set means  [region_means slow]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set pins [region_pins]
+  set coarse [lindex $masters [expr {[llength $masters] / 2}]]
+  set added 0
+  foreach region [dict keys $means] {
+    set gap [expr {$target - [dict get $means $region]}]
+    set before $gap
+    while {$gap > $tolerance} {
+      set buffer [insert_balance $prefix $region $coarse]
+      eval $estimate
+      set after [expr {$target - [pins_mean [dict get $pins $region]]}]
+      if {abs($after) < $gap && $after > $tolerance} {
+        set gap $after
+        incr added
+        continue
+      }
+
+      # Last step: the buffer size nearest the target, or no buffer, then
+      # the root's size
+      set best [list $gap none]
+      foreach master $masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        eval $estimate
+        set trial [expr {$target - [pins_mean [dict get $pins $region]]}]
+        if {abs($trial) < abs([lindex $best 0])} {
+          set best [list $trial $master]
+        }
+      }
+      lassign $best gap master
+      if {$master eq "none"} {
+        remove_balance $buffer
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        incr added
+      }
+      set root [[ord::get_db_block] findInst "clock_region_$region"]
+      set size [[$root getMaster] getName]
+      foreach trial_size [lrange $::clock_region_buffers 1 end] {
+        $root swapMaster [[ord::get_db] findMaster $trial_size]
+        eval $estimate
+        set trial [expr {$target - [pins_mean [dict get $pins $region]]}]
+        if {abs($trial) < abs($gap)} {
+          set gap $trial
+          set size $trial_size
+        }
+      }
+      $root swapMaster [[ord::get_db] findMaster $size]
+      eval $estimate
+      break
+    }
+    utl::info FLW 38 [format "%s: %.3f ns before the target, %.3f ns after balance" $region $before $gap]
+  }
+  utl::info FLW 40 [format "%d balance buffers inserted, target %.3f ns" $added $target]
+  return $added
+}
+set ::balance_index 0
+
+# Clock report
+# Register arrivals by clock, corner and region, the delay of each kind of
+# clock stage, and the lead and enable slack of each gate.
+proc spread_line {label values} {
+  set values [lsort -real $values]
+  format "%-20s %5d  min %.3f  mean %.3f  max %.3f  spread %.3f" $label [llength $values] \
+    [lindex $values 0] [mean $values] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]
+}
+
+proc report_clock_arrivals {path} {
+  set report [open $path w]
+  puts $report "Registers by clock and corner (ns)"
+  foreach clock {core_clk apb_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner {slow fast} {
+      puts $report [spread_line "$clock/$corner" [lmap {pin corners} $pins { expr {[dict get $corners $corner] * 1e9} }]]
     }
   }
-  utl::info FLW 39 "$count skew buffers inserted"
-  return $count
+
+  puts $report "\ncore_clk registers by region (ns)"
+  set arrivals [region_arrivals]
+  foreach corner {slow fast} {
+    foreach key [lsort [dict keys $arrivals */$corner]] {
+      puts $report [spread_line $key [dict get $arrivals $key]]
+    }
+  }
+
+  puts $report "\nFirst stage clock inputs by region at slow, the region trees' sinks (ns)"
+  set sinks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set region [region_of_sink [$inst findITerm CLK]]
+    set at [vertex_arrival "[$inst getName]/CLK" core_clk]
+    if {$region ne "" && $at ne ""} { dict lappend sinks $region $at }
+  }
+  foreach region [lsort [dict keys $sinks]] {
+    puts $report [spread_line $region [dict get $sinks $region]]
+  }
+
+  puts $report "\nClock stage delays at slow, input to output (ns)"
+  set stages [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match *lgcp* $master]} {
+      set kind [expr {[string match clock_stage_* $name] ? "first stage, held open" : "first stage, gate"}]
+      set pins {CLK GCLK}
+    } elseif {[string match clock_leaf_* $name]} {
+      set kind "leaf, $master"
+      set pins {A X}
+    } else {
+      continue
+    }
+    lassign $pins in out
+    set in_pin [get_pins "$name/$in"]
+    set out_pin [get_pins "$name/$out"]
+    set from [::clock_arrival::at_vertex [lindex [$in_pin vertices] 0] rise]
+    set to   [::clock_arrival::at_vertex [lindex [$out_pin vertices] 0] rise]
+    foreach {clock corners} $from {
+      if {![dict exists $to $clock slow]} continue
+      dict lappend stages $kind [expr {([dict get $to $clock slow] - [dict get $corners slow]) * 1e9}]
+    }
+  }
+  dict for {kind values} $stages {
+    set values [lsort -real $values]
+    puts $report [format "%-24s %5d  min %.3f  mean %.3f  max %.3f" $kind [llength $values] \
+      [lindex $values 0] [mean $values] [lindex $values end]]
+  }
+
+  # Gate lead and enable slack
+  puts $report "\nClock gates: clock lead over their registers' mean and enable slack at slow (ns)"
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]] || [string match clock_stage_* [$inst getName]]} continue
+    set gate_arrival [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0] rise]
+    if {![dict exists $gate_arrival core_clk slow] && ![dict exists $gate_arrival apb_clk slow]} continue
+    set clock [expr {[dict exists $gate_arrival core_clk] ? "core_clk" : "apb_clk"}]
+    set registers {}
+    foreach leaf [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$leaf isInputSignal]} continue
+      foreach load [[[[$leaf getInst] getFirstOutput] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set at [::clock_arrival::at_vertex [lindex [[get_pins "[[$load getInst] getName]/CLK"] vertices] 0] rise]
+        if {[dict exists $at $clock slow]} { lappend registers [dict get $at $clock slow] }
+      }
+    }
+    if {![llength $registers]} continue
+    set lead [expr {([mean $registers] - [dict get $gate_arrival $clock slow]) * 1e9}]
+    set slack [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+    lappend rows [list [$inst getName] $lead $slack]
+  }
+  set leads [lmap row $rows { lindex $row 1 }]
+  puts $report [format "gates %d  lead min %.3f  mean %.3f  max %.3f" [llength $rows] \
+    [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
+  foreach row [lrange [lsort -real -index 2 $rows] 0 19] {
+    puts $report [format "%-70s lead %.3f  enable slack %.3f" {*}$row]
+  }
+  close $report
 }

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_tree.tcl : clock trees, early SRAM clock and timing repair
+# clock_tree.tcl : region trees, trunk, balance, SRAM taps and repair
 # ---------------------------------------------------------------------------
 
 source flow/session.tcl
@@ -30,19 +30,23 @@ foreach inst [$block getInsts] {
 utl::info FLW 31 "[llength $sram_clock_pins] SRAM clock pins taken off the register tree"
 
 # ---------------------------------------------------------------------------
-# Register trees
+# Region trees and trunk
 # ---------------------------------------------------------------------------
-# Leaves keep the Liberty fanout limit of 8. The builder puts the clock gates
-# in a tree of their own, as it does macros, and they are clustered alike.
+# The sinks of each region tree are first stages, and the trunk on the root
+# net has only the region roots along the column's edges for sinks. All are
+# built in one call, because a second call in the same session stops in the
+# builder's characterization (CTS-0065).
 set tree_options [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -dont_use_dummy_load -apply_ndr $cts_ndr]
-# Only the root nets get a tree. Each gate copy drives its few registers
-# directly, because a subtree below it would put the gate's own clock ahead of
-# theirs again.
-set root_nets [lmap clock [all_clocks] { [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet] getName }]
-clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
+  -sink_clustering_max_diameter $cts_stage_diameter -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr $cts_ndr]
+set region_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_region_net_* [$net getName]]} {
+    lappend region_nets [$net getName]
+  }
+}
+clock_tree_synthesis {*}$tree_options -clk_nets [concat core_clk $region_nets]
 
 # ---------------------------------------------------------------------------
 # SRAM clock taps
@@ -51,18 +55,6 @@ clock_tree_synthesis {*}$tree_options -clk_nets $root_nets
 # buffer beside its clock pins instead, fed from the register tree at a point
 # whose arrival puts that macro's pins the planned lead ahead of the registers.
 # Taps are chosen per macro, because the macros lie up to 1.3 mm apart.
-proc add_buffer {name master x y output} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm X] connect $output
-  return $inst
-}
-proc add_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
 
 # Leaf buffers, one keep-out beyond the pin edge
 # Their inputs stay open until a tap is chosen, because any load on the root
@@ -80,7 +72,8 @@ dict for {macro pins} $pins_by_macro {
   set leaf_y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset}]
   set name [string map {. _} [$macro getName]]
   set leaf_net [add_clock_net "sram_clock_$name"]
-  set leaf [add_buffer "sram_clock_leaf_$name" $cts_leaf_buffer $pin_x $leaf_y $leaf_net]
+  set leaf [add_cell $cts_leaf_buffer "sram_clock_leaf_$name" $pin_x $leaf_y]
+  [$leaf findITerm X] connect $leaf_net
   foreach pin $pins {
     $pin connect $leaf_net
   }
@@ -104,27 +97,49 @@ proc sram_clock_early {{pins {}}} {
   expr {[mean_clock_arrival core_clk slow] - [sram_clock_arrival $pins]}
 }
 
-# ---------------------------------------------------------------------------
-# Register skew
-# ---------------------------------------------------------------------------
-# The builder leaves the registers near the root early. One round of padding
-# brings them to the late edge, and a second round follows on global-route
-# parasitics.
-pad_leaves skew_pad $skew_buffer $skew_step $skew_quantile
-detailed_placement
-estimate_parasitics -placement
-
-# Candidate taps: ungated register-tree nets with room under the fanout limit
-set registers [mean_clock_arrival core_clk slow]
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_.*_core_clk(_regs)?$} [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {[$net getITermCount] > 8} continue
-  lassign [$inst getLocation] x y
-  lappend candidates [list $net $x $y [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]]
+# Candidate taps
+# Each macro is tapped from the trunk or from the tree of the band that its
+# clock pins face, never across a strip. Nets need room under the fanout
+# limit.
+proc tree_nets {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(clkbuf_|clock_balance_)} [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      lappend found [list $inst $output]
+      lappend pending $output
+    }
+  }
+  return $found
 }
-utl::info FLW 32 [format "registers at %.3f ns, %d candidate taps" $registers [llength $candidates]]
+proc candidate_taps {entries} {
+  set candidates {}
+  foreach entry $entries {
+    lassign $entry inst net
+    if {[$net getITermCount] > 8} continue
+    lassign [$inst getLocation] x y
+    lappend candidates [list $net $x $y [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]]
+  }
+  return $candidates
+}
+set registers [mean_clock_arrival core_clk slow]
+set trunk_taps [candidate_taps [tree_nets [[$block findBTerm core_clk] getNet]]]
+set regions [clock_regions]
+foreach entry $leaves {
+  lassign $entry macro leaf pins
+  lassign [$leaf getLocation] x y
+  set band [register_region $regions core_clk $x $y]
+  set root [$block findInst "clock_region_$band"]
+  set taps($macro) [concat $trunk_taps [candidate_taps [tree_nets [[$root findITerm X] getNet]]] \
+    [candidate_taps [list [list $root [[$root findITerm X] getNet]]]]]
+  utl::info FLW 32 [format "%s faces %s: registers at %.3f ns, %d candidate taps" [$macro getName] $band $registers [llength $taps($macro)]]
+}
 
 # Each macro moves from tap to tap until its lead lies in the window. The next
 # tap is the nearest in arrival to the last one corrected by the lead still
@@ -135,7 +150,7 @@ proc try_taps {macro leaf pins reach} {
   set input [$leaf findITerm A]
   lassign [$leaf getLocation] leaf_x leaf_y
   set reachable {}
-  foreach candidate $::candidates {
+  foreach candidate $::taps($macro) {
     lassign $candidate net x y arrival
     if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach * $::dbu} {
       lappend reachable [list $net $arrival]
@@ -174,18 +189,31 @@ foreach entry $leaves {
   tap_macro {*}$entry
 }
 
+# ---------------------------------------------------------------------------
+# Leaf sizing and region balance
+# ---------------------------------------------------------------------------
+# Both follow the taps, so that the taps' loads are in the measurement.
+report_clock_arrivals $report_dir/clock_latency_tree.rpt
+size_leaves $clock_leaf_buffers $clock_light_buffers $clock_light_leaf {estimate_parasitics -placement}
+balance_regions clock_balance $clock_balance_buffers $clock_balance_tolerance {estimate_parasitics -placement}
+
 # Legal placement of the taps
-# Legalising moves the leaves and the taps' loads shift the registers' mean,
-# so a macro that has left the window is tapped again.
+# The balance moves the registers' mean, so a macro that has left the window
+# is tapped again, and the balance is measured again.
 detailed_placement
 estimate_parasitics -placement
+set retapped 0
 foreach entry $leaves {
   lassign $entry macro leaf pins
   set early [sram_clock_early $pins]
   if {$early < $sram_clock_early_min || $early > $sram_clock_early_max} {
     set registers [mean_clock_arrival core_clk slow]
     tap_macro {*}$entry
+    incr retapped
   }
+}
+if {$retapped} {
+  balance_regions clock_balance $clock_balance_buffers $clock_balance_tolerance {estimate_parasitics -placement}
 }
 detailed_placement
 estimate_parasitics -placement
@@ -228,18 +256,10 @@ estimate_parasitics -placement
 report_stage $report_dir
 utl::info FLW 37 [format "SRAM clock %.3f ns early at the slow corner" [sram_clock_early]]
 
-# Register arrivals by corner
-set latency_report [open $report_dir/clock_latency.rpt w]
-foreach clock {core_clk apb_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  foreach corner {slow fast} {
-    set values [lsort -real [lmap {pin corners} $pins { dict get $corners $corner }]]
-    puts $latency_report [format "%-8s %-4s registers %5d  min %.3f  mean %.3f  max %.3f  spread %.3f ns" \
-      $clock $corner [llength $values] [expr {[lindex $values 0] * 1e9}] [expr {[dict get $means $corner] * 1e9}] \
-      [expr {[lindex $values end] * 1e9}] [expr {([lindex $values end] - [lindex $values 0]) * 1e9}]]
-  }
-}
-puts $latency_report [format "SRAM clock pins %d  mean %.3f ns  early %.3f ns (slow)" \
+# Register arrivals, stage delays and gate leads
+report_clock_arrivals $report_dir/clock_latency.rpt
+set latency_report [open $report_dir/clock_latency.rpt a]
+puts $latency_report [format "\nSRAM clock pins %d  mean %.3f ns  early %.3f ns (slow)" \
   [llength $sram_clock_pins] [sram_clock_arrival] [sram_clock_early]]
 close $latency_report
 

@@ -47,56 +47,63 @@ proc violators {} {
   return [lsort -unique $found]
 }
 
+# Buffer names and places
+proc buffer_name {prefix text} {
+  return "${prefix}_[string map {. _ / _ [ _ ] _ \\ _ $ _} $text]"
+}
+
+proc box_centre {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 # A buffer just outside the macro, in front of a macro input pin, for a net
 # whose driver has no stronger size: the slew at the pin then comes from a
-# short wire.
+# short wire. Returns why no buffer was added, or "".
 proc buffer_macro_pin {pin} {
   set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$macro getMaster] isBlock] || [get_full_name $pin] in $::buffered} {
-    return 0
+  if {![[$macro getMaster] isBlock]} {
+    return "its load is no SRAM pin"
+  }
+  if {[get_full_name $pin] in $::buffered} {
+    return "[get_full_name $pin] has its buffer already"
   }
   lappend ::buffered [get_full_name $pin]
   set iterm [$macro findITerm [get_property $pin lib_pin_name]]
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  set pin_box   [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set macro_box [$macro getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  lassign [box_centre [$iterm getBBox]] x y
   set clearance [expr {$::macro_halo_y + 2.0}]
   if {$y - [$macro_box yMin] / double($dbu) < [$macro_box yMax] / double($dbu) - $y} {
     set y [expr {[$macro_box yMin] / double($dbu) - $clearance}]
   } else {
     set y [expr {[$macro_box yMax] / double($dbu) + $clearance}]
   }
-  set net [get_nets -of_objects $pin]
-  set name "macro_pin_[string map {. _ / _ [ _ ] _} [get_full_name $pin]]"
-  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $pin -location [list $x $y] -buffer_name $name
+  set name [buffer_name macro_pin [get_full_name $pin]]
+  insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects $pin] -load_pins $pin -location [list $x $y] -buffer_name $name
   utl::info FLW 64 "[get_full_name $pin]: $::port_buffer $name at ([format %.1f $x], [format %.1f $y])"
-  return 1
+  return ""
 }
 
 # A buffer at the output of a driver that has no stronger size, in front of
 # every load of its net: the buffer then drives the long wire, and the weak
-# cell only the buffer beside it.
+# cell only the buffer beside it. Returns why no buffer was added, or "".
 proc buffer_driver {name} {
-  if {$name in $::buffered_drivers} { return 0 }
+  if {$name in $::buffered_drivers} { return "its output has a buffer already" }
   set cell [sta::find_instance $name]
-  if {$cell eq "" || $cell eq "NULL"} { return 0 }
+  if {$cell eq "" || $cell eq "NULL"} { return "no such instance" }
   set output [get_pins -of_objects $cell -filter "direction==output"]
-  if {[llength $output] != 1} { return 0 }
+  if {[llength $output] != 1} { return "it has [llength $output] outputs" }
   set net [get_nets -quiet -of_objects $output]
-  if {$net eq ""} { return 0 }
+  if {$net eq ""} { return "its output drives no net" }
   set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  if {[llength $loads] == 0} { return 0 }
+  if {[llength $loads] == 0} { return "its net has no loads" }
   lappend ::buffered_drivers $name
-  set box [[sta::sta_to_db_inst $cell] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set buffer "driver_out_[string map {. _ / _ [ _ ] _ \\ _ $ _} $name]"
-  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $loads -location [list $x $y] -buffer_name $buffer
+  set buffer [buffer_name driver_out $name]
+  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $loads \
+    -location [box_centre [[sta::sta_to_db_inst $cell] getBBox]] -buffer_name $buffer
   utl::info FLW 65 "$name: $::port_buffer $buffer at its output, in front of [llength $loads] loads"
-  return 1
+  return ""
 }
 
 # The next stronger master of the same cell (sg13g2_NAME_N), or "".
@@ -145,8 +152,16 @@ for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr ste
     if {$stronger ne ""} {
       replace_cell $name $stronger
       utl::info FLW 63 "step $step: $name $master -> $stronger"
-    } elseif {($load eq "" || ![buffer_macro_pin $load]) && ![buffer_driver $name]} {
-      utl::warn FLW 62 "$name ($master) has no stronger size and is buffered already"
+    } else {
+      set reasons {}
+      if {$load ne ""} {
+        set reason [buffer_macro_pin $load]
+        if {$reason eq ""} continue
+        lappend reasons $reason
+      }
+      set reason [buffer_driver $name]
+      if {$reason eq ""} continue
+      utl::warn FLW 62 "$name ($master) has no stronger size and gets no buffer: [join [concat $reasons $reason] {, }]"
     }
   }
 }

@@ -67,15 +67,15 @@ if {$overflow > 0} {
   utl::error FLW 41 "global route leaves $overflow overflow ($over_h horizontal, $over_v vertical)"
 }
 
-# Register skew on routed clock wires
-# The clock routes stay on the upper layers, but their detours still spread
-# the leaves that were padded on placement estimates, so the padding is
-# measured again on the global routes.
+# Region balance on the global routes
+# The trunk and the region trees are routed on Metal4 and Metal5, but the
+# routes still differ from their estimate, so the regions are balanced again.
 estimate_parasitics -global_routing
+report_clock_arrivals $report_dir/clock_latency_before.rpt
 global_route -start_incremental
-pad_leaves route_skew_pad $skew_buffer $skew_step $skew_quantile
+balance_regions route_clock_balance $clock_balance_buffers $clock_balance_tolerance {estimate_parasitics -global_routing}
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_skew.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
 
 # Repair on routed wires
 # Nets that detour around the SRAM strips carry far more load than placement
@@ -118,3 +118,4 @@ save_stage global_route
 # Reports
 estimate_parasitics -global_routing
 report_stage $report_dir
+report_clock_arrivals $report_dir/clock_latency.rpt

@@ -59,12 +59,8 @@ read_sdc $model_sdc
 # Parasitics of this corner: the nominal extraction with its capacitance
 # scaled as sign-off scales it (settings.tcl, corner_cap_scale), written out
 # as the corner's SPEF view.
-set scale [dict get $corner_cap_scale $corner]
 set corner_spef $handoff_dir/rohc_gse_$corner.spef
-exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(SPEF) > $corner_spef
-if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $corner_spef}]} {
-  utl::error FLW 80 "no capacitance unit in $::env(SPEF)"
-}
+scaled_spef $::env(SPEF) [dict get $corner_cap_scale $corner] $corner_spef
 read_spef $corner_spef
 
 # Timing model

@@ -143,15 +143,19 @@ proc routing_resources {} {
 # Extraction drops the router's patches, so it runs on a saved database in a
 # session of its own. Its SPEF is read at each corner with the capacitance
 # scaled as sign-off scales it.
+proc scaled_spef {spef scale path} {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $path
+  if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $path}]} {
+    utl::error FLW 6 "no capacitance unit in $spef"
+  }
+}
+
 proc read_routed_parasitics {db spef} {
   set ::env(EXTRACT_DB)   $db
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
   foreach {corner scale} $::corner_cap_scale {
-    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $spef.$corner
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef.$corner}]} {
-      utl::error FLW 6 "no capacitance unit in $spef"
-    }
+    scaled_spef $spef $scale $spef.$corner
     read_spef -corner $corner $spef.$corner
   }
 }

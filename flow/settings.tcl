@@ -43,22 +43,34 @@ set max_wire_length   500
 set core_chains       8
 set sync_first_stage  {*.stage_first*}
 
-# Clock gates
-set clock_gate_cell       sg13g2_slgcp_1
-set gate_group_size       4
+# Clock structure
+# A first stage (the gate, a copy of it, or a gate held open for free
+# registers) serves a group of at most 16 registers within 120 um, through
+# one or two leaf buffers of at most 8 registers each.
+set clock_gate_cell         sg13g2_slgcp_1
+set clock_tie_cell          sg13g2_tiehi
+set clock_leaf_buffer       sg13g2_buf_4
+set clock_leaf_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_light_buffers     {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set clock_light_leaf        3
+set clock_group_size        16
+set clock_group_diameter    120
+set clock_leaf_size         8
+set clock_region_buffer     sg13g2_buf_16
+set clock_region_buffers    {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set clock_column_slices     4
+set clock_balance_buffers   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_balance_tolerance 0.015
 
 # Clock tree
 set clock_layers          {Metal4 Metal5}
 set cts_cluster_size      8
-set cts_cluster_diameter  60
+set cts_stage_diameter    100
 set cts_buffer_distance   200
 set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer       sg13g2_buf_16
 set cts_leaf_buffer       sg13g2_buf_8
 set cts_ndr               half
-set skew_buffer           sg13g2_buf_4
-set skew_step             0.15
-set skew_quantile         0.95
 set sram_clock_early_ns   0.65
 set sram_clock_early_min  0.5
 set sram_clock_early_max  0.8

@@ -228,6 +228,42 @@ def test_missing_input_cannot_run(tmp_path, script, arguments):
 
 
 # ---------------------------------------------------------------------------
+# Clock structure counts, on the clock-check layout with the flow's names
+# ---------------------------------------------------------------------------
+@pytest.fixture(scope="module")
+def clock_structure_databases(tmp_path_factory, late_clock_database):
+    folder = tmp_path_factory.mktemp("clock_structure")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+                             os.path.join(CASES, "clock_structure", "build.tcl")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300,
+                            env=dict(os.environ, CLOCK_CHECKS_DB=late_clock_database, CLOCK_STRUCTURE_DIR=str(folder)))
+    assert result.returncode == 0 and (folder / "untied.odb").is_file(), result.stdout + result.stderr
+    return folder
+
+
+def test_clock_structure_counts_classes_and_regions(clock_structure_databases):
+    status, output = run_check("clock_structure.py", str(clock_structure_databases / "named.odb"))
+    assert status == 0, output
+    for line in ["CLASS core_clk  stage gates           1         31               0              31               0  1 slgcp_1",
+                 "CLASS core_clk  stage ties            1          7               0               7               0  1 tiehi",
+                 "CLASS core_clk  region roots          1          7               7               0               0  1 buf_1",
+                 "CLASS core_clk  SRAM taps             1          7               7               0               0  1 buf_1",
+                 "TOTAL core_clk  all classes           8         82              44              38               0"]:
+        assert line in output
+
+
+@pytest.mark.parametrize("database, message", [
+    ("untied.odb", "clock_stage_1 is held open by no tie cell"),
+    ("late", "1 clock cells fit no class, e.g. u_late_buffer_1"),
+])
+def test_clock_structure_cannot_count(clock_structure_databases, late_clock_database, database, message):
+    path = late_clock_database if database == "late" else str(clock_structure_databases / database)
+    status, output = run_check("clock_structure.py", path)
+    assert status == 2, output
+    assert message in output
+
+
+# ---------------------------------------------------------------------------
 # Revision identity, on a small layout and edited copies of it
 # ---------------------------------------------------------------------------
 @pytest.fixture(scope="module")
