@@ -43,7 +43,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-FLOW_SETTINGS = flow/settings.tcl flow/session.tcl flow/clock_skew.tcl flow/extract.tcl constraints/func.sdc
+FLOW_SETTINGS = flow/settings.tcl flow/session.tcl flow/extract.tcl constraints/func.sdc
 
 # $(call stage,NAME,UPSTREAM[,SCRIPT]): flow/NAME.tcl, or flow/SCRIPT.tcl if
 # given, turns UPSTREAM into NAME/NAME.odb
@@ -87,9 +87,9 @@ $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_replace/scan_replace.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid/power_grid.odb $(BASE_FINAL),$(PLACE_STEP)))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place/global_place.odb))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/scan_stitch/scan_stitch.odb))
-$(eval $(call stage,clock_gates,$(PLACED)))
-$(eval $(call stage,clock_tree,$(FLOW_DIR)/clock_gates/clock_gates.odb))
-$(eval $(call stage,global_route,$(FLOW_DIR)/clock_tree/clock_tree.odb))
+$(eval $(call stage,clock_gates,$(PLACED) flow/clock_skew.tcl))
+$(eval $(call stage,clock_tree,$(FLOW_DIR)/clock_gates/clock_gates.odb flow/clock_skew.tcl))
+$(eval $(call stage,global_route,$(FLOW_DIR)/clock_tree/clock_tree.odb flow/clock_skew.tcl))
 $(eval $(call stage,detail_route,$(FLOW_DIR)/global_route/global_route.odb))
 $(eval $(call stage,eco,$(FLOW_DIR)/detail_route/detail_route.odb flow/eco_round.tcl))
 $(eval $(call stage,eco_fix,$(FLOW_DIR)/eco/eco.odb flow/eco_round.tcl))

@@ -221,7 +221,7 @@ proc size_leaves {masters light_masters light_limit estimate} {
     set light [expr {$master in $light_masters}]
     foreach inst $leaves {
       if {!$light || [[[$inst findITerm X] getNet] getITermCount] - 1 <= $light_limit} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
+        resize $inst $master
       }
     }
     eval $estimate
@@ -239,7 +239,7 @@ proc size_leaves {masters light_masters light_limit estimate} {
     if {[dict exists $best $inst]} {
       set master [lindex [dict get $best $inst] 1]
     }
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    resize $inst $master
     dict incr counts $master
   }
   eval $estimate
@@ -250,65 +250,58 @@ proc size_leaves {masters light_masters light_limit estimate} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [join [lmap {master count} $counts { list $count $master }] ", "]]
 }
 
-# Region balance
-# The latest region sets the target. Each other region gets delay buffers in
-# front of its root while a buffer brings it nearer the target, and the last
-# one takes whichever size lands nearest. The caller estimates parasitics
-# with the given command.
+# Cells change size through the resizer, so that its parasitics follow.
+proc resize {inst master} {
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell [$inst getName] $master
+  }
+}
+
+# A delay buffer in front of a region root
 proc insert_balance {prefix region master} {
-  set block [ord::get_db_block]
-  set root  [$block findInst "clock_region_$region"]
-  set input [$root findITerm A]
-  set feed  [$input getNet]
+  set root [[ord::get_db_block] findInst "clock_region_$region"]
   lassign [$root getLocation] x y
-  set buffer [add_cell $master "${prefix}_[incr ::balance_index]" $x [expr {$y + 3780}]]
-  set net [add_clock_net "${prefix}_net_$::balance_index"]
-  $input disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  $input connect $net
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [get_pins "clock_region_$region/A"] \
+    -location [list [expr {$x / double($dbu)}] [expr {($y + 3780) / double($dbu)}]] -buffer_name $prefix \
+    -net_name "${prefix}_net"]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
   return $buffer
 }
 
-proc remove_balance {buffer} {
-  set feed  [[$buffer findITerm A] getNet]
-  set net   [[$buffer findITerm X] getNet]
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  foreach iterm [concat $loads [$buffer findITerm A] [$buffer findITerm X]] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  foreach iterm $loads {
-    $iterm connect $feed
-  }
-}
-
+# Region balance
+# The latest region sets the target. Each other region gets delay buffers in
+# front of its root, one at a time and each measured, while it lies more than
+# half a buffer's delay before the target. The last buffer and the root then
+# take the sizes that land nearest. Cells only ever change through the
+# resizer, because a cell removed by hand leaves its parasitics behind
+# (EST-0104). The caller estimates parasitics with the given command.
 proc balance_regions {prefix masters tolerance estimate} {
   eval $estimate
   set means  [region_means slow]
   set target [tcl::mathfunc::max {*}[dict values $means]]
-  set pins [region_pins]
+  set pins   [region_pins]
   set coarse [lindex $masters [expr {[llength $masters] / 2}]]
-  set added 0
+  set step   $::clock_balance_step
+  set added  0
   foreach region [dict keys $means] {
     set gap [expr {$target - [dict get $means $region]}]
     set before $gap
-    while {$gap > $tolerance} {
+    set buffer ""
+    while {$gap > $tolerance && $gap > $step / 2} {
       set buffer [insert_balance $prefix $region $coarse]
+      incr added
       eval $estimate
       set after [expr {$target - [pins_mean [dict get $pins $region]]}]
-      if {abs($after) < $gap && $after > $tolerance} {
-        set gap $after
-        incr added
-        continue
-      }
+      set step [expr {$gap - $after}]
+      set gap $after
+    }
 
-      # Last step: the buffer size nearest the target, or no buffer, then
-      # the root's size
-      set best [list $gap none]
+    # Sizes of the last buffer, then of the root
+    if {abs($gap) > $tolerance && $buffer ne ""} {
+      set best [list $gap [[$buffer getMaster] getName]]
       foreach master $masters {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
+        resize $buffer $master
         eval $estimate
         set trial [expr {$target - [pins_mean [dict get $pins $region]]}]
         if {abs($trial) < abs([lindex $best 0])} {
@@ -316,16 +309,14 @@ proc balance_regions {prefix masters tolerance estimate} {
         }
       }
       lassign $best gap master
-      if {$master eq "none"} {
-        remove_balance $buffer
-      } else {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        incr added
-      }
-      set root [[ord::get_db_block] findInst "clock_region_$region"]
+      resize $buffer $master
+    }
+    set root [[ord::get_db_block] findInst "clock_region_$region"]
+    if {abs($gap) > $tolerance} {
       set size [[$root getMaster] getName]
-      foreach trial_size [lrange $::clock_region_buffers 1 end] {
-        $root swapMaster [[ord::get_db] findMaster $trial_size]
+      foreach trial_size $::clock_region_buffers {
+        if {$trial_size eq $size} continue
+        resize $root $trial_size
         eval $estimate
         set trial [expr {$target - [pins_mean [dict get $pins $region]]}]
         if {abs($trial) < abs($gap)} {
@@ -333,16 +324,14 @@ proc balance_regions {prefix masters tolerance estimate} {
           set size $trial_size
         }
       }
-      $root swapMaster [[ord::get_db] findMaster $size]
-      eval $estimate
-      break
+      resize $root $size
     }
+    eval $estimate
     utl::info FLW 38 [format "%s: %.3f ns before the target, %.3f ns after balance" $region $before $gap]
   }
   utl::info FLW 40 [format "%d balance buffers inserted, target %.3f ns" $added $target]
   return $added
 }
-set ::balance_index 0
 
 # Clock report
 # Register arrivals by clock, corner and region, the delay of each kind of
@@ -369,6 +358,16 @@ proc report_clock_arrivals {path} {
     foreach key [lsort [dict keys $arrivals */$corner]] {
       puts $report [spread_line $key [dict get $arrivals $key]]
     }
+  }
+
+  puts $report "\nRegion roots at slow: trunk arrival at the root's input, and the root's size (ns)"
+  foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match clock_region_* [$inst getName]] ? [$inst getName] : [continue]} }]] {
+    set at [vertex_arrival "$inst/A" [expr {$inst eq "clock_region_apb" ? "apb_clk" : "core_clk"}]]
+    if {$at ne ""} {
+      set at [format %.3f $at]
+    }
+    puts $report [format "%-24s %7s  %s" $inst $at [[[[ord::get_db_block] findInst $inst] getMaster] getName]]
   }
 
   puts $report "\nFirst stage clock inputs by region at slow, the region trees' sinks (ns)"

@@ -61,6 +61,7 @@ set clock_region_buffers    {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set clock_column_slices     4
 set clock_balance_buffers   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_tolerance 0.015
+set clock_balance_step      0.12
 
 # Clock tree
 set clock_layers          {Metal4 Metal5}
