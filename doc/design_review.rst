@@ -340,3 +340,91 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        at 59.2% overall, 60.7% and 63.2% against 56% on its final database
        (run record "final revision", section 9, and the same in the run
        record "release 1.0 from a clean checkout")
+
+3. Clock structure of release 1.1
+=================================
+
+The clock structure of section 8 of the floorplan document was read in the
+same way before its runs, by an engineer who had no part in it, with concrete
+cases worked on the base's placement of release 1.0 and the kit's Liberty.
+The findings and what became of them are listed below. The trials are in the
+run record "clock structure trials".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - A stage buffer does not match the gate. With 20 fF at slow,
+       ``sg13g2_slgcp_1`` takes 0.215 ns, ``sg13g2_buf_1`` 0.173 ns and
+       ``sg13g2_buf_2`` 0.142 ns. ``u_gse_encapsulator.packet_fresh`` (free)
+       and ``packet_kind[0]`` (gated), 3.78 um apart, came 60 ps apart.
+     - high
+     - Free registers sit behind an ``sg13g2_slgcp_1`` held open by a tie
+       cell, which has the gate's delay at every corner.
+     - clock tree stage, stage delays by kind
+     - closed: at the tree stage of trial 5 the gates took 0.126 to
+       0.209 ns and the gates held open 0.131 to 0.203 ns (mean 0.152 and
+       0.157 ns, slow)
+   * - C2
+     - First stages drove 1 to 5 leaf buffers and first stage plus leaf took
+       0.205 to 0.395 ns at slow (0.744 ns with five leaves), more than the
+       whole skew budget.
+     - high
+     - A first stage drives one or two leaf buffers that stand beside it. Each
+       leaf is timed with every candidate cell and keeps the one nearest its
+       region's median. Groups of at most three registers may span 240 um.
+     - clock tree stage, leaf offsets and region spreads
+     - open: trial 5 left the leaves 74 ps before to 63 ps after their
+       region's median and 0.102 to 0.129 ns of spread within a region at
+       slow (skew 0.153 ns slow, 0.081 ns fast, tree stage); sizing the two
+       leaves of a first stage in turns, or timing the outliers again, did
+       no better (trials 6 and 7)
+   * - C3
+     - The tree builder takes only register clock pins and macros as sinks,
+       so the region roots and the free first stages would not be sinks and
+       the builder would walk through them.
+     - high
+     - Not seen: with ``-clk_nets`` the builder took every load of a listed
+       net as a sink (core_clk: 7 sinks, the region roots; each region net:
+       its first stages) and built no tree below them. A second call in the
+       same session stops at CTS-0065, so every tree is built in one call.
+     - clock tree stage log, CTS-0098 to CTS-0102
+     - closed
+   * - C4
+     - Balancing to half a buffer's delay leaves up to 72 ps between regions.
+       At fast a buffer keeps 0.41 of its slow delay and a wire 0.85, so delay
+       set against wire returns as skew at fast.
+     - medium
+     - The latest region is the fixed target, the last delay buffer and the
+       root take the sizes that land nearest, within 15 ps at slow. The
+       spreads are reported at slow and fast.
+     - clock tree stage, FLW-0038 and the region table
+     - closed at the tree stage: regions 1 to 23 ps from the target at slow
+       in trial 5, means 1.553 to 1.584 ns after repair; the global routes
+       move them apart again and the balance there is judged by the full run
+   * - C5
+     - The plan's delays were low: gate 0.146 to 0.188 ns, leaf 0.167 to
+       0.207 ns, a lead of 0.32 to 0.40 ns, and a trunk of about 1 ns to the
+       band A and band D roots against 0.43 to 0.71 mm to the southern ones.
+     - low
+     - The figures in the plan are taken from the trials, and each gate's lead
+       and enable slack are reported.
+     - clock tree stage, gate table
+     - closed
+   * - C6
+     - Four SRAMs of release 1.0 were tapped from nets across a strip, and
+       the balance moves the registers' mean after the taps.
+     - medium
+     - Taps come only from the trunk or the tree of the band that the macro
+       faces, before the balance, and a macro that leaves its window is
+       tapped again.
+     - clock tree stage, FLW-0032 to FLW-0035
+     - closed at the tree stage: trial 5 tapped every macro from its own band
+       or the trunk, with leads of 0.616 to 0.637 ns at slow

@@ -186,46 +186,199 @@ the chip's grid, with which the limit is shared.
 8. Clocking
 ===========
 
-``core_clk`` enters at the south edge centre, below the central column, where
-the clock root sits. Its register tree is built with clusters of 8 sinks at
-most, which is the Liberty fanout limit of the kit, from ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` at most 200 um apart. ``apb_clk`` enters at the north edge
-with the APB pins and has a small tree of its own at the bridge.
+``core_clk`` enters at the south edge centre, below the central column.
+``apb_clk`` enters at the north edge with the APB pins and clocks 91 registers
+at the bridge. Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``,
+and their test enable opens them in scan shift. The structure below is that of
+release 1.1. Release 1.0 built a tree on the root nets only, with a copy of a
+gate at every group of four registers and two rounds of leaf padding; its
+figures are in section 8.7.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, and their
-test enable opens them in scan shift. A gate that clocks a whole bank would sit
-far from most of its registers, and a subtree below it would put its own clock
-ahead of theirs by up to 0.8 ns, which every enable path loses. Before the tree
-is built, each gated bank is therefore split by location into groups of at
-most four registers, and each group gets its own copy of the gate at its
-centre. A drive-1 gate clocks four registers within the clock slew limit of
-150 ps at typical. Only the two root nets get a tree, so a gate copy takes the
-place of a leaf buffer and drives its registers directly. The tree builder
-clusters the gates like registers, 8 within 60 um.
+8.1 Why the structure changed
+-----------------------------
 
-The builder balances the gate tree against the register tree only coarsely.
-After the tree is built, each leaf net whose registers arrive more than half a
-step before the late edge of the tree (the 95th percentile of the leaf
-arrivals) gets one ``sg13g2_buf_4`` for each 150 ps, between its driver and
-its registers. The same padding is measured again on the global routes,
-because routed clock wires spread the leaves again. Register skew is budgeted
-at 150 ps.
+The SRAM strips block Metal1 to Metal4 and carry the supply straps on Metal5,
+and Metal4 is the only vertical clock layer. No clock wire crosses a strip
+from north to south: it goes round the strip's end, through the central
+column or the 40 um strip west of the context bank. The tree builder of 1.0
+placed its branch points by geometry, so branches that fed band A from band B
+were estimated at 480 um and routed at about 1,100 um. At sign-off those
+leaves came 0.21 to 0.28 ns later than their placement estimate, while the
+upper tree kept its estimate to within 25 ps (run "release 1.0 from a clean
+checkout", base, arrivals of the tree's buffers at the tree stage against
+sign-off). The tree also built the gate copies and the free registers as two
+trees (CTS-0011: 1,819 gate sinks, 2,280 register sinks) balanced only at the
+root, and the 3,314 padding buffers of 150 ps each then brought the leaves to
+the late edge. Register skew was 0.336 ns at the tree stage and 0.497 ns at
+sign-off, and the clock structure took 147,220 um2 of the base
+(section 8.7).
+
+8.2 Levels
+----------
+
+From the root down, every register of ``core_clk`` sees the same kinds of
+stage:
+
+=====  ==================  =====================================  ==============================
+Level  Stage               Cells                                  Built by
+=====  ==================  =====================================  ==============================
+1      trunk               ``sg13g2_buf_8``, ``_16``, in the      tree builder on the root net,
+                           central column                         its sinks the region roots
+2      region root         one ``sg13g2_buf_16`` (or ``_8``,      flow, at the region's mouth;
+                           ``_4``) for each region, with delay    balance by measurement
+                           buffers in front of it                 (section 8.5)
+3      region tree         ``sg13g2_buf_8``, ``sg13g2_buf_16``    tree builder on the region net
+4      first stage         ``sg13g2_slgcp_1``: the gate, a copy   flow (clock gates stage)
+                           of it, or a gate held open by a tie
+                           cell for free registers
+5      leaf                one or two leaf buffers beside the     flow (clock gates stage),
+                           first stage, each driving up to 8      sized at the tree stage
+                           registers
+=====  ==================  =====================================  ==============================
+
+Levels 4 and 5 are the same for gated and free registers. No buffer matches
+the gate's delay at both corners (an ``sg13g2_buf_2`` is 73 ps faster at slow
+and 32 ps at fast with 20 fF), so free registers sit behind a gate held open,
+whose delay is the gate's own. The region trees then see sinks of one cell
+and about one load, because a group's leaf buffers stand beside its first
+stage and the wire to the registers lies below the leaf.
+
+8.3 Regions
+-----------
+
+Each register belongs to the region that holds it. A region's tree never
+leaves it, so no clock wire below the region root crosses a strip. The
+registers in the strip west of the context bank join the nearest band. The
+column is cut into four slices of equal height, because the tree builder gave
+the two halves of a first trial trees of unequal depth (139 and 145 ps of
+spread at its sinks, against 8 to 27 ps in the bands).
+
+==============  =========================  ==========================  =========
+Region          Outline                    Root placed at              Registers
+==============  =========================  ==========================  =========
+band A          west bank, 1,075.7 to      column's west edge, band    675
+                1,279.8                    centre
+band B          west bank, 593.8 to 798.0  column's west edge          826
+band C          west bank, 130.1 to 334.3  column's west edge          881
+column 0 to 3   central column, four       slice centre                875, 1,138,
+                slices of 346.8 um,                                    974, 1,085
+                south to north
+band D          east bank, 926.7 to        column's east edge          543
+                1,178.8
+band E          east bank, 231.1 to 483.3  column's east edge          721
+==============  =========================  ==========================  =========
+
+Registers are counted on the base's placement of release 1.1 before the
+clock gates stage (7,718 ``core_clk`` registers, 5,513 of them behind 107
+gates). ``apb_clk`` is one region with its root at its port. The tree
+builder moves each region root from where it is placed to the root point of
+its tree, so the trunk runs along the band to the band's centre.
+
+8.4 First stages and leaves
+---------------------------
+
+Within a region the registers of each gate, and the free registers, are split
+by location into groups of at most 16 registers within 120 um, or of at most
+three within 240 um. Each group gets a first stage at its centre: the gate
+itself for the first group of a bank, a copy of the gate for the others, or a
+gate held open for free registers. Beside it stand one or two leaf buffers,
+each with half of the group's registers, so that a first stage drives one or
+two buffer inputs and a leaf at most 8 registers, which is the Liberty fanout
+limit.
+
+A light leaf arrives early, because both its first stage and its own buffer
+see little load, and at light load the drive strengths do not order the
+delays (``sg13g2_buf_2`` is faster than ``sg13g2_buf_4``). After the trees are
+built, every leaf is timed with each of ``sg13g2_buf_2``, ``_4`` and ``_8`` in
+turn, and leaves of at most three registers also with ``sg13g2_buf_1`` and
+``sg13g2_dlygate4sd1_1``. Each keeps the cell that lands nearest the median
+leaf of its region.
+
+The enable path of a gate ends at the gate, whose clock leads its registers
+by the first stage and the leaf. That lead measured 0.27 to 0.40 ns at slow at
+the tree stage of the trials, against about 0.45 ns in release 1.0, whose
+worst enable slack was +0.636 ns at sign-off
+(``u_rohc_compressor.u_builder.u_records.g_row[0].u_gate``). A gate whose
+bank spans regions gets a copy in each, all on the same enable net. The clock
+tree stage reports each gate's lead and enable slack.
+
+8.5 Trees, balance and taps
+---------------------------
+
+The tree builder builds every region's tree from its root and the trunk on
+the root net in one call, with clusters of 8 sinks within 100 um and buffers
+at most 200 um apart. The trunk's only sinks are the region roots on the
+column's edges, so the trunk stays in the column. A second call in the same
+session stops in the builder's characterization (CTS-0065).
+
+Each macro is tapped from the trunk or from the tree of the band that its
+clock pins face, never across a strip, at a net whose arrival puts its clock
+pins 0.5 to 0.8 ns ahead of the registers' mean arrival at slow (0.65 ns
+aimed). The taps come before the balance, so that their loads are in its
+measurement, and a macro that the balance moves out of its window is tapped
+again.
+
+The regions differ in size and in their distance from the root. The latest
+region sets the target. Every other region gets ``sg13g2_buf_4`` delay
+buffers in front of its root while a buffer brings it nearer the target, and
+the last one takes the size (``sg13g2_buf_1`` to ``_8``, or none) and the
+root the size (``sg13g2_buf_16``, ``_8`` or ``_4``) that land nearest. The
+balance is measured at slow and stops within 15 ps. It runs again on the
+global routes. No leaf is padded.
 
 Clock nets are routed on Metal4 and Metal5 only, with double spacing on the
-upper half of the tree, and their estimates use those layers' resistance and
-capacitance, so that the routed tree keeps the arrivals it was balanced on.
+upper half of each tree, and estimated with those layers' resistance and
+capacitance.
 
-The SRAM clock pins leave the register tree before it is built. Each macro has
-a buffer beside its clock pins, fed from the register tree at a tap chosen for
-that macro, so that its clock pins lead the registers' mean arrival by 0.5 to
-0.8 ns at the slow corner. A tap is sought within 400 um of the macro first and
-then further out, because the corner macros lie where the tree arrives late.
-The lead meets most SRAM input hold and leaves the rest to delay cells.
+8.6 Budgets
+-----------
 
-The port budgets count from the mean clock arrival at the registers, so the
-insertion delay of about 1.7 ns at the slow corner does not consume them. A
-port register is placed next to its pins, and the skew between port registers
-and the mean is held to 2% of the period.
+Register skew is budgeted at 150 ps at slow and fast. Trial 5 of the run
+record "clock structure trials" measured its parts at the tree stage on
+placement estimates: 8 to 27 ps at the region trees' sinks, 0.10 to 0.13 ns
+within a region from the first stages and leaves (each leaf within 74 ps of
+its region's median), and 1 to 23 ps between the regions after the balance,
+for 0.153 ns in all at slow and 0.081 ns at fast. The global routes moved the
+regions up to 0.19 ns apart before their balance, while the spread within a
+region held. Insertion delay was 1.56 ns at slow: about 0.5 to 0.7 ns of
+trunk to the region roots, 0.55 to 0.7 ns of region tree, and 0.3 to 0.4 ns
+of first stage and leaf. The port budgets count from the mean clock arrival,
+so it does not consume them.
+
+The area budget follows the final revision. It held 1,017,000 um2 of cells
+on 1,717,000 um2 of free core (59.2%), and 56% allows 961,000 um2, so it must
+give back about 56,000 um2. By region, the west bank must give back 27,000 of
+its 349,000 um2 and the central column 57,000 of its 501,000 um2. Its clock
+structure took 160,779 um2: 50,096 in the west bank, 88,242 in the column and
+22,442 in bands D and E (``scripts/clock_structure.py`` on its final database
+of release 1.0). On the base, trial 5 took 56,404 um2 (21,397 in the west
+bank, 26,165 in the column), 90,816 less than release 1.0. Scaled to the
+final revision's registers, that gives back about 95,000 um2 in all, and
+about 28,000 and 59,000 um2 in the west bank and the column, which is at the
+limit there. Fewer hold buffers are expected with less skew, but they are
+not counted on.
+
+8.7 Release 1.0 and the counts
+------------------------------
+
+``scripts/clock_structure.py`` counts the cells of each clock network by
+class and region from a database. On the final databases of release 1.0
+(run "release 1.0 from a clean checkout"), ``core_clk`` held:
+
+=================  ================  ================  =============================
+Class              base (um2)        final (um2)       cells (base / final)
+=================  ================  ================  =============================
+gates              3,300             3,547             107 / 115
+gate copies        52,806            57,402            1,712 / 1,861
+tree buffers       42,774            44,045            943 / 971
+padding            48,103            55,550            3,314 / 3,827
+SRAM taps          236               236               10 / 10
+all                147,220           160,779           6,086 / 6,784
+=================  ================  ================  =============================
+
+The clock tree stage writes its arrivals by region and class to
+``clock_tree/clock_latency.rpt``, and the global route stage the same on the
+global routes, so that a tree is judged there before detailed routing.
 
 9. Scan
 =======

@@ -31,6 +31,7 @@ final signed   ECO, GDS        +0.146     0.000      +0.073      0           0  
 release base   ECO, GDS        +0.338     0.000      +0.065      0           0      55.7%
 release final  ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 bench 1.0+     ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
+clock trial 5  clock tree      +0.317     0.000      +0.039      --          --     49.3%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -49,7 +50,10 @@ byte-identical to those of "closure base" and "final signed" (record
 "release 1.0 from a clean checkout"). "bench 1.0+" judged the same final
 database (md5 9565346d) as "release final" again at the release bars with the stricter
 bench of the final revision (SIGNOFF PASS, record "final revision's bench
-after release 1.0"). "area recovery" downsized the
+after release 1.0"). "clock trial 5" is the base with the clock structure of release 1.1, taken
+by hand through the clock tree stage at 4 threads; its figures are the
+flow's after the tree's timing repair, and its area is at that stage (record
+"clock structure trials"; release 1.0's base stood at 53.1% there). "area recovery" downsized the
 closure run's final database off its critical paths, on its extracted wires
 and without routing again; its slack is the flow's. For the unrouted runs WNS and TNS are taken at global route and hold at
 placement, and the records give the placed setup figures beside them. DRC is
