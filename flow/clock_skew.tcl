@@ -257,12 +257,21 @@ proc resize {inst master} {
   }
 }
 
-# A delay buffer in front of a region root
+# A delay buffer behind a region root, in front of all its loads. The root's
+# output net is short, so its estimate holds once it is routed, while the
+# trunk net into the root is left as routed.
 proc insert_balance {prefix region master} {
   set root [[ord::get_db_block] findInst "clock_region_$region"]
+  set net  [[$root findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
   lassign [$root getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [get_pins "clock_region_$region/A"] \
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {($y + 3780) / double($dbu)}]] -buffer_name $prefix \
     -net_name "${prefix}_net"]]
   [[$buffer findITerm X] getNet] setSigType CLOCK
@@ -270,8 +279,8 @@ proc insert_balance {prefix region master} {
 }
 
 # Region balance
-# The latest region sets the target. Each other region gets delay buffers in
-# front of its root, one at a time and each measured, while it lies more than
+# The latest region sets the target. Each other region gets delay buffers
+# behind its root, one at a time and each measured, while it lies more than
 # half a buffer's delay before the target. The last buffer and the root then
 # take the sizes that land nearest. Cells only ever change through the
 # resizer, because a cell removed by hand leaves its parasitics behind
