@@ -407,8 +407,10 @@ run record "clock structure trials".
        spreads are reported at slow and fast.
      - clock tree stage, FLW-0038 and the region table
      - closed at the tree stage: regions 1 to 23 ps from the target at slow
-       in trial 5, means 1.553 to 1.584 ns after repair; the global routes
-       move them apart again and the balance there is judged by the full run
+       in trial 5, means 1.553 to 1.584 ns after repair. Open on global
+       routes: the regions drift up to 45 ps from their balance when the new
+       cells are routed (0.248 ns of skew at slow in the test of the run
+       record "clock structure trials", section 2)
    * - C5
      - The plan's delays were low: gate 0.146 to 0.188 ns, leaf 0.167 to
        0.207 ns, a lead of 0.32 to 0.40 ns, and a trunk of about 1 ns to the

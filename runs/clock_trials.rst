@@ -105,10 +105,25 @@ Global route of trial 5 (8 threads) ended with no overflow. Before its
 balance, the regions had moved apart: their means at slow ranged from
 1.624 ns (band B) to 1.815 ns (column slice 0), and the skew was 0.348 ns at
 slow and 0.180 ns at fast. The spread within each region stayed at 0.098 to
-0.135 ns, and at the region trees' sinks at 9 to 54 ps, so the regions' trunk
-and upper tree carried the change. The balance on the global routes then
-stopped on a misnamed setting (``clock_balance_buffer``), which was
-corrected. The full run of the corrected flow is recorded separately.
+0.135 ns, and at the region trees' sinks at 9 to 54 ps, so the trunk and the
+upper trees carried the change. The balance on the global routes then
+stopped twice on the resizer (EST-0104, "inconsistent parasitics state"):
+first after cells that the balance had inserted and removed by hand, then on
+estimates from global routes inside incremental routing. The balance now
+changes cells only through the resizer and never removes one, and inside
+incremental routing the nets it changes are estimated on placement.
+
+The balance measured every region within 35 ps of its target, but after the
+new cells were legalized and routed the skew was 0.301 ns at slow. Band C,
+whose delay buffer stood in front of its root, came 0.29 ns later at the
+root's input than before the balance: the buffer had taken over the long
+trunk net to the band's centre, whose placement estimate had stood in for its
+global route during the measurement. With the buffer behind the root, where
+only the root's short output net changes, the same test gave 0.248 ns at
+slow and 0.139 ns at fast after the new route (regions 1.718 to 1.808 ns).
+The remaining change comes from routes that move when the new cells are
+legalized and routed again. Each of these tests was a session by hand on
+trial 5's clock tree database at 8 threads, with the flow's own commands.
 
 3. Not run
 ==========
