@@ -110,7 +110,7 @@ proc tree_nets {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^(clkbuf_|clock_balance_)} [$inst getName]]} continue
+      if {![regexp {^(clkbuf_|clock_balance)} [$inst getName]]} continue
       set output [[$inst findITerm X] getNet]
       lappend found [list $inst $output]
       lappend pending $output
@@ -128,18 +128,25 @@ proc candidate_taps {entries} {
   }
   return $candidates
 }
-set registers [mean_clock_arrival core_clk slow]
-set trunk_taps [candidate_taps [tree_nets [[$block findBTerm core_clk] getNet]]]
-set regions [clock_regions]
-foreach entry $leaves {
-  lassign $entry macro leaf pins
-  lassign [$leaf getLocation] x y
-  set band [register_region $regions core_clk $x $y]
-  set root [$block findInst "clock_region_$band"]
-  set taps($macro) [concat $trunk_taps [candidate_taps [tree_nets [[$root findITerm X] getNet]]] \
-    [candidate_taps [list [list $root [[$root findITerm X] getNet]]]]]
-  utl::info FLW 32 [format "%s faces %s: registers at %.3f ns, %d candidate taps" [$macro getName] $band $registers [llength $taps($macro)]]
+# The candidates are collected again before every pass, because the balance
+# adds cells and moves every arrival.
+proc collect_taps {} {
+  set block [ord::get_db_block]
+  set ::registers [mean_clock_arrival core_clk slow]
+  set trunk [candidate_taps [tree_nets [[$block findBTerm core_clk] getNet]]]
+  set regions [clock_regions]
+  foreach entry $::leaves {
+    lassign $entry macro leaf pins
+    lassign [$leaf getLocation] x y
+    set band [register_region $regions core_clk $x $y]
+    set root [$block findInst "clock_region_$band"]
+    set ::taps($macro) [concat $trunk [candidate_taps [tree_nets [[$root findITerm X] getNet]]] \
+      [candidate_taps [list [list $root [[$root findITerm X] getNet]]]]]
+    utl::info FLW 32 [format "%s faces %s: registers at %.3f ns, %d candidate taps" \
+      [$macro getName] $band $::registers [llength $::taps($macro)]]
+  }
 }
+collect_taps
 
 # Each macro moves from tap to tap until its lead lies in the window. The next
 # tap is the nearest in arrival to the last one corrected by the lead still
@@ -207,7 +214,9 @@ foreach entry $leaves {
   lassign $entry macro leaf pins
   set early [sram_clock_early $pins]
   if {$early < $sram_clock_early_min || $early > $sram_clock_early_max} {
-    set registers [mean_clock_arrival core_clk slow]
+    if {!$retapped} {
+      collect_taps
+    }
     tap_macro {*}$entry
     incr retapped
   }

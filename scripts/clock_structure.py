@@ -22,7 +22,7 @@ CLASSES = [
     ("padding", re.compile(r"^(route_)?skew_pad_\d+$"), "buffer"),
     ("leaf buffers", re.compile(r"^clock_leaf_\d+$"), "buffer"),
     ("region roots", re.compile(r"^clock_region_\w+$"), "buffer"),
-    ("balance buffers", re.compile(r"^(route_)?clock_balance_\d+$"), "buffer"),
+    ("balance buffers", re.compile(r"^(route_)?clock_balance_?\d+$"), "buffer"),
     ("tree buffers", re.compile(r"^(clkbuf|delaybuf|clkload)_\w+$"), "buffer"),
 ]
 ORDER = ["gates", "gate copies", "stage gates", "stage ties", "leaf buffers", "tree buffers", "region roots",
