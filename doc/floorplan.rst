@@ -320,11 +320,15 @@ again.
 
 The regions differ in size and in their distance from the root. The latest
 region sets the target. Every other region gets ``sg13g2_buf_4`` delay
-buffers in front of its root while a buffer brings it nearer the target, and
-the last one takes the size (``sg13g2_buf_1`` to ``_8``, or none) and the
-root the size (``sg13g2_buf_16``, ``_8`` or ``_4``) that land nearest. The
-balance is measured at slow and stops within 15 ps. It runs again on the
-global routes. No leaf is padded.
+buffers behind its root, in front of its tree, while it lies more than half
+a buffer (0.12 ns) early, and the last buffer then takes the size
+(``sg13g2_buf_1`` to ``_8``) and the root the size (``sg13g2_buf_16``, ``_8``
+or ``_4``) that land nearest. Behind the root only the root's short output
+net changes, while the long trunk net into the root keeps its route. The
+balance is measured at slow, aims at 15 ps, and changes cells only through
+the resizer. It runs again on the global routes, where the nets that it
+changes are estimated on placement until they are routed. No leaf is
+padded.
 
 Clock nets are routed on Metal4 and Metal5 only, with double spacing on the
 upper half of each tree, and estimated with those layers' resistance and
