@@ -71,12 +71,14 @@ if {$overflow > 0} {
 # The trunk and the region trees are routed on Metal4 and Metal5, but the
 # routes still differ from their estimate, so the regions are balanced again.
 # The nets that the balance changes are estimated on placement until they are
-# routed, because estimates from global routes inside incremental routing
-# stop the resizer (EST-0104).
+# routed, and the roots keep their size, because estimates from global
+# routes, or a resized routed root, inside incremental routing stopped the
+# resizer (EST-0104).
 estimate_parasitics -global_routing
 report_clock_arrivals $report_dir/clock_latency_before.rpt
 global_route -start_incremental
 est::set_parasitics_src placement
+set clock_region_buffers {}
 balance_regions route_clock_balance $clock_balance_buffers $clock_balance_tolerance {}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
