@@ -193,17 +193,21 @@ def short_pin(name):
 # ---------------------------------------------------------------------------
 # Utilization, in an openroad Python session
 # ---------------------------------------------------------------------------
-def utilization(database, settings):
-    """Runs in openroad -python; prints overall and regional utilization."""
+def floorplan_checker(database, settings):
+    """In openroad -python: the floorplan check's view of a database."""
     import odb
     import check_floorplan
 
     check_floorplan.odb = odb
-    database = odb.read_db(odb.dbDatabase.create(), database)
-    if database is None or database.getChip() is None:
+    loaded = odb.read_db(odb.dbDatabase.create(), database)
+    if loaded is None or loaded.getChip() is None:
         raise CannotRun("the database holds no design")
-    block = database.getChip().getBlock()
-    checker = check_floorplan.Checker(block, check_floorplan.read_settings(settings))
+    return check_floorplan.Checker(loaded.getChip().getBlock(), check_floorplan.read_settings(settings))
+
+
+def utilization(database, settings):
+    """Runs in openroad -python; prints overall and regional utilization."""
+    checker = floorplan_checker(database, settings)
     failures_before = len(checker.failures)
 
     # Regions and cell areas as the floorplan check defines them

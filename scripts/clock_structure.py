@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from clock_report import CannotRun, entry  # noqa: E402
+from clock_report import CannotRun, entry, floorplan_checker  # noqa: E402
 
 # Classes, tried in order on each cell that drives a clock net. A cell that
 # drives an SRAM clock pin is an SRAM tap whatever its name.
@@ -48,15 +48,8 @@ def classify(name, master, drives_sram):
 # In an openroad Python session
 # ---------------------------------------------------------------------------
 def count(database, settings, clocks, points=None):
-    import odb
-    import check_floorplan
-
-    check_floorplan.odb = odb
-    loaded = odb.read_db(odb.dbDatabase.create(), database)
-    if loaded is None or loaded.getChip() is None:
-        raise CannotRun("the database holds no design")
-    block = loaded.getChip().getBlock()
-    checker = check_floorplan.Checker(block, check_floorplan.read_settings(settings))
+    checker = floorplan_checker(database, settings)
+    block = checker.block
     if checker.failures:
         raise CannotRun(checker.failures[0])
     regions = checker.regions()
