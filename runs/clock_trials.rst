@@ -125,7 +125,38 @@ The remaining change comes from routes that move when the new cells are
 legalized and routed again. Each of these tests was a session by hand on
 trial 5's clock tree database at 8 threads, with the flow's own commands.
 
-3. Not run
+3. Final revision at the tree stage
+===================================
+
+The clock gates and clock tree stages of trial 5's flow (before the changes
+of section 2) were run by hand at 4 threads on the final revision's detailed
+placement of release 1.0, to see whether the final revision can fit in 56%.
+Its figures are the flow's, after the tree's timing repair, against the same
+stage of release 1.0's final revision:
+
+=======================================  ======================  ======================
+Figure                                   release 1.0 (final)     final, new structure
+=======================================  ======================  ======================
+register skew, slow / fast               --                      0.201 / 0.085 ns
+clock cells of core_clk                  121,792 um2             61,027 um2
+utilization, overall                     56.1%                   52.2%
+west bank                                57.4%                   54.0%
+central column                           59.7%                   54.9%
+bands D and E                            45.5%                   43.0%
+setup WNS / hold WNS                     --                      +0.352 / +0.045 ns
+SRAM clock lead at slow                  --                      0.489 to 0.653 ns
+=======================================  ======================  ======================
+
+Release 1.0's final revision grew from these figures to 59.2%, 60.7% and
+63.2% at its final database, and its clock cells by 38,987 um2 (to
+160,779 um2), mostly padding on its global routes, which the new structure
+does not add. One macro stood at
+0.489 ns, under the window, after the last legalization; the flow of section
+2 taps a macro again when the balance moves it out of its window, but not
+after the last legalization. The final revision's full run has not been
+made.
+
+4. Not run
 ==========
 
 The sizing of trials 6 and 7 was not kept, so the flow does not hold it and

@@ -1,0 +1,93 @@
+==========================================================
+Run: base revision with the clock structure of release 1.1
+==========================================================
+
+.. image:: clock_base_1_1.png
+   :width: 600
+
+The base revision was built with ``make REVISION=base gds`` at 8 threads
+from commit 8a785fb of the flow (the clock structure of the floorplan
+document, section 8). Floorplan to detailed placement gave databases
+byte-identical to release 1.0's (``detail_place.odb`` md5 e294a013). The
+picture is the clock structure of the global-route database, drawn by
+``flow/clock_picture.py`` from ``scripts/clock_structure.py --points``, with
+the colours of the run record "clock structure trials". The layout picture
+of the same database is ``clock_base_1_1_layout.png``.
+
+1. Stops on the way
+===================
+
+The first three runs of the clock stages stopped, each on a fault of the new
+scripts, and each was mended before the next:
+
+* global route, EST-0104 in ``repair_design``, after the balance had
+  inserted and removed cells by hand (commit bafceff: resizer commands only);
+* clock tree, FLW-0034 on ``u_fragment_2``: the second pass of the SRAM taps
+  used the candidates of the first, whose arrivals the balance had moved, and
+  the tree walk stopped at balance buffers (commit 7b83b87);
+* global route, EST-0104 in the balance, on the resizing of a routed region
+  root inside incremental routing (commit 8a785fb: roots keep their size on
+  global routes).
+
+2. Clock tree and global route
+==============================
+
+The figures below are the flow's own, on its placement estimates at the tree
+stage and its global-route estimates after the global route's repair. The
+release 1.0 column is the base's run "closure base" at the same stages.
+
+======================================  =====================  =====================
+Figure                                  release 1.0            this run
+======================================  =====================  =====================
+register skew at the tree, slow / fast  0.336 / 0.171 ns       0.153 / 0.081 ns
+register skew at global route           --                     0.236 / 0.127 ns
+insertion delay at global route, slow   --                     1.915 ns
+region means at global route, slow      --                     1.864 to 1.951 ns
+SRAM clock lead at the tree, slow       0.514 to 0.676 ns      0.600 to 0.644 ns
+gate lead at global route, slow         about 0.45 ns          0.297 to 0.427 ns
+worst enable slack at global route      --                     +0.705 ns
+setup WNS / hold WNS at global route    +0.053 / +0.006 ns     +0.193 / +0.040 ns
+overflow                                0                      0
+clock cells of core_clk                 147,220 um2            56,617 um2
+utilization at global route, overall    55.5%                  49.8%
+west bank                               54.7%                  50.3%
+central column                          59.6%                  52.2%
+bands D and E                           47.5%                  43.5%
+======================================  =====================  =====================
+
+The balance on the global routes left the regions 0 to 30 ps from its
+target as measured, and band A 60 ps early (under half a buffer, and its root
+keeps its size there). The repair and the new routes that followed moved the
+region means to 1.864 to 1.951 ns, and band C's own spread is 0.161 ns at
+slow, the widest. The clock cells of the global-route database by class and
+region were:
+
+================  =====  =========  =========  ==========  ===========
+Class             Cells  um2        west bank  column      bands D, E
+================  =====  =========  =========  ==========  ===========
+gates             107    3,300      1,357      1,481       463
+gate copies       534    16,471     5,367      9,346       1,758
+gates held open   223    6,878      3,054      2,097       1,727
+their tie cells   223    1,618      719        494         406
+leaf buffers      1,290  17,295     6,608      7,934       2,752
+tree buffers      226    10,251     4,037      4,672       1,542
+region roots      9      316        136        89          91
+balance buffers   17     250        94         98          58
+SRAM taps         10     236        142        0           94
+all               2,639  56,617     21,513     26,211      8,892
+================  =====  =========  =========  ==========  ===========
+
+Lines from the global route stage's log:
+
+.. code-block:: text
+
+   [INFO FLW-0038] band_b: 0.122 ns before the target, -0.005 ns after balance
+   [INFO FLW-0038] column_2: 0.151 ns before the target, 0.030 ns after balance
+   [INFO FLW-0040] 6 balance buffers inserted, target 1.924 ns
+   worst slack max 0.193
+   worst slack min 0.040
+
+3. Not run
+==========
+
+DETAILED_ROUTE_PENDING
