@@ -87,7 +87,38 @@ Lines from the global route stage's log:
    worst slack max 0.193
    worst slack min 0.040
 
-3. Not run
+3. Detailed route
+=================
+
+Detailed routing ended with no violations (DRT-0199). The ECO stage's first
+round read the flow's own extraction of the routed database, with sign-off's
+corner scaling, and ``scripts/clock_report.py`` was run on the routed
+database with that extraction (``round_0.spef`` at each corner):
+
+======================================  =====================  =====================
+Figure, routed, flow's extraction       release 1.0 signed     this run, routed
+======================================  =====================  =====================
+register skew, slow / fast              0.497 / 0.283 ns       0.261 / 0.162 ns
+mean register arrival, slow             1.943 ns               1.840 ns
+region means, slow                      --                     1.793 to 1.931 ns
+region means, fast                      --                     0.747 to 0.836 ns
+spread within a region, slow            --                     0.085 to 0.151 ns
+SRAM clock lead, slow                   0.589 to 0.792 ns      0.592 to 0.719 ns
+setup / hold before the ECO rounds      -0.919 / --            -0.694 / -0.005 ns
+electrical misses before the ECO        50                     56
+======================================  =====================  =====================
+
+The release 1.0 column is sign-off's, except the figures before the ECO
+rounds, which are those of run "closure base" at the same point. The spread
+within each region held from global route, but the regions moved apart by
+0.138 ns at slow and 0.089 ns at fast, about as much as on the global routes
+before their balance. The register skew therefore rests on the balance that
+was made on estimates, and the next step is a balance on the extracted wires
+of the ECO stage.
+
+4. Not run
 ==========
 
-DETAILED_ROUTE_PENDING
+The ECO rounds, ``eco_fix``, the final database and sign-off of this run
+were not finished in this record. The final revision was not built with the
+new flow beyond the tree stage of the trials record.
