@@ -114,7 +114,11 @@ within each region held from global route, but the regions moved apart by
 0.138 ns at slow and 0.089 ns at fast, about as much as on the global routes
 before their balance. The register skew therefore rests on the balance that
 was made on estimates, and the next step is a balance on the extracted wires
-of the ECO stage.
+of the ECO stage. Band C, the widest at 0.151 ns, has two region-tree nets
+that the tree builder gave 16 first stages each, twice the Liberty fanout
+limit (the only clock nets over it), and the ECO stage's fanout split puts a
+buffer in front of half of their loads only after this measurement
+(FLW-0051 in round 1). Such nets are to be split evenly at the tree stage.
 
 4. Not run
 ==========
