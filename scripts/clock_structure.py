@@ -24,10 +24,11 @@ CLASSES = [
     ("region roots", re.compile(r"^clock_region_\w+$"), "buffer"),
     ("balance buffers", re.compile(r"^(route_)?clock_balance_?\d+$"), "buffer"),
     ("tree buffers", re.compile(r"^(clkbuf|delaybuf|clkload)_\w+$"), "buffer"),
+    ("fanout buffers", re.compile(r"^fanout_\d+_\w+$"), "buffer"),
 ]
-ORDER = ["gates", "gate copies", "stage gates", "stage ties", "leaf buffers", "tree buffers", "region roots",
-         "balance buffers", "padding", "SRAM taps"]
-WIRED = ("tree buffers", "region roots", "balance buffers")
+ORDER = ["gates", "gate copies", "stage gates", "stage ties", "leaf buffers", "tree buffers", "fanout buffers",
+         "region roots", "balance buffers", "padding", "SRAM taps"]
+WIRED = ("tree buffers", "fanout buffers", "region roots", "balance buffers")
 GATE_MASTER = re.compile(r"^sg13g2_s?lgcp_\d+$")
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 SRAM_CLOCK_PINS = ("A_CLK", "B_CLK")
