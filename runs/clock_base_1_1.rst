@@ -118,7 +118,11 @@ of the ECO stage. Band C, the widest at 0.151 ns, has two region-tree nets
 that the tree builder gave 16 first stages each, twice the Liberty fanout
 limit (the only clock nets over it), and the ECO stage's fanout split puts a
 buffer in front of half of their loads only after this measurement
-(FLW-0051 in round 1). Such nets are to be split evenly at the tree stage.
+(FLW-0051 in round 1). A sink clustering diameter of 60 um in place of
+100 um, or ``-balance_levels``, left those two nets as they were (two runs
+of the tree builder alone on trial 5's clock gates database, at 3 threads,
+with the same spread at the region trees' sinks). Such nets are to be split
+evenly at the tree stage.
 
 4. Not run
 ==========
