@@ -124,7 +124,34 @@ of the tree builder alone on trial 5's clock gates database, at 3 threads,
 with the same spread at the region trees' sinks). Such nets are to be split
 evenly at the tree stage.
 
-4. Not run
+4. Balance on the extracted wires (trial)
+=========================================
+
+``runs/clock_balance_trial.tcl`` (4 threads) balanced the regions of the
+routed database on the flow's extraction of section 3, routed the seven
+changed nets as an ECO round routes them (legalization of the new cells,
+incremental global and detailed route, antenna check, fill), and extracted
+the result again:
+
+======================================  =====================  =====================
+Figure, flow's extraction               routed (section 3)     balanced and routed
+======================================  =====================  =====================
+register skew, slow / fast              0.249 / 0.155 ns       0.156 / 0.100 ns
+region means, slow                      1.793 to 1.931 ns      1.815 to 1.854 ns
+region means, fast                      0.747 to 0.836 ns      0.764 to 0.821 ns
+spread within a region, slow            0.085 to 0.151 ns      0.082 to 0.142 ns
+balance buffers added                   --                     7
+======================================  =====================  =====================
+
+The skew before the balance is 0.249 ns here against clock_report's 0.261 ns
+in section 3; the trial reads the same extraction in a flow session, with
+the flow's constraints. The balance held through the new route (the balanced
+estimate was 0.155 ns at slow), so a balance on extracted wires in the ECO
+stage is the next change to the flow. The spread within band C (0.142 ns)
+is then the largest part of what remains, and at fast the balance made at
+slow leaves the column's southern slices 57 ps before band D.
+
+5. Not run
 ==========
 
 The ECO rounds, ``eco_fix``, the final database and sign-off of this run
