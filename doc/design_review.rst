@@ -410,7 +410,12 @@ run record "clock structure trials".
        in trial 5, means 1.553 to 1.584 ns after repair. Open on global
        routes: the regions drift up to 45 ps from their balance when the new
        cells are routed (0.248 ns of skew at slow in the test of the run
-       record "clock structure trials", section 2)
+       record "clock structure trials", section 2), and 0.138 ns between
+       global route and the extracted wires. A balance on the extracted
+       wires, routed and extracted again, left them within 40 ps and the
+       skew at 0.156 ns slow and 0.100 ns fast (run record "base revision
+       with the clock structure of release 1.1", section 4); it is not yet
+       a stage of the flow
    * - C5
      - The plan's delays were low: gate 0.146 to 0.188 ns, leaf 0.167 to
        0.207 ns, a lead of 0.32 to 0.40 ns, and a trunk of about 1 ns to the
