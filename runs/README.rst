@@ -32,7 +32,7 @@ release base   ECO, GDS        +0.338     0.000      +0.065      0           0  
 release final  ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 bench 1.0+     ECO, GDS        +0.146     0.000      +0.073      0           0      59.2%
 clock trial 5  clock tree      +0.317     0.000      +0.039      --          --     49.3%
-base 1.1       detailed route  -0.694     -15.152    -0.005      0           0      49.8%
+base 1.1       ECO round 2     +0.279     0.000      +0.072      0           0      49.9%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -51,9 +51,9 @@ byte-identical to those of "closure base" and "final signed" (record
 "release 1.0 from a clean checkout"). "bench 1.0+" judged the same final
 database (md5 9565346d) as "release final" again at the release bars with the stricter
 bench of the final revision (SIGNOFF PASS, record "final revision's bench
-after release 1.0"). "base 1.1" is ``make REVISION=base gds`` with that structure, stopped
-in its ECO rounds; its figures are the flow's own extraction of the routed
-database before those rounds, and its DRC count the router's (record "base
+after release 1.0"). "base 1.1" is ``make REVISION=base gds`` with that structure, which stopped
+in its third ECO round (RSZ-0074); its figures are the flow's own extraction
+of round 2's database, and its DRC count the router's (record "base
 revision with the clock structure of release 1.1"). "clock trial 5" is the base with the clock structure of release 1.1, taken
 by hand through the clock tree stage at 4 threads; its figures are the
 flow's after the tree's timing repair, and its area is at that stage (record

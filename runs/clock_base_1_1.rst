@@ -151,9 +151,30 @@ stage is the next change to the flow. The spread within band C (0.142 ns)
 is then the largest part of what remains, and at fast the balance made at
 slow leaves the column's southern slices 57 ps before band D.
 
-5. Not run
+5. ECO rounds
+=============
+
+The ECO stage's rounds, each judged on the flow's extraction:
+
+.. code-block:: text
+
+   round   setup_ns    tns_ns   hold_ns  electrical
+   0         -0.694   -15.152    -0.005          56
+   1          0.286     0.000     0.067          10
+   2          0.279     0.000     0.072           6
+
+Round 3 stopped in its last ``repair_design`` with RSZ-0074 ("Failed to
+build tree from global routes for pin '_45035_/Y' and net '_16526_'"), the
+hazard of incomplete global routes after incremental routing that the ECO
+stage otherwise avoids by estimating changed nets on placement. The stage
+therefore wrote no database, and ``eco_fix``, the final database and
+sign-off did not run. Round 2's database stands at 49.9% utilization (west
+bank 50.5%, central column 52.3%), with 56,798 um2 of clock cells, four of
+them the fanout buffers of band C's two nets.
+
+6. Not run
 ==========
 
-The ECO rounds, ``eco_fix``, the final database and sign-off of this run
-were not finished in this record. The final revision was not built with the
-new flow beyond the tree stage of the trials record.
+``eco_fix``, the final database, its GDS and sign-off of this run were not
+reached. The final revision was not built with the new flow beyond the tree
+stage of the trials record.
