@@ -100,9 +100,7 @@ proc register_region {regions clock x y} {
   return $best
 }
 
-# Register arrivals of core_clk by region, in ns
-# {region {corner {values}}}, regions taken from each register's leaf path
-# up to its region root.
+# Region of a clock sink, by its path up to the region root's net
 proc region_of_sink {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
@@ -118,6 +116,7 @@ proc region_of_sink {iterm} {
   return ""
 }
 
+# Register arrivals of core_clk in ns, as {region/corner {values}}
 proc region_arrivals {} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set grouped [dict create]
