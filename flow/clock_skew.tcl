@@ -152,17 +152,6 @@ proc pins_mean {pins} {
   expr {$total / [llength $pins] * 1e9}
 }
 
-proc region_means {corner} {
-  set means [dict create]
-  dict for {key values} [region_arrivals] {
-    lassign [split $key /] region key_corner
-    if {$key_corner eq $corner && $region ne ""} {
-      dict set means $region [mean $values]
-    }
-  }
-  return $means
-}
-
 proc vertex_arrival {pin clock} {
   set at [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   if {![dict exists $at $clock slow]} { return "" }
@@ -281,14 +270,20 @@ proc insert_balance {prefix region master} {
 # The latest region sets the target. Each other region gets delay buffers
 # behind its root, one at a time and each measured, while it lies more than
 # half a buffer's delay before the target. The last buffer and the root then
-# take the sizes that land nearest. Cells only ever change through the
-# resizer, because a cell removed by hand leaves its parasitics behind
-# (EST-0104). The caller estimates parasitics with the given command.
-proc balance_regions {prefix masters tolerance estimate} {
+# take the sizes that land nearest, the root among root_sizes. Cells only
+# ever change through the resizer, because a cell removed by hand leaves its
+# parasitics behind (EST-0104). The caller estimates parasitics with the
+# given command.
+proc balance_regions {prefix masters root_sizes tolerance estimate} {
   eval $estimate
-  set means  [region_means slow]
+  set pins  [region_pins]
+  set means [dict create]
+  dict for {region region_pins} $pins {
+    if {$region ne ""} {
+      dict set means $region [pins_mean $region_pins]
+    }
+  }
   set target [tcl::mathfunc::max {*}[dict values $means]]
-  set pins   [region_pins]
   set coarse [lindex $masters [expr {[llength $masters] / 2}]]
   set step   $::clock_balance_step
   set added  0
@@ -322,7 +317,7 @@ proc balance_regions {prefix masters tolerance estimate} {
     set root [[ord::get_db_block] findInst "clock_region_$region"]
     if {abs($gap) > $tolerance} {
       set size [[$root getMaster] getName]
-      foreach trial_size $::clock_region_buffers {
+      foreach trial_size $root_sizes {
         if {$trial_size eq $size} continue
         resize $root $trial_size
         eval $estimate

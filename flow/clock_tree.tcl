@@ -202,7 +202,7 @@ foreach entry $leaves {
 # Both follow the taps, so that the taps' loads are in the measurement.
 report_clock_arrivals $report_dir/clock_latency_tree.rpt
 size_leaves $clock_leaf_buffers $clock_light_buffers $clock_light_leaf {estimate_parasitics -placement}
-balance_regions clock_balance $clock_balance_buffers $clock_balance_tolerance {estimate_parasitics -placement}
+balance_regions clock_balance $clock_balance_buffers $clock_region_buffers $clock_balance_tolerance {estimate_parasitics -placement}
 
 # Legal placement of the taps
 # The balance moves the registers' mean, so a macro that has left the window
@@ -222,7 +222,7 @@ foreach entry $leaves {
   }
 }
 if {$retapped} {
-  balance_regions clock_balance $clock_balance_buffers $clock_balance_tolerance {estimate_parasitics -placement}
+  balance_regions clock_balance $clock_balance_buffers $clock_region_buffers $clock_balance_tolerance {estimate_parasitics -placement}
 }
 detailed_placement
 estimate_parasitics -placement

@@ -78,8 +78,7 @@ estimate_parasitics -global_routing
 report_clock_arrivals $report_dir/clock_latency_before.rpt
 global_route -start_incremental
 est::set_parasitics_src placement
-set clock_region_buffers {}
-balance_regions route_clock_balance $clock_balance_buffers $clock_balance_tolerance {}
+balance_regions route_clock_balance $clock_balance_buffers {} $clock_balance_tolerance {}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_balance.rpt
 

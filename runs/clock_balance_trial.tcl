@@ -30,8 +30,7 @@ report_clock_arrivals $report_dir/before.rpt
 # Balance, then the ECO round's legalization and routing
 begin_changes
 global_route -start_incremental
-set clock_region_buffers {}
-balance_regions eco_clock_balance $clock_balance_buffers $clock_balance_tolerance {}
+balance_regions eco_clock_balance $clock_balance_buffers {} $clock_balance_tolerance {}
 report_clock_arrivals $report_dir/balanced.rpt
 finish_changes $report_dir 1 "clock balance"
 write_db $report_dir/clock_balance_trial.odb
