@@ -367,7 +367,7 @@ RTP static          4           IR only: SSRC
 IPv4 dynamic        6           TOS, TTL, IP-ID, DF << 7 | 0x20, 0x00
 UDP dynamic         2           UDP checksum
 RTP dynamic         9           0x90, M << 7 | PT, SN, TS, 0x00
-RTP RX field        1           0x0A (mode 1, TSS = 1)
+RTP RX field        1           0x05 (mode 1, TIS = 0, TSS = 1)
 TS stride           *S*         TS_STRIDE of the chosen index
 ==================  ==========  ==================================================
 

@@ -364,7 +364,7 @@ index 5d8d217..35d91a9 100644
 +                                           checksum_low, checksum_high};
                      4'd8:    short_word = {head_timestamp[23:16], head_timestamp[31:24], head_sequence[7:0],
                                             head_sequence[15:8]};
-                     4'd9:    short_word = {8'h0A, 8'h00, head_timestamp[7:0], head_timestamp[15:8]};
+                     4'd9:    short_word = {8'h05, 8'h00, head_timestamp[7:0], head_timestamp[15:8]};
 @@ -371,10 +394,11 @@ module pdu_builder #(
              end
              KIND_DYN: begin
@@ -378,7 +378,7 @@ index 5d8d217..35d91a9 100644
 +                                                  : {head_sequence[7:0], head_sequence[15:8], marker_type, 8'h90};
                      4'd4:    short_word = {head_timestamp[7:0], head_timestamp[15:8], head_timestamp[23:16],
                                             head_timestamp[31:24]};
-                     4'd5:    short_word = {stride_second, stride_first, 8'h0A, 8'h00};
+                     4'd5:    short_word = {stride_second, stride_first, 8'h05, 8'h00};
 @@ -385,14 +409,19 @@ module pdu_builder #(
                  short_word = {checksum_low, checksum_high, head_flow, uo0_first};
              end

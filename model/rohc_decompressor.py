@@ -328,8 +328,9 @@ class RohcDecompressor:
             marker, context.pt = rtp[1] >> 7, rtp[1] & 0x7F
             context.sn = int.from_bytes(rtp[2:4], "big")
             context.ts = int.from_bytes(rtp[4:8], "big")
-            if data[position] != 0x0A:
-                raise RohcError(f"RTP flags byte 0x{data[position]:02x} is not mode 1 with TSS")
+            flags = data[position]
+            if flags >> 5 or flags >> 4 & 1 or flags >> 2 & 3 != 1 or flags >> 1 & 1 or not flags & 1:
+                raise RohcError(f"RTP flags byte 0x{flags:02x} is not mode 1 with TSS alone")
             context.stride, position = read_sdvl(data, position + 1)
             if context.stride == 0:
                 raise RohcError("TS stride of zero")

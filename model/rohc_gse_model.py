@@ -29,6 +29,9 @@ CTRL_RESET = 0x00004A30
 CTRL_FIELDS = 0x0000FF31
 STRIDE_RESET = (160, 320, 240, 480)
 
+# RTP RX flags: mode 1, TIS 0, TSS 1
+RX_FLAGS = 0x05
+
 COUNTERS = (
     "CNT_PKT_IN", "CNT_HDR_DROP", "CNT_EARLY_LAST", "CNT_NULL_BYTE",
     "CNT_OVERLONG", "CNT_STATIC_MISS", "CNT_UNCOMP", "CNT_IR", "CNT_IR_DYN",
@@ -273,7 +276,7 @@ def build_ir(kind, flow, fields, stride, udp_sn=None):
     if udp_sn is None:
         header += bytes([0x90, fields.marker << 7 | fields.pt]) + fields.sn.to_bytes(2, "big")
         header += fields.ts.to_bytes(4, "big") + b"\0"
-        header += bytes([0x0A]) + sdvl(stride)
+        header += bytes([RX_FLAGS]) + sdvl(stride)
     else:
         header += udp_sn.to_bytes(2, "big")
     header[crc_position] = crc8(header)

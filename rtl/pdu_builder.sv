@@ -365,7 +365,7 @@ module pdu_builder #(
                     4'd7:    short_word = {marker_type, 8'h90, checksum_low, checksum_high};
                     4'd8:    short_word = {head_timestamp[23:16], head_timestamp[31:24], head_sequence[7:0],
                                            head_sequence[15:8]};
-                    4'd9:    short_word = {8'h0A, 8'h00, head_timestamp[7:0], head_timestamp[15:8]};
+                    4'd9:    short_word = {8'h05, 8'h00, head_timestamp[7:0], head_timestamp[15:8]};
                     default: short_word = {8'h00, stride_third, stride_second, stride_first};
                 endcase
             end
@@ -377,7 +377,7 @@ module pdu_builder #(
                     4'd3:    short_word = {head_sequence[7:0], head_sequence[15:8], marker_type, 8'h90};
                     4'd4:    short_word = {head_timestamp[7:0], head_timestamp[15:8], head_timestamp[23:16],
                                            head_timestamp[31:24]};
-                    4'd5:    short_word = {stride_second, stride_first, 8'h0A, 8'h00};
+                    4'd5:    short_word = {stride_second, stride_first, 8'h05, 8'h00};
                     default: short_word = {24'd0, stride_third};
                 endcase
             end

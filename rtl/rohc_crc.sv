@@ -135,7 +135,7 @@ module rohc_crc (
         logic [7:0] tail;
         logic [7:0] head;
         head = crc8_byte(crc8_byte(8'h00, 8'h40), 8'h11);
-        tail = crc8_byte(crc8_byte(8'h00, 8'h00), 8'h0A);
+        tail = crc8_byte(crc8_byte(8'h00, 8'h00), 8'h05);
         return with_static ? (apply_map(zero_run_map(34), head) ^ tail) : tail;
     endfunction
 
