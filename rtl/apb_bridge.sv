@@ -330,12 +330,14 @@ module apb_bridge (
         core_reset_seen = 1'b0;
     end
 
-    always @(negedge apb_rst_n) begin
-        apb_reset_seen <= 1'b1;
+    always @(posedge apb_clk) begin
+        if (!apb_rst_n)
+            apb_reset_seen <= 1'b1;
     end
 
-    always @(negedge core_rst_n) begin
-        core_reset_seen <= 1'b1;
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            core_reset_seen <= 1'b1;
     end
 
     // APB access held by the master

@@ -239,8 +239,9 @@ module fragment_store
         reset_seen = 1'b0;
     end
 
-    always @(negedge rst_n) begin
-        reset_seen <= 1'b1;
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
     end
 
     // The macro has no collision logic, so a read must trail the write

@@ -816,8 +816,9 @@ module frame_packer
         reset_seen = 1'b0;
     end
 
-    always @(negedge rst_n) begin
-        reset_seen <= 1'b1;
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
     end
 
     // The PDU length and the word marked last must agree

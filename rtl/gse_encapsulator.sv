@@ -481,8 +481,9 @@ module gse_encapsulator
         reset_seen = 1'b0;
     end
 
-    always @(negedge rst_n) begin
-        reset_seen <= 1'b1;
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
     end
 
     always @(posedge clk) begin

@@ -613,8 +613,9 @@ module rohc_gse
         core_reset_seen = 1'b0;
     end
 
-    always @(negedge core_reset_n) begin
-        core_reset_seen <= 1'b1;
+    always @(posedge core_clk) begin
+        if (!core_reset_n)
+            core_reset_seen <= 1'b1;
     end
 
     // No port accepts or offers a transfer while the core is in reset

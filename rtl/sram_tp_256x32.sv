@@ -55,4 +55,15 @@ module sram_tp_256x32 (
         read_data <= macro_data;
     end
 
+`ifndef SYNTHESIS
+    // The kit's model returns the old word on a same-address read and write,
+    // but the macro's result is undefined, so the pair is never issued.
+    always @(posedge clk) begin
+        if (read_enable === 1'b1 && write_enable === 1'b1) begin
+            assert (read_address != write_address)
+            else $error("same-address read and write on a two-port SRAM");
+        end
+    end
+`endif
+
 endmodule
