@@ -108,7 +108,8 @@ column belongs to the west region.
 Rows are cut 8 um east and west of every macro and 4 um north and south of it.
 The 4 um, one row, keeps cells off the pin edge so that the router reaches the
 Metal2 and Metal3 pins, while the capture registers still sit next to the pins.
-Back-to-back macros abut, and the strips at the core edges need no more.
+Back-to-back macros are 3.78 um apart (section 2) and need no more, nor do
+the strips at the core edges.
 
 5. Pins
 =======

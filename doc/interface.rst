@@ -65,8 +65,12 @@ A request (``dfl_valid`` and ``dfl_ready`` high) starts one data field of
 ``dfl_bytes`` bytes. The field is sent on the egress in order, and
 ``dfl_ready`` stays low until its last beat has been transferred. A new
 request may be presented at any time and waits. The egress may pause within a
-field (``m_axis_tvalid`` low) while a PDU's bytes are still arriving, or while
-the packer waits for a PDU before it pads (specification, section 8.2).
+field (``m_axis_tvalid`` low) for the following causes:
+
+* a PDU's bytes are still arriving,
+* the packer waits for a PDU before it pads (specification, section 8.2),
+* one cycle where a start fragment's header meets its PDU bytes,
+* one cycle at the start of every resumed rest (specification, section 8.4).
 
 4. APB3 slave
 =============
@@ -107,7 +111,8 @@ Offset   Name                  Access  Reset         Fields
                                                      2 final)
 0x004    ``CTRL``              RW      0x00004A30    0 ENABLE; 5:4 REPEAT (*L*);
                                                      11:8 REFRESH_SHIFT; 15:12 REST_AGE
-0x008    ``STATUS``            RO      0             0 a rest is open; 11:8 open fragment IDs
+0x008    ``STATUS``            RO      0             0 a rest is open; 11:8 bit 8 + *n* set
+                                                     while fragment ID *n* is open
 0x010    ``TS_STRIDE0``        RW      160           15:0 TS stride
 0x014    ``TS_STRIDE1``        RW      320           15:0 TS stride
 0x018    ``TS_STRIDE2``        RW      240           15:0 TS stride
@@ -140,7 +145,8 @@ Offset   Name                  Access  Reset         Fields
 
 ``CTRL.REPEAT`` is 1 to 3 and 0 acts as 1. ``CTRL.REFRESH_SHIFT`` is 4 to 12;
 values below 4 act as 4 and above 12 as 12. ``CTRL.REST_AGE`` is 1 to 15 and 0
-acts as 1. A ``TS_STRIDE`` of 0 acts as 1.
+acts as 1. The ``CTRL`` fields read back as written, values out of range
+included. A ``TS_STRIDE`` of 0 acts as 1.
 
 Counters are 32 bits wide and wrap. They count in ``core_clk``, and the
 values read are those of the last ``SNAPSHOT`` write (0 after reset).

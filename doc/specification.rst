@@ -72,8 +72,8 @@ Clock          Period      Use
 =============  ==========  =========================================
 
 In scan shift both clocks run at 40 ns. ``scan_en`` selects the scan path of
-every flop, and ``scan_mode`` bypasses the reset synchronizers and enables every
-clock gate's test input.
+every flop and enables the test input of every clock gate. ``scan_mode``
+bypasses the reset synchronizers.
 
 3.2 Resets
 ----------
@@ -143,21 +143,26 @@ made by the parser. A packet that fails it is dropped after parsing and also
 counted in ``CNT_HDR_DROP``.
 
 Every packet is counted in ``CNT_PKT_IN``, dropped or not. A packet dropped on
-beat 0 is counted in ``CNT_HDR_DROP`` alone.
+beat 0 is counted in ``CNT_PKT_IN`` and ``CNT_HDR_DROP`` only.
 
 The packet is then normalized to exactly TL bytes as follows.
 
 * A byte whose ``s_axis_tkeep`` bit is low is taken as a zero byte in its place.
-  Each beat before the last that holds such a byte is counted in
-  ``CNT_NULL_BYTE``.
+  A beat is counted in ``CNT_NULL_BYTE`` when it has a low ``s_axis_tkeep``
+  bit on a byte below TL, comes no later than the beat that holds byte TL-1,
+  and is not the ``s_axis_tlast`` beat. Beats dropped after byte TL-1 are not
+  counted.
 * If ``s_axis_tlast`` arrives in a beat before the one that holds byte TL-1,
-  the packet is completed with
-  zero bytes up to TL and counted in ``CNT_EARLY_LAST``. ``s_axis_tready`` is
-  low while the zero beats are inserted.
+  the packet is completed with zero bytes up to TL and counted in
+  ``CNT_EARLY_LAST``. After an early ``s_axis_tlast`` at most one more beat is
+  taken. ``s_axis_tready`` is then low while the zero beats are inserted, at
+  least one cycle for each.
 * Beats after the one that holds byte TL-1 are accepted and dropped up to
   ``s_axis_tlast``, and the packet is counted in ``CNT_OVERLONG``.
 
-Bytes of the last normalized beat beyond TL are ignored.
+Bytes of the last normalized beat beyond TL are ignored. ``CNT_NULL_BYTE``,
+``CNT_EARLY_LAST`` and ``CNT_OVERLONG`` also count a packet that then fails
+the header checksum.
 
 5. Parser and classification
 ============================
