@@ -272,7 +272,7 @@ endif
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench bench-frag2 model ci-signoff ci
+.PHONY: cases bench bench-frag2 model ci-signoff ci-signoff-final ci
 
 cases:
 	python3 model/gen_cases.py
@@ -292,10 +292,14 @@ model:
 ci-signoff:
 	signoff run signoff/rohc_gse.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 
+ci-signoff-final: $(FINAL_SRC)/design.json
+	signoff run signoff/rohc_gse_final.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_final
+
 # Continuous integration, as .ci/run calls it
 ci:
 	python3 -m pytest -q model scripts
 	$(MAKE) ci-signoff
+	$(MAKE) ci-signoff-final
 	$(MAKE) ci-flow
 
 # Global route of the clock-tree database cut to five overflow iterations, to
