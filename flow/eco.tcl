@@ -52,6 +52,7 @@ set round_db $flow_dir/detail_route/detail_route.odb
 set best_round 0
 set best_slack -1e9
 set best_electrical 1000000000
+set stopped 0
 for {set round 0} {1} {incr round} {
   # Every routed net carries its extracted parasitics. A net that the repair
   # makes or changes is estimated on placement wires, with the corner scaling
@@ -88,15 +89,24 @@ for {set round 0} {1} {incr round} {
 
   # Fixes
   # Antennas are left to the rounds after detailed routing, because a diode
-  # placed here has no global route for the repair's estimates.
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  split_fanout
-  repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-  repair_design -slew_margin 20 -cap_margin 20
+  # placed here has no global route for the repair's estimates. A round that
+  # stops on a tool error (RSZ-0074 after incremental routing has been seen)
+  # ends the rounds, and the best one written so far is kept.
+  set stopped [catch {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    split_fanout
+    repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    repair_design -slew_margin 20 -cap_margin 20
+    finish_changes $report_dir [expr {$round + 1}] "round [expr {$round + 1}]"
+  } message]
+  if {$stopped} {
+    utl::warn FLW 83 "round [expr {$round + 1}] stopped: $message"
+    puts $rounds [format "%-6d stopped: %s" [expr {$round + 1}] [lindex [split $message \n] 0]]
+    break
+  }
 
-  finish_changes $report_dir [expr {$round + 1}] "round [expr {$round + 1}]"
   set round_db $report_dir/round_[expr {$round + 1}].odb
   write_db $round_db
 }
@@ -109,6 +119,6 @@ if {$best_round == 0} {
 } else {
   file copy -force $report_dir/round_$best_round.odb $report_dir/eco.odb
 }
-if {$best_round == $round} {
+if {$best_round == $round && !$stopped} {
   report_stage $report_dir
 }
