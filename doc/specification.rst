@@ -321,7 +321,8 @@ the next *L* packets, so a decompressor that lost packets before the gap is
 brought back before any SN is sent as LSBs again.
 
 The stride index is chosen when an IR or IR-DYN is sent. For an IR of a flow
-whose valid bit is clear it is 0. Otherwise, if TS - TS reference equals
+whose valid bit is clear, or of a packet whose entry a stride write marked, it
+is 0. Otherwise, if TS - TS reference equals
 ``TS_STRIDE``\ *k* for some *k*, the lowest such *k* is taken, else the index
 is kept. The write-back stores the packet's own SN, IP-ID offset, TS, TOS, TTL,
 PT, DF and checksum flag with the new state, repetitions and stride index.
