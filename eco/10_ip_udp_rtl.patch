@@ -212,7 +212,7 @@ index ba7973c..aa14777 100644
          if (!rst_n) begin
              parse_maybe_candidate <= 1'b0;
 diff --git a/rtl/pdu_builder.sv b/rtl/pdu_builder.sv
-index 5d8d217..35d91a9 100644
+index 3a81e38..5ea63e8 100644
 --- a/rtl/pdu_builder.sv
 +++ b/rtl/pdu_builder.sv
 @@ -30,6 +30,7 @@ module pdu_builder #(
@@ -230,9 +230,9 @@ index 5d8d217..35d91a9 100644
 -    localparam int FIELD_BITS = 141;
 +    localparam int FIELD_BITS = 142;
  
-     // ========================================================================
-     // Record queue
-@@ -93,7 +94,7 @@ module pdu_builder #(
+     // A record is held from its header end until its last header word is
+     // built. In a stream of 48-byte packets, three held records and the next
+@@ -103,7 +104,7 @@ module pdu_builder #(
          .write_address (write_slot),
          .write_data    ({record_flow, record_length, record_tos, record_ttl, record_ip_id, record_df,
                           record_udp_checksum, record_marker, record_payload_type, record_sequence,
@@ -241,7 +241,7 @@ index 5d8d217..35d91a9 100644
          .read_address  (head_slot),
          .read_data     (head_fields)
      );
-@@ -180,13 +181,14 @@ module pdu_builder #(
+@@ -190,13 +191,14 @@ module pdu_builder #(
      logic [15:0] head_sequence;
      logic [31:0] head_timestamp;
      logic [15:0] head_stride;
@@ -257,7 +257,7 @@ index 5d8d217..35d91a9 100644
  
      assign head_kind   = kind_store[head_slot];
      assign head_crc    = crc_store[head_slot];
-@@ -202,8 +204,10 @@ module pdu_builder #(
+@@ -212,8 +214,10 @@ module pdu_builder #(
      logic [1:0]  stride_bytes;
      logic [5:0]  header_bytes;
      logic [9:0]  total_beats;
@@ -268,7 +268,7 @@ index 5d8d217..35d91a9 100644
      logic        prep_two_cid;
      logic [3:0]  prep_header_words;
      logic [2:0]  prep_header_last;
-@@ -212,6 +216,7 @@ module pdu_builder #(
+@@ -222,6 +226,7 @@ module pdu_builder #(
  
      assign head_compressed = head_kind >= KIND_IR;
      assign total_beats     = 10'((head_length + 12'd3) >> 2);
@@ -276,7 +276,7 @@ index 5d8d217..35d91a9 100644
  
      always_comb begin
          if (head_stride < 16'd128) begin
-@@ -222,21 +227,22 @@ module pdu_builder #(
+@@ -232,21 +237,22 @@ module pdu_builder #(
              stride_bytes = 2'd3;
          end
          case (head_kind)
@@ -303,7 +303,7 @@ index 5d8d217..35d91a9 100644
          prep_payload_last  <= head_length[1:0] == 2'd0 ? 3'd4 : {1'b0, head_length[1:0]};
      end
  
-@@ -280,6 +286,7 @@ module pdu_builder #(
+@@ -290,6 +296,7 @@ module pdu_builder #(
  
      logic [1:0]  phase;
      logic [2:0]  kind;
@@ -311,7 +311,7 @@ index 5d8d217..35d91a9 100644
      logic        two_cid;
      logic [3:0]  header_words;
      logic [2:0]  header_last;
-@@ -320,6 +327,10 @@ module pdu_builder #(
+@@ -330,6 +337,10 @@ module pdu_builder #(
      logic [7:0]  uor2_first;
      logic [7:0]  uor2_second;
      logic [7:0]  uor2_third;
@@ -322,7 +322,7 @@ index 5d8d217..35d91a9 100644
      logic [31:0] short_word;
      logic [31:0] header_word;
  
-@@ -334,6 +345,12 @@ module pdu_builder #(
+@@ -344,6 +355,12 @@ module pdu_builder #(
      assign uor2_second   = {head_scaled[0], head_marker, head_sequence[5:0]};
      assign uor2_third    = {1'b0, head_crc[6:0]};
  
@@ -335,7 +335,7 @@ index 5d8d217..35d91a9 100644
      // TS stride as a self-describing variable-length value
      always_comb begin
          if (head_stride < 16'd128) begin
-@@ -349,20 +366,26 @@ module pdu_builder #(
+@@ -359,20 +376,26 @@ module pdu_builder #(
          stride_third = head_stride[7:0];
      end
  
@@ -365,7 +365,7 @@ index 5d8d217..35d91a9 100644
                      4'd8:    short_word = {head_timestamp[23:16], head_timestamp[31:24], head_sequence[7:0],
                                             head_sequence[15:8]};
                      4'd9:    short_word = {8'h05, 8'h00, head_timestamp[7:0], head_timestamp[15:8]};
-@@ -371,10 +394,11 @@ module pdu_builder #(
+@@ -381,10 +404,11 @@ module pdu_builder #(
              end
              KIND_DYN: begin
                  case (word_index)
@@ -379,7 +379,7 @@ index 5d8d217..35d91a9 100644
                      4'd4:    short_word = {head_timestamp[7:0], head_timestamp[15:8], head_timestamp[23:16],
                                             head_timestamp[31:24]};
                      4'd5:    short_word = {stride_second, stride_first, 8'h05, 8'h00};
-@@ -385,14 +409,19 @@ module pdu_builder #(
+@@ -395,14 +419,19 @@ module pdu_builder #(
                  short_word = {checksum_low, checksum_high, head_flow, uo0_first};
              end
              KIND_UO1: begin
@@ -403,7 +403,7 @@ index 5d8d217..35d91a9 100644
                      short_word = {uor2_third, uor2_second, head_flow, uor2_first};
                  end else begin
                      short_word = {16'd0, checksum_low, checksum_high};
-@@ -438,8 +467,9 @@ module pdu_builder #(
+@@ -448,8 +477,9 @@ module pdu_builder #(
      logic        finishing;
      logic        consume_beat;
      logic        header_free;
@@ -414,7 +414,7 @@ index 5d8d217..35d91a9 100644
      assign merge          = phase == PHASE_HEADER && last_word && payload_beats != 10'd0 && header_last != 3'd4
                           && beat_available;
  
-@@ -545,6 +575,7 @@ module pdu_builder #(
+@@ -555,6 +585,7 @@ module pdu_builder #(
      assign header_done = phase == PHASE_HEADER && step && last_word;
      assign header_free = phase == PHASE_HEADER && step
                        && (kind == KIND_IR ? word_index == 4'd4 : word_index == 4'd0);
@@ -422,7 +422,7 @@ index 5d8d217..35d91a9 100644
      assign pop         = header_done || (start_ok && finishing && prep_kind < KIND_IR)
                        || (start_ok && phase == PHASE_IDLE && prep_kind < KIND_IR);
  
-@@ -559,18 +590,21 @@ module pdu_builder #(
+@@ -569,18 +600,21 @@ module pdu_builder #(
  
      logic [1:0]           phase_next;
      logic [2:0]           kind_next;
@@ -445,7 +445,7 @@ index 5d8d217..35d91a9 100644
          word_index_next    = word_index;
          payload_beats_next = payload_beats;
          if (finishing) begin
-@@ -589,6 +623,7 @@ module pdu_builder #(
+@@ -599,6 +633,7 @@ module pdu_builder #(
          if ((phase == PHASE_IDLE || finishing) && start_ok) begin
              phase_next         = prep_header_words != 4'd0 ? PHASE_HEADER : PHASE_PAYLOAD;
              kind_next          = prep_kind;
@@ -453,7 +453,7 @@ index 5d8d217..35d91a9 100644
              word_index_next    = 4'd0;
              payload_beats_next = prep_payload_beats;
          end
-@@ -596,7 +631,8 @@ module pdu_builder #(
+@@ -606,7 +641,8 @@ module pdu_builder #(
  
      // Hold buffer address for the next cycle, so that the read mux starts
      // from a register. An IR reads its static chain from beats 3, 4, 5 and
@@ -463,7 +463,7 @@ index 5d8d217..35d91a9 100644
      always_comb begin
          read_offset_next = 4'd0;
          if (phase_next == PHASE_HEADER && kind_next == KIND_IR) begin
-@@ -604,11 +640,11 @@ module pdu_builder #(
+@@ -614,11 +650,11 @@ module pdu_builder #(
                  4'd1:    read_offset_next = 4'd3;
                  4'd2:    read_offset_next = 4'd4;
                  4'd3:    read_offset_next = 4'd5;
@@ -477,7 +477,7 @@ index 5d8d217..35d91a9 100644
          end
      end
  
-@@ -616,6 +652,7 @@ module pdu_builder #(
+@@ -626,6 +662,7 @@ module pdu_builder #(
          if (!rst_n) begin
              phase              <= PHASE_IDLE;
              kind               <= KIND_DROP;
@@ -485,7 +485,7 @@ index 5d8d217..35d91a9 100644
              two_cid            <= 1'b0;
              header_words       <= 4'd0;
              header_last        <= 3'd4;
-@@ -631,12 +668,13 @@ module pdu_builder #(
+@@ -641,12 +678,13 @@ module pdu_builder #(
          end else begin
              phase              <= phase_next;
              kind               <= kind_next;
@@ -501,7 +501,7 @@ index 5d8d217..35d91a9 100644
                  hold_write_pointer <= hold_write_pointer + 1'b1;
              end
 diff --git a/rtl/rohc_compressor.sv b/rtl/rohc_compressor.sv
-index 2b17157..ee47097 100644
+index 9da8696..211a694 100644
 --- a/rtl/rohc_compressor.sv
 +++ b/rtl/rohc_compressor.sv
 @@ -39,6 +39,7 @@ module rohc_compressor #(

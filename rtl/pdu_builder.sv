@@ -17,7 +17,7 @@ module pdu_builder #(
     // packet records, fields taken at the header end, CRC-3 or CRC-7 with the kind
     input  logic        record_push,
     output logic        record_space,
-    output logic        record_newest,
+    output logic [1:0]  record_newest,
     input  logic [7:0]  record_flow,
     input  logic [11:0] record_length,
     input  logic [7:0]  record_tos,
@@ -38,7 +38,7 @@ module pdu_builder #(
     input  logic        record_crc_write,
     input  logic [7:0]  record_crc8,
     input  logic        record_scaled_write,
-    input  logic        record_scaled_slot,
+    input  logic [1:0]  record_scaled_slot,
     input  logic [5:0]  record_scaled,
 
     // PDU data channel
@@ -64,28 +64,38 @@ module pdu_builder #(
     localparam int PDU_BITS  = $clog2(PDU_DEPTH) + 1;
     localparam int FIELD_BITS = 141;
 
+    // A record is held from its header end until its last header word is
+    // built. In a stream of 48-byte packets, three held records and the next
+    // packet up to its header end need 36 words of the hold buffer, so with
+    // three entries the hold buffer fills first.
+    localparam int RECORD_DEPTH = 3;
+
     // ========================================================================
     // Record queue
     // ========================================================================
 
-    logic                  write_slot;
-    logic                  head_slot;
-    logic [1:0]            record_count;
-    logic [1:0]            kind_valid;
-    logic [1:0]            crc_done;
-    logic [1:0]            scaled_done;
-    logic [2:0]            kind_store [2];
-    logic [7:0]            crc_store [2];
-    logic [5:0]            scaled_store [2];
-    logic [FIELD_BITS-1:0] head_fields;
-    logic                  pop;
+    logic [1:0]              write_slot;
+    logic [1:0]              head_slot;
+    logic [1:0]              record_count;
+    logic [RECORD_DEPTH-1:0] kind_valid;
+    logic [RECORD_DEPTH-1:0] crc_done;
+    logic [RECORD_DEPTH-1:0] scaled_done;
+    logic [2:0]              kind_store [RECORD_DEPTH];
+    logic [7:0]              crc_store [RECORD_DEPTH];
+    logic [5:0]              scaled_store [RECORD_DEPTH];
+    logic [FIELD_BITS-1:0]   head_fields;
+    logic                    pop;
 
-    assign record_space  = record_count != 2'd2;
-    assign record_newest = ~write_slot;
+    function automatic logic [1:0] next_slot(input logic [1:0] slot);
+        return slot == 2'(RECORD_DEPTH - 1) ? 2'd0 : slot + 2'd1;
+    endfunction
+
+    assign record_space  = record_count != 2'(RECORD_DEPTH);
+    assign record_newest = write_slot == 2'd0 ? 2'(RECORD_DEPTH - 1) : write_slot - 2'd1;
 
     register_rows #(
         .WIDTH (FIELD_BITS),
-        .DEPTH (2)
+        .DEPTH (RECORD_DEPTH)
     ) u_records (
         .clk           (clk),
         .test_enable   (test_enable),
@@ -100,29 +110,29 @@ module pdu_builder #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_slot   <= 1'b0;
-            head_slot    <= 1'b0;
+            write_slot   <= 2'd0;
+            head_slot    <= 2'd0;
             record_count <= 2'd0;
         end else begin
             if (record_push) begin
-                write_slot <= ~write_slot;
+                write_slot <= next_slot(write_slot);
             end
             if (pop) begin
-                head_slot <= ~head_slot;
+                head_slot <= next_slot(head_slot);
             end
             record_count <= record_count + 2'(record_push) - 2'(pop);
         end
     end
 
     // Kind, CRC and scaled timestamp arrive after the push
-    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar slot = 0; slot < RECORD_DEPTH; slot++) begin : g_slot
         logic kind_here;
         logic scaled_here;
         logic needs_crc;
         logic needs_scaled;
 
-        assign kind_here    = record_kind_write && record_newest == 1'(slot);
-        assign scaled_here  = record_scaled_write && record_scaled_slot == 1'(slot);
+        assign kind_here    = record_kind_write && record_newest == 2'(slot);
+        assign scaled_here  = record_scaled_write && record_scaled_slot == 2'(slot);
         assign needs_crc    = record_kind == KIND_IR || record_kind == KIND_DYN;
         assign needs_scaled = record_kind == KIND_UO1 || record_kind == KIND_UOR2;
 
@@ -131,7 +141,7 @@ module pdu_builder #(
                 kind_valid[slot]  <= 1'b0;
                 crc_done[slot]    <= 1'b0;
                 scaled_done[slot] <= 1'b0;
-            end else if (record_push && write_slot == 1'(slot)) begin
+            end else if (record_push && write_slot == 2'(slot)) begin
                 kind_valid[slot]  <= 1'b0;
                 crc_done[slot]    <= 1'b0;
                 scaled_done[slot] <= 1'b0;
@@ -141,7 +151,7 @@ module pdu_builder #(
                 end
                 if (kind_here) begin
                     crc_done[slot] <= !needs_crc;
-                end else if (record_crc_write && record_newest == 1'(slot)) begin
+                end else if (record_crc_write && record_newest == 2'(slot)) begin
                     crc_done[slot] <= 1'b1;
                 end
                 if (kind_here) begin
@@ -158,7 +168,7 @@ module pdu_builder #(
             end
             if (kind_here) begin
                 crc_store[slot] <= record_crc;
-            end else if (record_crc_write && record_newest == 1'(slot)) begin
+            end else if (record_crc_write && record_newest == 2'(slot)) begin
                 crc_store[slot] <= record_crc8;
             end
             if (scaled_here) begin

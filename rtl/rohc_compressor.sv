@@ -532,12 +532,12 @@ module rohc_compressor #(
     logic       divider_done;
     logic [5:0] quotient_low;
     logic       scaled_waiting;
-    logic       scaled_slot;
+    logic [1:0] scaled_slot;
     logic       scaled_wrap;
-    logic       record_newest;
+    logic [1:0] record_newest;
     logic       scaled_now;
     logic       scaled_write;
-    logic       scaled_write_slot;
+    logic [1:0] scaled_write_slot;
     logic       scaled_write_wrap;
 
     ts_divider u_divider (
@@ -559,7 +559,7 @@ module rohc_compressor #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_waiting <= 1'b0;
-            scaled_slot    <= 1'b0;
+            scaled_slot    <= 2'd0;
             scaled_wrap    <= 1'b0;
         end else if (scaled_now && divider_busy) begin
             scaled_waiting <= 1'b1;
