@@ -825,10 +825,26 @@ that phase.
 Every unit carries 4 bytes per cycle. A sustained stream of back-to-back
 48-byte RTP packets of one flow is accepted without a cycle of
 ``s_axis_tready`` low once ``CTRL.ENABLE`` is set, for every data-field length
-up to 7,264 bytes that the modulator requests at the egress rate. In such a
-stream a 48-byte packet takes 12 cycles and leaves as a 14-byte GSE packet
-with label reuse, so the packer fills the field as fast as the PDUs arrive and
-never reaches step 5 of the fill policy.
+up to 7,264 bytes that the modulator requests at the egress rate and at every
+``CTRL.REFRESH_SHIFT``. In such a stream a 48-byte packet takes 12 cycles and
+leaves as a 14-byte GSE packet with label reuse, so the packer fills the field
+as fast as the PDUs arrive and never reaches step 5 of the fill policy.
+
+A refresh sends ``CTRL.REPEAT`` + 1 IR packets in a row. Each IR is a 50-byte
+PDU that leaves as a 54-byte GSE packet, or 60 bytes with its label, so it
+takes 14 or 15 egress cycles against 12 at the ingress. A field end inside the
+burst adds the 13 cycles from the acceptance of the next request to the first
+beat of a field that opens with a resumed rest. The PDU FIFO and the hold
+buffer take up this backlog, and the shorter packets after the burst clear it.
+
+The compressor keeps each packet as a record from its header end until the last
+word of its ROHC header is built. The record queue has three entries. A waiting
+packet of *B* beats has all of its beats in the hold buffer, and the packet
+whose header is being built keeps at least its payload beats there. Three held
+records and the next packet up to its header end therefore need at least 3\ *B*
+words of the hold buffer. For 48-byte packets of either profile that is 36
+words against 32, so the hold buffer fills before the record queue. Only
+packets of 40 bytes or less can fill the record queue first.
 
 At start-up the first field is accepted while the ingress is still held by
 ``CTRL.ENABLE``. The ingress is not held back as long as the first PDU reaches
@@ -853,14 +869,15 @@ ceil(*F*/4) beats, of which none can be taken back.
 
 The PDUs that arrive during the padding wait in the compressor. Its PDU FIFO
 (16 words) fills first, after which the payload hold buffer (32 words) fills.
-For this stream the two hold 108 beats, nine packets, and the descriptor FIFO
-(8 entries) is not the limit. ``s_axis_tready`` therefore falls once 108 beats
-have been accepted after the pause, and it rises 13 cycles after the last beat
-of the padded field, when the next field takes the waiting PDUs. The first padding beat leaves 45 cycles after the last
-beat before the pause, so for a pause of *G* cycles ``s_axis_tready`` is low
-for ceil(*F*/4) - *G* - 52 cycles, where that figure is positive. These
-figures hold while ``m_axis_tready`` is high and the next request is presented
-at once.
+For this stream the two hold 108 beats, nine packets, and neither the
+descriptor FIFO (8 entries) nor the record queue (section 9.1) is the limit.
+``s_axis_tready`` therefore falls once 108 beats have been accepted after the
+pause, and it rises 13 cycles after the last beat of the padded field, when the
+next field takes the waiting PDUs. The first padding beat leaves 45 cycles
+after the last beat before the pause, so for a pause of *G* cycles
+``s_axis_tready`` is low for ceil(*F*/4) - *G* - 52 cycles, where that figure
+is positive. These figures hold while ``m_axis_tready`` is high and the next
+request is presented at once.
 
 The longest such run follows a pause of 25 cycles right after the first
 packet of a field, which carries its label (20 bytes). The table below gives
