@@ -681,15 +681,15 @@ whole           1     1     00    protocol type (2), label (6), PDU
 whole, reuse    1     1     11    protocol type (2), PDU
 start           1     0     00    fragment ID (1), total length (2), protocol
                                   type (2), label (6), first part of the PDU
-middle          0     0     11    fragment ID (1), next part
-end             0     1     11    fragment ID (1), last part
+middle          0     0     11    fragment ID (1), next part of the PDU
+end             0     1     11    fragment ID (1), last part of the PDU, CRC-32 (4)
 ==============  ====  ====  ====  ==================================================
 
 The total length counts the PDU, the protocol type and the label
 (PDU length + 8). Middle and end fragments carry LT = 11 so that they can never
-be read as padding. The CRC-32 of a split PDU is appended to the PDU, and the
-pair is fragmented as one byte string, so the fragment that carries its last
-byte is the end fragment. The CRC-32 covers the total length, the protocol
+be read as padding. Start and middle fragments carry PDU bytes only. The end
+fragment carries at least one PDU byte, followed by the CRC-32 of the split
+PDU as its last 4 bytes. The CRC-32 covers the total length, the protocol
 type, the label and the PDU. It is the CRC-32 of ETSI TS 102 606-1 (polynomial
 0x04C11DB7, register set to all ones at the start, most significant bit first,
 no final inversion).
@@ -714,6 +714,8 @@ end                    *R* + 3
 =====================  =============================
 
 The shortest GSE packet is a middle fragment of one byte, 4 bytes long.
+Because the end fragment keeps at least one PDU byte, a rest with one PDU byte
+left (*R* = 5) has no middle fragment and needs an 8-byte end fragment.
 
 8. Frame packer
 ===============
@@ -736,36 +738,39 @@ are zero.
 Each open fragment ID holds its flow, its rest length, its age and the order
 of its split. Age counts the data fields that started since the split. The
 packer fills a field by taking one decision after another until the field is
-full. *F* is the space left in the field.
+full. *F* is the space left in the field. A rest has a packet in *F* when
+its end fragment fits or it has at least two PDU bytes left.
 
 1. If *F* is less than 4, the rest of the field is padding.
-2. If a rest's age has reached ``CTRL.REST_AGE``, the oldest such rest is
-   resumed.
+2. If a rest's age has reached ``CTRL.REST_AGE``, the oldest such rest that
+   has a packet in *F* is resumed.
 3. Otherwise, if a new PDU is waiting:
 
-   a. if its flow has an open rest, that rest is resumed;
+   a. if its flow has an open rest, that rest is resumed if it has a packet
+      in *F*, and step d applies if it has none;
    b. else, if the whole packet fits, it is sent whole;
    c. else, if a fragment ID is free, *F* is 14 or more and the rest would be
       at most 2,048 bytes, it is split: a start fragment fills the field and
       its rest is written to the lowest free ID's buffer;
-   d. else, if a rest is open, the oldest rest is resumed, and if it ends and
-      frees an ID, the next decision starts again at step 1;
+   d. else, the oldest rest that has a packet in *F* is resumed, and if it
+      ends and frees an ID, the next decision starts again at step 1;
    e. else the rest of the field is padding.
 
-4. Otherwise, if a rest is open, the oldest rest is resumed.
+4. Otherwise, the oldest rest that has a packet in *F* is resumed.
 5. Otherwise the rest of the field is padding.
 
-A resumed rest goes out as an end fragment if it fits, else as a middle
-fragment that fills the field. A fragment ID is freed once its end fragment
-has left the packer. A new PDU is waiting when its descriptor has reached the
-packer at the time of the decision.
+A resumed rest goes out as an end fragment if it fits. Otherwise it goes out
+as a middle fragment of the lesser of *F* - 3 and *R* - 5 bytes. If that is
+*R* - 5, the field keeps 0 to 4 bytes for the next decision. A fragment ID is
+freed once its end fragment has left the packer. A new PDU is waiting when its
+descriptor has reached the packer at the time of the decision.
 
-Before it pads the rest of a field under step 5, the packer waits for a new
-PDU for up to 32 cycles once the field carries a packet, or up to 1,024 cycles
-while the field is still empty. The egress pauses during that wait. This keeps
-short fields from closing between two packets of a stream, which would
-otherwise hold back every PDU that arrives while the padding is sent. Padding
-under step 1 or 3e is never delayed.
+Before it pads the rest of a field under step 5 with no rest open, the packer
+waits for a new PDU for up to 32 cycles once the field carries a packet, or up
+to 1,024 cycles while the field is still empty. The egress pauses during that
+wait. This keeps short fields from closing between two packets of a stream,
+which would otherwise hold back every PDU that arrives while the padding is
+sent. All other padding is never delayed.
 
 A rest is due when its age is at least ``CTRL.REST_AGE``. The age saturates at
 15. Oldest means the earliest split. The candidate label for reuse is set by

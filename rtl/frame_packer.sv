@@ -43,6 +43,11 @@ module frame_packer
     input  logic [1:0]                rest_due_id,
     input  logic                      rest_open,
     input  logic [1:0]                rest_oldest_id,
+    input  logic                      middle_due,
+    input  logic [1:0]                middle_due_id,
+    input  logic                      middle_open,
+    input  logic [1:0]                middle_oldest_id,
+    input  logic                      middle_flow_match,
     input  logic                      id_free,
     input  logic [1:0]                id_free_id,
     input  logic [FRAG_IDS-1:0][11:0] rest_bytes,
@@ -129,6 +134,8 @@ module frame_packer
     // -----------------------------------------------------------------------
     logic                      settle_stale;
     logic                      state_changed;
+    logic                      middle_fresh;
+    logic                      space_short;
     logic                      settled_lt4;
     logic                      settled_fit_whole;
     logic                      settled_fit_reuse;
@@ -138,24 +145,33 @@ module frame_packer
     logic [12:0]               settled_left_whole;
     logic [12:0]               settled_left_reuse;
     logic [12:0]               settled_start_bytes;
-    logic [12:0]               settled_middle_bytes;
     logic [FRAG_IDS-1:0]       settled_end_fit;
     logic [FRAG_IDS-1:0]       settled_end_exact;
     logic [FRAG_IDS-1:0][12:0] settled_left_end;
+    logic [FRAG_IDS-1:0][11:0] settled_middle_bytes;
+    logic [FRAG_IDS-1:0][2:0]  settled_left_middle;
     logic [FRAG_IDS-1:0][11:0] settled_rest_bytes;
     logic                      settled_head_valid;
     logic [11:0]               settled_head_length;
     logic                      settled_reuse;
     logic                      settled_flow_match;
+    logic                      settled_flow_ready;
     logic [1:0]                settled_flow_id;
     logic                      settled_due;
     logic [1:0]                settled_due_id;
     logic                      settled_open;
+    logic                      settled_ready;
     logic [1:0]                settled_oldest_id;
     logic                      settled_free;
     logic [1:0]                settled_free_id;
 
-    assign state_changed = decide_commit | field_accept | field_start;
+    // A middle fragment's rest length is updated one cycle after the
+    // decision, so the inputs are sampled once more before the next one
+    assign state_changed = decide_commit | field_accept | field_start | middle_fresh;
+
+    // Below 8 bytes no end fragment fits, and a rest needs two PDU bytes
+    // for a middle fragment
+    assign space_short = (field_left < 13'd8);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -169,19 +185,22 @@ module frame_packer
             settled_left_whole   <= '0;
             settled_left_reuse   <= '0;
             settled_start_bytes  <= '0;
-            settled_middle_bytes <= '0;
             settled_end_fit      <= '0;
             settled_end_exact    <= '0;
             settled_left_end     <= '0;
+            settled_middle_bytes <= '0;
+            settled_left_middle  <= '0;
             settled_rest_bytes   <= '0;
             settled_head_valid   <= 1'b0;
             settled_head_length  <= '0;
             settled_reuse        <= 1'b0;
             settled_flow_match   <= 1'b0;
+            settled_flow_ready   <= 1'b0;
             settled_flow_id      <= '0;
             settled_due          <= 1'b0;
             settled_due_id       <= '0;
             settled_open         <= 1'b0;
+            settled_ready        <= 1'b0;
             settled_oldest_id    <= '0;
             settled_free         <= 1'b0;
             settled_free_id      <= '0;
@@ -196,22 +215,32 @@ module frame_packer
             settled_left_whole   <= field_left - head_whole_size;
             settled_left_reuse   <= field_left - head_reuse_size;
             settled_start_bytes  <= field_left - 13'd13;
-            settled_middle_bytes <= field_left - 13'd3;
             for (int id = 0; id < FRAG_IDS; id++) begin
                 settled_end_fit[id]   <= ({1'b0, rest_end_size[id]} <= field_left);
                 settled_end_exact[id] <= ({1'b0, rest_end_size[id]} == field_left);
                 settled_left_end[id]  <= field_left - {1'b0, rest_end_size[id]};
+
+                // Middle fragment, at most every PDU byte but one
+                if (14'(rest_bytes[id]) <= 14'(field_left) + 14'd2) begin
+                    settled_middle_bytes[id] <= rest_bytes[id] - 12'd5;
+                    settled_left_middle[id]  <= 3'(field_left + 13'd2 - {1'b0, rest_bytes[id]});
+                end else begin
+                    settled_middle_bytes[id] <= 12'(field_left - 13'd3);
+                    settled_left_middle[id]  <= 3'd0;
+                end
             end
             settled_rest_bytes   <= rest_bytes;
             settled_head_valid   <= head_valid;
             settled_head_length  <= head_length;
             settled_reuse        <= head_reuse;
             settled_flow_match   <= head_flow_match;
+            settled_flow_ready   <= ~space_short | middle_flow_match;
             settled_flow_id      <= head_flow_id;
-            settled_due          <= rest_due;
-            settled_due_id       <= rest_due_id;
+            settled_due          <= space_short ? middle_due : rest_due;
+            settled_due_id       <= space_short ? middle_due_id : rest_due_id;
             settled_open         <= rest_open;
-            settled_oldest_id    <= rest_oldest_id;
+            settled_ready        <= space_short ? middle_open : rest_open;
+            settled_oldest_id    <= space_short ? middle_oldest_id : rest_oldest_id;
             settled_free         <= id_free;
             settled_free_id      <= id_free_id;
         end
@@ -250,19 +279,21 @@ module frame_packer
             resume    = 1'b1;
             resume_id = settled_due_id;
         end else if (settled_head_valid) begin
-            if (settled_flow_match) begin
+            if (settled_flow_match && settled_flow_ready) begin
                 resume    = 1'b1;
                 resume_id = settled_flow_id;
+            end else if (settled_flow_match) begin
+                resume = settled_ready;
             end else if (settled_reuse && settled_fit_reuse) begin
                 choice_kind = KIND_REUSE;
             end else if (!settled_reuse && settled_fit_whole) begin
                 choice_kind = KIND_WHOLE;
             end else if (settled_free && settled_split_ok) begin
                 choice_kind = KIND_START;
-            end else if (settled_open) begin
+            end else if (settled_ready) begin
                 resume = 1'b1;
             end
-        end else if (settled_open) begin
+        end else if (settled_ready) begin
             resume = 1'b1;
         end
 
@@ -295,7 +326,9 @@ module frame_packer
                 choice_bytes = settled_start_bytes;
             end
             KIND_MIDDLE: begin
-                choice_bytes = settled_middle_bytes;
+                choice_bytes    = {1'b0, settled_middle_bytes[choice_id]};
+                field_left_next = {10'd0, settled_left_middle[choice_id]};
+                choice_last     = (settled_left_middle[choice_id] == 3'd0);
             end
             KIND_END: begin
                 choice_bytes    = {1'b0, settled_rest_bytes[choice_id]};
@@ -328,6 +361,14 @@ module frame_packer
                                         : (hold_count >= 11'(IDLE_HOLD_CYCLES - 1));
     assign decide_commit   = decide_ready & ((choice_kind != KIND_PAD)
                                              | (assembler_quiet & (~nothing_waiting | hold_done)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            middle_fresh <= 1'b0;
+        end else begin
+            middle_fresh <= decide_commit & (choice_kind == KIND_MIDDLE);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -39,6 +39,11 @@ module gse_encapsulator
     output logic [1:0]                rest_due_id,
     output logic                      rest_open,
     output logic [1:0]                rest_oldest_id,
+    output logic                      middle_due,
+    output logic [1:0]                middle_due_id,
+    output logic                      middle_open,
+    output logic [1:0]                middle_oldest_id,
+    output logic                      middle_flow_match,
     output logic                      id_free,
     output logic [1:0]                id_free_id,
     output logic [FRAG_IDS-1:0][11:0] rest_bytes,
@@ -232,6 +237,7 @@ module gse_encapsulator
     logic [FRAG_IDS*FRAG_IDS-1:0]      id_older;
     logic [FRAG_IDS-1:0]               due_mask;
     logic [FRAG_IDS-1:0]               match_mask;
+    logic [FRAG_IDS-1:0]               middle_mask;
     logic [3:0]                        rest_age_limit;
     logic                              decide_start;
     logic                              decide_end;
@@ -243,8 +249,9 @@ module gse_encapsulator
     assign decide_end     = decide_valid & (decide_kind == KIND_END);
 
     // Rest lengths follow one cycle after a start or middle decision, from the
-    // registered packet fields. Either fragment fills its field, so the next
-    // decision that reads them comes in a later field.
+    // registered packet fields. A start fragment fills its field, and the
+    // packer waits one more cycle after a middle fragment, so no decision
+    // reads a rest length before its update.
     assign rest_update = packet_fresh & ((packet_kind == KIND_START) | (packet_kind == KIND_MIDDLE));
     assign rest_next   = (packet_kind == KIND_START)
                        ? packet_total - 12'd4 - packet_bytes
@@ -305,10 +312,13 @@ module gse_encapsulator
         return result;
     endfunction
 
+    // A rest with one PDU byte left has no middle fragment, because the end
+    // fragment keeps at least one PDU byte with the CRC-32
     always_comb begin
         for (int id = 0; id < FRAG_IDS; id++) begin
-            due_mask[id]   = id_open[id] & (id_age[id] >= rest_age_limit);
-            match_mask[id] = id_open[id] & (id_flow[id] == head_flow);
+            due_mask[id]    = id_open[id] & (id_age[id] >= rest_age_limit);
+            match_mask[id]  = id_open[id] & (id_flow[id] == head_flow);
+            middle_mask[id] = id_open[id] & (rest_bytes[id] >= 12'd6);
         end
     end
 
@@ -331,6 +341,13 @@ module gse_encapsulator
     assign rest_open       = |id_open;
     assign rest_oldest_id  = oldest_of(id_open, id_older);
     assign id_free         = ~&id_open;
+
+    // Rests that can send a middle fragment
+    assign middle_due        = |(due_mask & middle_mask);
+    assign middle_due_id     = oldest_of(due_mask & middle_mask, id_older);
+    assign middle_open       = |middle_mask;
+    assign middle_oldest_id  = oldest_of(middle_mask, id_older);
+    assign middle_flow_match = |(match_mask & middle_mask);
 
     // -----------------------------------------------------------------------
     // Header of the decided packet

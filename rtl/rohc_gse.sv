@@ -431,6 +431,11 @@ module rohc_gse
     logic [1:0]                rest_due_id;
     logic                      rest_open;
     logic [1:0]                rest_oldest_id;
+    logic                      middle_due;
+    logic [1:0]                middle_due_id;
+    logic                      middle_open;
+    logic [1:0]                middle_oldest_id;
+    logic                      middle_flow_match;
     logic                      id_free;
     logic [1:0]                id_free_id;
     logic [FRAG_IDS-1:0][11:0] rest_bytes;
@@ -494,6 +499,11 @@ module rohc_gse
         .rest_due_id       (rest_due_id),
         .rest_open         (rest_open),
         .rest_oldest_id    (rest_oldest_id),
+        .middle_due        (middle_due),
+        .middle_due_id     (middle_due_id),
+        .middle_open       (middle_open),
+        .middle_oldest_id  (middle_oldest_id),
+        .middle_flow_match (middle_flow_match),
         .id_free           (id_free),
         .id_free_id        (id_free_id),
         .rest_bytes        (rest_bytes),
@@ -546,6 +556,11 @@ module rohc_gse
         .rest_due_id        (rest_due_id),
         .rest_open          (rest_open),
         .rest_oldest_id     (rest_oldest_id),
+        .middle_due         (middle_due),
+        .middle_due_id      (middle_due_id),
+        .middle_open        (middle_open),
+        .middle_oldest_id   (middle_oldest_id),
+        .middle_flow_match  (middle_flow_match),
         .id_free            (id_free),
         .id_free_id         (id_free_id),
         .rest_bytes         (rest_bytes),
