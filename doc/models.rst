@@ -311,12 +311,7 @@ field in this order.
 
 A start fragment takes the field to its end. A resumed rest that does not fit
 goes as a middle fragment that keeps at least one PDU byte back, and the end
-fragment carries its last bytes and the whole CRC-32. The constant
-``CRC_IN_END`` set to 0 selects the placement of the specification (section
-7.1), in which the CRC-32 follows the PDU bytes as one stream and a middle
-fragment may take all but its last byte, so that the end fragment may hold CRC
-bytes alone. Both placements are checked by ``run.sh``. The ID is
-freed when the
+fragment carries its last PDU bytes and the CRC-32. The ID is freed when the
 end fragment is sent, and it may then be used again in the same field. The age
 of a rest is 0 at its split and counts every field end, its own field
 included, up to ``REST_AGE``. The split may take any free ID, and the model
@@ -429,12 +424,6 @@ see, so a queue of 2 puts a second PDU of a flow behind the next one.
      - 1
      - 1,194,914
      - 100 s
-   * - ``fragment_ids_crc`` (``CRC_IN_END`` 0)
-     - 2
-     - 3
-     - 2
-     - 1,960,953
-     - 56 s
 
 Every run has one flow more than IDs, so that a PDU of a new flow can find
 every ID open. With three IDs and a queue of 2 the run took 771 s, most of it
@@ -449,9 +438,10 @@ in the liveness check, so the runs with three and four IDs use a queue of 1.
   loop, the rotator and the egress handshake.
 * Field values. The model carries lengths only, not the CRC-32 or Total
   Length contents.
-* The CRC-32 is one unit, so the split placement is checked only in its
-  coarsest form, in which a middle fragment takes every PDU byte and leaves
-  the whole CRC-32 to the end fragment.
+* The CRC-32 is one unit. A middle fragment that keeps one PDU byte back
+  therefore leaves at most one unit of its field, less than the shortest
+  packet, while the design can leave 4 bytes, in which another rest's middle
+  fragment may follow.
 * A bound on delay. Liveness says that every PDU can still be delivered, not
   how soon, and fairness between flows is not checked.
 
@@ -493,12 +483,11 @@ that shows it to be needed.
        step 3 applies to the other rests.
      - (cover)
    * - F7
-     - Where the CRC-32 is placed. With it whole in the end fragment, a middle
-       fragment carries the lesser of the space less 3 bytes and its PDU bytes
-       less one, and the end fragment carries at least one PDU byte. With the
-       CRC-32 split, a middle fragment carries the lesser of the space less 3
-       bytes and its rest less one byte. Both pass every check.
-     - (receiver)
+     - Start and middle fragments carry PDU bytes only. A middle fragment
+       carries the lesser of the space less 3 bytes and its PDU bytes less
+       one, so the end fragment carries at least one PDU byte and the whole
+       CRC-32.
+     - 6
    * - F8
      - Padding closes a field only when no open rest and not the next PDU has
        a legal GSE packet in the space left. The packer never waits inside a
@@ -513,11 +502,8 @@ F8 makes exact the rule that padding waits for "a space smaller than the
 shortest GSE packet". A field can end with something waiting that has no
 packet in the space left, and the model reaches this. A PDU that does not fit
 whole needs at least 14 bytes for its start fragment, and a 2,048-byte PDU
-needs 17 bytes because of F3. With the CRC-32 whole in the end fragment, a
-rest with one PDU byte left needs an 8-byte end fragment, so F5 is needed as
-well. With the CRC-32 split, every open rest has a packet in 4 bytes, and the
-model also checks that no field is padded from 4 bytes on while a rest is
-open. F5 then changes nothing.
+needs 17 bytes because of F3. A rest with one PDU byte left needs an 8-byte
+end fragment because of F7, so F5 is needed as well.
 
 The V4 and V5 faults stay hidden when ``REST_AGE`` is 2 or 3 in the model's
 units, because an aged rest is then always sent before the ID or the space is
@@ -562,6 +548,14 @@ field with its GSE receiver model.
    PDU byte left, 4 to 7 bytes at the end of a field, and a younger rest with
    at least two bytes left. Expected: a middle fragment of the younger rest
    ends the field.
+6. **Middle fragment up to the last PDU byte** (variant 6). PDU A (flow 0, 6)
+   is split in a 5-unit field, leaving a rest of 4. In the next 5-unit field
+   its end fragment needs 6, and the variant's middle fragment takes all 4
+   units, which leaves the CRC-32 alone to the end fragment. Bench case: a
+   324-byte PDU split in a 23-byte field, then a field of 318, 319 or 320
+   bytes, then one of 8 bytes. Expected: a 316-byte middle fragment with 313
+   PDU bytes, 2 to 4 bytes of padding, and an 8-byte end fragment with the
+   last PDU byte and the CRC-32.
 
 3. Running the models
 =====================

@@ -158,9 +158,9 @@ Line  Setting
 3     ingress beat count at which the reset is asserted
 4     reset length in ns (200)
 5     expected ``FRAG_IDS`` (4)
-6     flags: bit 0 throughput workload, bit 1 no padding while a rest is
-      open unless fewer than 4 bytes are left, bit 2 long-field checks of
-      ``s_axis_tready``
+6     flags: bit 0 throughput workload, bit 1 no padding while an open rest
+      has a packet in the space left (specification, section 8.2), bit 2
+      long-field checks of ``s_axis_tready``
 ====  =========================================================================
 
 In ``reset_core`` and ``reset_both`` the reset is asserted inside a

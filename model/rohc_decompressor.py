@@ -4,8 +4,8 @@
 
 from dataclasses import dataclass
 
-from rohc_gse_model import (MASK16, MASK32, MAX_REST, PROTOCOL_IPV4, crc3, crc7,
-                            crc8, crc32, ipv4_checksum)
+from rohc_gse_model import (CRC_BYTES, MASK16, MASK32, MAX_REST, PROTOCOL_IPV4, crc3,
+                            crc7, crc8, crc32, has_packet, ipv4_checksum)
 
 
 class GseError(Exception):
@@ -35,6 +35,9 @@ class Reassembly:
     label: int
     data: bytearray
 
+    def left(self):
+        return self.total - 8 + CRC_BYTES - len(self.data)
+
 
 class GseReceiver:
     """Reads data fields packet by packet. Fragments are reassembled per
@@ -61,8 +64,10 @@ class GseReceiver:
             if data[position] >> 4 == 0:
                 if any(data[position:]):
                     raise GseError(f"non-zero padding at byte {position}")
-                if self.check_padding and self.open and left >= 4:
-                    raise GseError(f"{left} bytes of padding while IDs {sorted(self.open)} are open")
+                blocked = [fragment_id for fragment_id, reassembly in self.open.items()
+                           if has_packet(reassembly.left(), left)]
+                if self.check_padding and blocked:
+                    raise GseError(f"{left} bytes of padding while IDs {sorted(blocked)} are open")
                 break
             if left < 2:
                 raise GseError(f"GSE header cut by the field end at byte {position}")
@@ -105,6 +110,8 @@ class GseReceiver:
         self.open[fragment_id] = Reassembly(total, protocol, label, bytearray(body[11:]))
         if total - 8 + 4 - len(body[11:]) > MAX_REST:
             raise GseError(f"rest of fragment ID {fragment_id} exceeds {MAX_REST} bytes")
+        if self.open[fragment_id].left() <= CRC_BYTES:
+            raise GseError(f"start fragment of ID {fragment_id} leaves no PDU byte to its end fragment")
         return label
 
     def fragment(self, end, label_type, body, received):
@@ -120,6 +127,10 @@ class GseReceiver:
             raise GseError(f"ID {fragment_id} holds {len(reassembly.data)} bytes, "
                            f"total length says {expected}")
         if not end:
+            if reassembly.left() < CRC_BYTES:
+                raise GseError(f"middle fragment of ID {fragment_id} carries a CRC-32 byte")
+            if reassembly.left() == CRC_BYTES:
+                raise GseError(f"middle fragment of ID {fragment_id} leaves no PDU byte to its end fragment")
             return
         del self.open[fragment_id]
         pdu, crc = bytes(reassembly.data[:-4]), reassembly.data[-4:]

@@ -620,6 +620,7 @@ class RohcGse:
 LT_LABEL = 0
 LT_REUSE = 3
 MAX_REST = 2048
+CRC_BYTES = 4
 
 
 def gse_header(start, end, label_type, length):
@@ -650,6 +651,12 @@ def split_crc(pdu):
 
 def whole_size(pdu_length, reuse):
     return pdu_length + (4 if reuse else 10)
+
+
+def has_packet(rest_length, space):
+    """The end fragment fits, or a middle fragment can leave the end
+    fragment one PDU byte and the CRC-32."""
+    return rest_length + 3 <= space or (space >= 4 and rest_length - CRC_BYTES >= 2)
 
 # ---------------------------------------------------------------------------
 # Frame packer, field level
@@ -705,13 +712,14 @@ class FramePacker:
                 log.append(("end", rest.fragment_id, rest.flow, len(rest.data) + 3))
                 del self.rests[rest.fragment_id]
                 return
-            count = space() - 3
+            count = min(space() - 3, len(rest.data) - CRC_BYTES - 1)
             field.extend(gse_fragment(rest.fragment_id, rest.data[:count], False))
             log.append(("middle", rest.fragment_id, rest.flow, count + 3))
             rest.data = rest.data[count:]
 
         def pad():
-            log.append(("pad", space(), sorted(self.rests)))
+            log.append(("pad", space(), sorted((rest.fragment_id, len(rest.data))
+                                               for rest in self.rests.values())))
             self.padding += space()
             field.extend(bytes(space()))
 
@@ -719,7 +727,8 @@ class FramePacker:
             if space() < 4:
                 pad()
                 break
-            due = [rest for rest in self.rests.values() if rest.age >= self.rest_age]
+            ready = [rest for rest in self.rests.values() if has_packet(len(rest.data), space())]
+            due = [rest for rest in ready if rest.age >= self.rest_age]
             if due:
                 resume(self.oldest(due))
                 continue
@@ -728,8 +737,13 @@ class FramePacker:
                 own = [rest for rest in self.rests.values() if rest.flow == pdu.flow]
                 reuse = candidate == pdu.label
                 free = [index for index in range(self.fragment_ids) if index not in self.rests]
-                if own:
+                if own and own[0] in ready:
                     resume(own[0])
+                elif own and ready:
+                    resume(self.oldest(ready))
+                elif own:
+                    pad()
+                    break
                 elif whole_size(len(pdu.data), reuse) <= space():
                     waiting.popleft()
                     field.extend(gse_whole(pdu, reuse))
@@ -744,13 +758,13 @@ class FramePacker:
                                                pdu.data[count:] + split_crc(pdu), 0, self.splits)
                     self.splits += 1
                     candidate = pdu.label
-                elif self.rests:
-                    resume(self.oldest(self.rests.values()))
+                elif ready:
+                    resume(self.oldest(ready))
                 else:
                     pad()
                     break
-            elif self.rests:
-                resume(self.oldest(self.rests.values()))
+            elif ready:
+                resume(self.oldest(ready))
             else:
                 pad()
                 break
@@ -764,16 +778,18 @@ class FramePacker:
 
 def check_fill_log(log, length, fragment_ids):
     """Invariants of one field's decisions: sizes add up to the request,
-    IDs stay in range and are never reused while open, and no padding of 4
-    bytes or more is sent while a rest is open."""
+    IDs stay in range and are never reused while open, and no padding is
+    sent while an open rest has a packet in its space."""
     total = 0
     open_ids = set()
     for entry in log:
         kind = entry[0]
         if kind == "pad":
             size, open_at_pad = entry[1], entry[2]
-            if size >= 4 and open_at_pad:
-                raise FillError(f"{size} bytes of padding while IDs {open_at_pad} are open")
+            blocked = [fragment_id for fragment_id, rest_length in open_at_pad
+                       if has_packet(rest_length, size)]
+            if blocked:
+                raise FillError(f"{size} bytes of padding while IDs {blocked} are open")
         elif kind == "whole":
             size = entry[2]
         elif kind in ("start", "middle", "end"):

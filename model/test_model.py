@@ -18,7 +18,7 @@ from rohc_decompressor import (GseError, GseReceiver, RohcDecompressor, RohcErro
 from rohc_gse_model import (CTRL, CTX_CMD, CTX_DATA_LO, CTX_SEL, ID, ID_BASE, ID_FINAL, PROFILE,  # noqa: E402
                             TS_STRIDE, Beat, FillError,
                             FramePacker, ModelError,
-                            Pdu, RohcGse, build_ir, check_fill_log, crc3, crc7, crc8, crc32,
+                            Pdu, Rest, RohcGse, build_ir, check_fill_log, crc3, crc7, crc8, crc32,
                             gse_fragment, gse_start, gse_whole, normalize, packet_beats, parse,
                             run_packer, sdvl, split_crc)
 
@@ -263,6 +263,42 @@ def test_padding_bounded_while_pdus_wait(cases, name):
             check_fill_log(log, length, fragment_ids)
             padding = sum(entry[1] for entry in log if entry[0] == "pad")
             assert padding <= 28 if waiting else True
+
+
+@pytest.mark.parametrize("length, padding", [(318, 2), (319, 3), (320, 4)])
+def test_crc_whole_in_end_fragment(length, padding):
+    plain = PlainFlow(3, gen_cases.random.Random(23))
+    model = configured([plain])
+    pdu = model.packet(packet_beats(plain.emit(324), plain.flow))
+    assert (pdu.kind, len(pdu.data)) == ("UNCOMP", 324)
+    packer = FramePacker()
+    receiver = GseReceiver(4, check_padding=True)
+    waiting = deque([pdu])
+    logs, received = [], []
+    for request in (23, length, 8):
+        field, log = packer.fill(request, waiting)
+        check_fill_log(log, request, 4)
+        logs.append(log)
+        received += receiver.field(field)
+    assert logs == [[("start", 0, 3, 23)],
+                    [("middle", 0, 3, 316), ("pad", padding, [(0, 5)])],
+                    [("end", 0, 3, 8)]]
+    assert [item.data for item in received] == [pdu.data]
+
+
+def test_rest_without_packet_passed_over():
+    packer = FramePacker()
+    packer.rests = {0: Rest(0, 1, bytes(5), 4, 0), 1: Rest(1, 2, bytes(40), 0, 1)}
+    _, log = packer.fill(7, deque([plain_pdu(1, 100)]))
+    assert log == [("middle", 1, 2, 7)]
+    _, log = packer.fill(6, deque([plain_pdu(1, 100)]))
+    assert log == [("middle", 1, 2, 6)]
+    del packer.rests[1]
+    _, log = packer.fill(7, deque())
+    assert log == [("pad", 7, [(0, 5)])]
+    check_fill_log(log, 7, 4)
+    _, log = packer.fill(8, deque([plain_pdu(1, 100)]))
+    assert log == [("end", 0, 1, 8)]
 
 
 def test_frag_short_uses_every_id(cases):
@@ -548,6 +584,18 @@ def test_receiver_rejects(message):
         receive(*BAD_FIELDS[message](first, second))
 
 
+def test_receiver_rejects_crc_outside_end_fragment():
+    pdu, first, _ = split_field()
+    rest = pdu.data[187:] + split_crc(pdu)
+    for kept, message in ((2, "carries a CRC-32 byte"), (4, "leaves no PDU byte")):
+        with pytest.raises(GseError, match=message):
+            receive(first, gse_fragment(0, rest[:-kept], False))
+    with pytest.raises(GseError, match="leaves no PDU byte"):
+        receive(gse_start(pdu, 0, 300))
+    receiver = receive(first, gse_fragment(0, rest[:-5], False) + bytes(4), check_padding=True)
+    assert receiver.open[0].left() == 5
+
+
 def test_receiver_rejects_padding_with_rest_open():
     _, first, _ = split_field()
     with pytest.raises(GseError, match="padding while IDs"):
@@ -592,7 +640,7 @@ def test_decompressor_rejects_missing_context():
 
 
 BAD_LOGS = {
-    "padding while": [("start", 0, 1, 100), ("pad", 100, [0])],
+    "padding while": [("start", 0, 1, 100), ("pad", 100, [(0, 300)])],
     "beyond 4 IDs": [("start", 4, 1, 200)],
     "reused while open": [("start", 1, 1, 100), ("start", 1, 2, 100)],
     "decisions fill": [("whole", 1, 150, False)],

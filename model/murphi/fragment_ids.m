@@ -8,16 +8,13 @@
 --   3  split without the fragment-buffer limit on the rest
 --   4  ID freed when its rest is first resumed
 --   5  only the oldest rest may fill the space, padding if it cannot
--- CRC_IN_END 1 keeps the CRC-32 and at least one PDU byte in the end
--- fragment. With 0 the CRC-32 follows the PDU bytes as one stream, which a
--- middle fragment may take up to its last byte.
+--   6  middle fragment takes every PDU byte of its rest
 const
-  FRAG_IDS:   2;
-  FLOWS:      3;
-  QUEUE:      2;
-  REST_AGE:   4;
-  CRC_IN_END: 1;
-  VARIANT:    0;
+  FRAG_IDS: 2;
+  FLOWS:    3;
+  QUEUE:    2;
+  REST_AGE: 4;
+  VARIANT:  0;
 
   -- sizes in units that stand for bytes
   HEAD_WHOLE:  2;
@@ -115,9 +112,10 @@ begin
   return HEAD_MIDDLE + r.left + CRC <= s;
 end;
 
+-- the end fragment keeps at least one PDU byte with the CRC-32
 function can_middle(r: open_t; s: space_t): boolean;
 begin
-  return r.left >= 1 + CRC_IN_END & s >= HEAD_MIDDLE + 1;
+  return r.left >= 2 & s >= HEAD_MIDDLE + 1;
 end;
 
 function can_resume(r: open_t; s: space_t): boolean;
@@ -266,7 +264,7 @@ begin
     error "middle fragment on a closed ID";
   end;
   assert "middle fragment leaves the end fragment its data and CRC-32"
-    sent + CRC * CRC_IN_END < receiver[id].left;
+    sent + CRC < receiver[id].left;
   receiver[id].left := receiver[id].left - sent;
 end;
 
@@ -330,8 +328,6 @@ begin
   switch choice.action
   case PAD:
     assert "padding only when nothing waiting fits the space left" pad_allowed();
-    assert "padding while a rest is open, with CRC-32 bytes split"
-      CRC_IN_END = 1 | opened = 0 | space < HEAD_MIDDLE + 1;
     if space >= HEAD_MIDDLE + 1 & (queued > 0 | opened > 0) then
       cover "padding with a PDU or rest that cannot fit" true;
     end;
@@ -381,8 +377,8 @@ begin
       drop_rest(choice.index);
     else
       sent := space - HEAD_MIDDLE;
-      if sent > r.left - CRC_IN_END then
-        sent := r.left - CRC_IN_END;
+      if sent >= r.left & VARIANT != 6 then
+        sent := r.left - 1;
       end;
       receive_middle(r.id, sent);
       space := space - HEAD_MIDDLE - sent;

@@ -108,13 +108,13 @@ check context_loop_v9 context_loop "firmware rule"                              
 check fragment_ids         fragment_ids pass
 check fragment_ids_3ids    fragment_ids pass FRAG_IDS=3 FLOWS=4 QUEUE=1
 check fragment_ids_4ids    fragment_ids pass FRAG_IDS=4 FLOWS=5 QUEUE=1
-check fragment_ids_crc     fragment_ids pass CRC_IN_END=0
 
 check fragment_ids_v1 fragment_ids "padding only when nothing waiting fits"   VARIANT=1
 check fragment_ids_v2 fragment_ids "order: PDUs of a flow complete in arrival" VARIANT=2
 check fragment_ids_v3 fragment_ids "buffer: a rest never exceeds"             VARIANT=3
 check fragment_ids_v4 fragment_ids "start fragment on an ID that is still open" VARIANT=4
 check fragment_ids_v5 fragment_ids "padding only when nothing waiting fits"   VARIANT=5
+check fragment_ids_v6 fragment_ids "middle fragment leaves the end fragment"  VARIANT=6
 
 if [ "$failures" -ne 0 ]; then
   echo "models: $failures check(s) failed"
