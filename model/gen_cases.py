@@ -406,6 +406,23 @@ def long_field_gap():
     return long_stream("long_field_gap", 112, {700: 24, 1300: 64, 2400: 25})
 
 
+def crc_placement(case, flow):
+    """One phase for each of three second requests. A 324-byte TCP packet
+    is split by a settled 23-byte field, which leaves 314 PDU bytes and the
+    CRC-32, a 321-byte end fragment. A second field of 318, 319 or 320 bytes
+    takes a middle fragment of 313 PDU bytes, and the 8-byte third field
+    takes the end fragment with the last PDU byte and the whole CRC-32. The
+    320-byte field leaves 4 bytes that this rest cannot use. The next PDU
+    comes in the next phase, so only the 23-byte field is settled."""
+    for second in (318, 319, 320):
+        case.packet(flow.emit(324), flow.flow)
+        case.field(23, idle=30000 if second == 318 else 3000, settled=True)
+        case.field(second)
+        case.field(8)
+        case.read(STATUS, AFTER_DRAIN, True, 0)
+        case.phase()
+
+
 def mixed():
     case = Case("mixed", 202, ready=70)
     rng = case.rng
@@ -417,10 +434,16 @@ def mixed():
     large = RtpFlow(201, rng, payload=160, tos=0x50, ttl=255, pt=85)
     marked = RtpFlow(255, rng, step=480, payload=48, checksum=True, tos=0x55, ttl=170, pt=42)
     tcp, datagram, icmp = PlainFlow(9, rng), PlainFlow(140, rng), PlainFlow(0, rng)
-    case.configure([voice, video, noisy, wide, large, marked, tcp, datagram, icmp])
 
-    # The first field holds a whole packet and then exactly 20 bytes, so the
-    # 2,051-byte IR is split with a rest of exactly 2,048 bytes.
+    # The split flow draws from its own generator, so the last phase is the
+    # same traffic as without the placement phases
+    split = PlainFlow(24, random.Random(2020))
+    case.configure([voice, video, noisy, wide, large, marked, tcp, datagram, icmp, split])
+    crc_placement(case, split)
+
+    # The first field of the last phase holds a whole packet and then exactly
+    # 20 bytes, so the 2,051-byte IR is split with a rest of exactly 2,048
+    # bytes.
     case.packet(tcp.emit(100), tcp.flow)
     case.packet(large.emit(payload=2008), large.flow)
     case.field(130, idle=30000)

@@ -311,11 +311,21 @@ def test_frag_short_uses_every_id(cases):
 def test_first_fields_of_split_boundary_cases(cases):
     for name, length, first in (("frag_short", 124, ["whole", "pad"]),
                                 ("mixed", 130, ["whole", "start"])):
-        pdus = cases[name].phases[0]
+        pdus = cases[name].phases[-1]
         ir = next(index for index, pdu in enumerate(pdus) if len(pdu.data) == 2051)
         assert pdus[ir].kind == "IR"
         _, log = FramePacker().fill(length, deque(pdus[ir - 1:]))
         assert [entry[0] for entry in log] == first
+
+
+def test_mixed_crc_placement_phases(cases):
+    case = cases["mixed"]
+    settled = [line & 0x1FFF for line in case.dfl if line & gen_cases.SETTLED]
+    assert settled == [23, 23, 23]
+    assert [line & 0x1FFF for line in case.dfl[:9]] == [23, 318, 8, 23, 319, 8, 23, 320, 8]
+    assert [[(len(pdu.data), pdu.protocol) for pdu in phase] for phase in case.phases[:3]] == \
+        [[(324, 0x0800)]] * 3
+    assert len(case.phases) == 4
 
 
 def test_frag_short_settled_fields(cases):
@@ -449,15 +459,18 @@ def replay(directory, ip_udp=False):
     """Drives a fresh model from ingress.hex and apb.hex alone and checks
     its PDUs against expect.hex and its register reads against apb.hex.
     A write waiting for beat count n is applied before the first packet
-    that starts at or after beat n."""
+    that starts at or after beat n. A later phase starts from a core reset
+    only in a run whose reset plan holds one."""
     ingress = split_phases(read_hex(directory / "ingress.hex"), gen_cases.MARK_INGRESS)
     operations = split_phases(read_hex(directory / "apb.hex"), gen_cases.MARK_APB)
     expected = parse_expect(read_hex(directory / "expect.hex"))
     if not len(ingress) == len(operations) == len(expected):
         raise AssertionError("phase markers differ between files")
+    reset_plan = read_hex(directory / "config.hex")[2]
     model = RohcGse(ip_udp)
-    for beats_words, ops, wanted in zip(ingress, operations, expected):
-        model.reset_core()
+    for index, (beats_words, ops, wanted) in enumerate(zip(ingress, operations, expected)):
+        if index == 0 or reset_plan & 1:
+            model.reset_core()
         ops = deque(ops)
         produced = []
 
