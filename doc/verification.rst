@@ -69,20 +69,29 @@ GSE headers               S, E and LT as in the specification, section 7.1;
                           after a labelled or reused packet of the same field
 Padding                   first four bits zero, every padding byte zero
 Split PDUs                CRC-32 over total length, protocol type, label and
-                          PDU; total length equal to the PDU length plus 8
+                          PDU; total length equal to the PDU length plus 8;
+                          the last PDU byte only in the end fragment, which
+                          carries all four CRC-32 bytes after it
 Fragment IDs              below the expected ``FRAG_IDS``, never started again
                           while open, middle and end only for an open ID
-Fill policy               a start or middle fragment fills the field; a PDU
-                          is split only when it does not fit whole with its
-                          label and its rest is at most 2,048 bytes; a middle
-                          fragment never carries the last byte; a rest whose
-                          age reached ``CTRL.REST_AGE`` is resumed before
-                          anything else; with flag bit 1, no padding while a
-                          rest is open unless fewer than 4 bytes are left
+Fill policy               a start fragment fills the field; a PDU is split
+                          only when it does not fit whole with its label and
+                          its rest is at most 2,048 bytes; a middle fragment
+                          is sent only where the end fragment does not fit,
+                          and carries the field less 3 bytes or its PDU bytes
+                          less one, whichever is fewer; a rest whose age
+                          reached ``CTRL.REST_AGE`` is resumed before anything
+                          else where it fits; with flag bit 1, no padding of
+                          4 bytes or more while an open rest fits in them; a
+                          rest fits where its end fragment fits, or where 4
+                          bytes or more are left and it holds two or more PDU
+                          bytes, so a rest with one PDU byte needs 8 bytes
 Settled fields            every decision from the field start up to the first
                           whole packet or start fragment as the fill policy
                           gives it for the next PDU, the lowest free ID
-                          included
+                          included; a rest that does not fit is passed over,
+                          and a PDU whose flow holds such a rest waits
+                          behind it
 Padding hold              the egress pause before the beat that holds the
                           first padding byte is at most the hold (32 cycles
                           in a field that carries a packet, else 1,024) plus
@@ -164,9 +173,12 @@ Run                 Purpose                                                     
 ==================  ===========================================================  ==========
 ``workload``        back-to-back 48-byte RTP packets of one flow with 374-byte   throughput
                     fields at the egress rate; prints the throughput figure
-``mixed``           nine flows, both CID sizes, pass-through kinds, static       R1, R8, S5
-                    mismatches, a rest of exactly 2,048 bytes, fields of 0 to
-                    7,264 bytes at 70% egress ready
+``mixed``           a 324-byte PDU split by fields of 23, then 318, 319 or 320,  R1, R8, S5
+                    then 8 bytes, one phase each, where the end fragment with
+                    its CRC-32 does not fit the second field; nine flows,
+                    both CID sizes, pass-through kinds, static mismatches, a
+                    rest of exactly 2,048 bytes, fields of 0 to 7,264 bytes
+                    at 70% egress ready
 ``voice_pt``        voice flow with talkspurts, a PT change, an SN gap and a     R3, S2
                     TS jump, decoded exactly against the model; short packets
                     back to back at full rate
