@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import copy
+import math
 import random
 import sys
 from dataclasses import dataclass
@@ -14,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from rohc_gse_model import (  # noqa: E402
     COUNTER_ADDRESS, COUNTERS, CTRL, CTX_CMD, CTX_DATA_HI, CTX_DATA_LO, CTX_SEL,
     FRONT_END_COUNTERS, ID, MASK16, MASK32, PROFILE, SNAPSHOT, STATUS, TS_STRIDE,
-    Beat, Pdu, RohcGse, ipv4_checksum, ones_complement_sum, packet_beats)
+    Beat, Pdu, RohcGse, ipv4_checksum, ones_complement_sum, packet_beats, run_packer)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -26,8 +27,12 @@ MARK_APB = 0xFFFE << 48
 MARK_EXPECT = 0xA5FE << 48
 AFTER_DRAIN = 0xFFFF
 EITHER = 1 << 31
+LINK = 1 << 30
 SETTLED = 1 << 15
 FULL_RATE = 1 << 37
+
+CORE_PERIOD_NS = 8.333
+APB_PERIOD_NS = 20.0
 
 ROHC_PROTOCOL = 0x22F1
 
@@ -218,6 +223,8 @@ class Case:
         self.phases = [[]]
         self.dropped = 0
         self.quiet = 0
+        self.cycles = 0
+        self.sweep = []
 
     # Register access
 
@@ -293,6 +300,7 @@ class Case:
                 raise ValueError("idle count does not fit")
             self.ingress.append(beat.idle << 48 | beat.user << 40 | int(beat.last) << 36
                                 | beat.keep << 32 | beat.data | full_rate * FULL_RATE)
+            self.cycles += beat.idle + 1
         self.beats += len(beats)
         self.total_beats += len(beats)
         pdu = self.model.packet(beats)
@@ -310,13 +318,20 @@ class Case:
         self.phases[-1].append(pdu)
         self.expect.extend(self.pdu_lines(pdu))
 
-    def pdu_lines(self, pdu, either=False):
+    def pdu_lines(self, pdu, either=False, link=False):
         lines = [0xA5 << 56 | pdu.flow << 48 | pdu.protocol << 32 | either * EITHER
-                 | len(pdu.data), pdu.label]
+                 | link * LINK | len(pdu.data), pdu.label]
         data = pdu.data + bytes(-len(pdu.data) % 8)
         lines += [int.from_bytes(data[index:index + 8], "little")
                   for index in range(0, len(data), 8)]
         return lines
+
+    def queue(self, beats):
+        self.ingress.extend(beat.idle << 48 | beat.user << 40 | int(beat.last) << 36
+                            | beat.keep << 32 | beat.data for beat in beats)
+        self.cycles += sum(beat.idle + 1 for beat in beats)
+        self.beats += len(beats)
+        self.total_beats += len(beats)
 
     def packet_either(self, data, flow, write, idle=0):
         """A packet that meets a register write in the context loop. The
@@ -328,16 +343,37 @@ class Case:
         self.shadow = copy.deepcopy(self.model)
         write(self.shadow)
         new = self.shadow.packet(copy.deepcopy(beats))
-        self.ingress.extend(beat.idle << 48 | beat.user << 40 | int(beat.last) << 36
-                            | beat.keep << 32 | beat.data for beat in beats)
-        self.beats += len(beats)
-        self.total_beats += len(beats)
+        self.queue(beats)
         old = self.model.packet(beats)
         write(self.model)
         if old.data == new.data:
             raise ValueError(f"{self.name}: either-or packet has one outcome")
         self.phases[-1].append(Either(old, new))
         self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
+
+    def packet_linked(self, data, flow, idle=0):
+        """A packet after an either-or packet whose two outcomes still
+        differ. Its pair is linked, so the testbench takes the side that the
+        flow's last pair took."""
+        beats = packet_beats(data, flow)
+        beats[0].idle = idle
+        if idle < self.quiet:
+            raise ValueError(f"{self.name}: linked packet follows a register write too soon")
+        self.quiet = 0
+        self.queue(beats)
+        new = self.shadow.packet(copy.deepcopy(beats))
+        old = self.model.packet(beats)
+        if old.data == new.data:
+            raise ValueError(f"{self.name}: linked packet has one outcome")
+        self.phases[-1].append(Either(old, new))
+        self.expect.extend(self.pdu_lines(old, True, True) + self.pdu_lines(new))
+
+    def sweep_write(self, address, data, offset):
+        """A write started `offset` beats after the first beat of the next
+        packet, which must follow without a gap. It is recorded for the
+        check of the sweep's clock phases."""
+        self.sweep.append((offset, self.cycles))
+        self.write(address, data, self.beats + offset, apply=False)
 
     def converge(self, flow):
         if (self.shadow.dynamic[flow] != self.model.dynamic[flow]
@@ -942,6 +978,155 @@ def apb_traffic():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Stride-write sweeps
+# ---------------------------------------------------------------------------
+
+SWEEP_OFFSETS = range(-16, 13, 2)
+SWEEP_PHASES_NS = (0.0, 5.0, 10.0, 15.0)
+PACER_BYTES = 80
+
+
+def apb_phase(cycle):
+    return cycle * CORE_PERIOD_NS % APB_PERIOD_NS
+
+
+def pacer_idle(case, target_ns):
+    """Idle cycles before the pacer packet that put the next packet's first
+    beat closest to `target_ns` within the apb_clk period."""
+    first = case.cycles + PACER_BYTES // 4
+
+    def distance(idle):
+        offset = (apb_phase(first + idle) - target_ns) % APB_PERIOD_NS
+        return min(offset, APB_PERIOD_NS - offset)
+
+    return min(range(12), key=distance)
+
+
+def sweep_steps():
+    return [(offset, phase) for offset in SWEEP_OFFSETS for phase in SWEEP_PHASES_NS]
+
+
+def check_sweep_phases(case):
+    """Every sweep write is started at the first apb_clk edge at which its
+    beat count has been reached. With the ingress never held, the starts of
+    all steps, taken relative to their packet's first beat, must lie less
+    than one core_clk period apart over the packet and the 16 cycles
+    before it, whatever the phase between the two clocks."""
+    for tenth in range(200):
+        skew = tenth / 10
+        places = []
+        for offset, cycle in case.sweep:
+            reached = skew + (cycle + offset - 1) * CORE_PERIOD_NS
+
+            # The APB master looks at the beat count 1 ns after each edge
+            edge = math.ceil((reached - 1.0) / APB_PERIOD_NS) * APB_PERIOD_NS
+            places.append(edge - skew - cycle * CORE_PERIOD_NS)
+        places = sorted(place for place in places
+                        if -16 * CORE_PERIOD_NS <= place <= 12 * CORE_PERIOD_NS)
+        gaps = [later - earlier for earlier, later in zip(places, places[1:])]
+        if not places or places[0] > -15 * CORE_PERIOD_NS or places[-1] < 11 * CORE_PERIOD_NS \
+                or max(gaps, default=CORE_PERIOD_NS) >= CORE_PERIOD_NS:
+            raise ValueError(f"{case.name}: sweep leaves a core_clk cycle without a start "
+                             f"at clock skew {skew} ns")
+
+
+def stride_sweep():
+    """TS_STRIDE0 goes from 160 to 200 while an RTP flow in SO sends a
+    packet with a new TOS, an IR-DYN. Served before the packet's encode,
+    the write makes it an IR that carries 200, and after it the IR-DYN
+    carries 160. A write of 160 then clears every context, so the next
+    packet is an IR under both outcomes."""
+    case = Case("stride_sweep", 818)
+    rng = case.rng
+    voice = RtpFlow(12, rng, payload=8)
+    pacer = PlainFlow(13, rng)
+    case.configure([voice, pacer], strides=[160], ctrl=0x4A11)
+    for _ in range(4):
+        case.packet(voice.emit(), voice.flow)
+    for offset, phase in sweep_steps():
+        case.packet(pacer.emit(PACER_BYTES), pacer.flow, pacer_idle(case, phase))
+        case.sweep_write(TS_STRIDE[0], 200, offset)
+        voice.tos ^= 0x04
+        case.packet_either(voice.emit(), voice.flow,
+                           lambda model: model.write(TS_STRIDE[0], 200))
+        case.write(TS_STRIDE[0], 160)
+        case.quiet = 200
+        case.packet(voice.emit(), voice.flow, 200)
+        case.converge(voice.flow)
+        for _ in range(3):
+            case.packet(voice.emit(), voice.flow)
+    check_sweep_phases(case)
+    for _ in range(10):
+        case.field(1000)
+    case.read_counters(skip=("CNT_IR", "CNT_IR_DYN"))
+    return case
+
+# ---------------------------------------------------------------------------
+# Refresh bursts at field ends
+# ---------------------------------------------------------------------------
+
+
+def refresh_splits(case, length):
+    """PDU indices of refresh IRs that start a burst and whose start
+    fragment ends a data field, when the packer fills fields of `length`
+    bytes with every PDU waiting, which a stream of back-to-back packets
+    keeps true."""
+    pdus = case.phases[0]
+    shift = case.model.refresh_shift
+    _, logs, _ = run_packer(pdus, [length])
+    taken = 0
+    found = []
+    for log in logs:
+        taken += sum(entry[0] in ("whole", "start") for entry in log)
+        last = taken - 1
+        if log[-1][0] != "start" or pdus[last].kind != "IR" or pdus[last - 1].kind == "IR":
+            continue
+        if int.from_bytes(pdus[last].packet[30:32], "big") % (1 << shift) == 0:
+            found.append(last)
+    return found
+
+
+def refresh_burst(name, seed, shift, length, lead, count):
+    """Back-to-back 48-byte packets of one RTP flow at REPEAT 3. The first
+    refresh comes after `lead` packets, placed so that a field ends with
+    the start fragment of the burst's first IR."""
+    case = Case(name, seed, flags=7)
+    voice = RtpFlow(1, case.rng, payload=8, sn=1024 - lead)
+    case.configure([voice], ctrl=0x4031 | shift << 8)
+    for _ in range(count):
+        case.packet(voice.emit(), voice.flow)
+    if not [index for index in refresh_splits(case, length) if 8 <= index < count - 20]:
+        raise ValueError(f"{name}: no field ends inside a refresh burst")
+    case.field(length)
+    case.read_counters()
+    return case
+
+
+def refresh_4_374():
+    return refresh_burst("refresh_4_374", 1401, 4, 374, 20, 107)
+
+
+def refresh_4_1000():
+    return refresh_burst("refresh_4_1000", 1402, 4, 1000, 16, 103)
+
+
+def refresh_4_7264():
+    return refresh_burst("refresh_4_7264", 1403, 4, 7264, 21, 316)
+
+
+def refresh_10_374():
+    return refresh_burst("refresh_10_374", 1404, 10, 374, 65, 88)
+
+
+def refresh_10_1000():
+    return refresh_burst("refresh_10_1000", 1405, 10, 1000, 129, 152)
+
+
+def refresh_10_7264():
+    return refresh_burst("refresh_10_7264", 1406, 10, 7264, 505, 528)
+
+
 def reset_traffic(case, flows, count):
     """Round-robin traffic; returns the first beat of every 1,500-byte packet."""
     rng = case.rng
@@ -1360,6 +1545,51 @@ def workload_ipudp():
     return case
 
 
+def stride_sweep_ipudp():
+    """A TS_STRIDE1 write, which leaves its value, while an IP/UDP flow in
+    SO sends the packet of SN 16, a refresh IR at REFRESH_SHIFT 4. Served
+    before the packet's context read, the write makes it an IR of SN 0 and
+    the next packet the repeated IR of SN 1. Served later, the packet keeps
+    SN 16 and the next packet is an IR of SN 0. That next packet's pair is
+    linked to the first, and a second write clears every context before
+    the flow restarts."""
+    case = Case("stride_sweep_ipudp", 2707, ip_udp=True)
+    rng = case.rng
+    sensor = UdpFlow(40, rng, payload=20)
+    pacer = PlainFlow(41, rng)
+    case.configure([sensor, pacer], ctrl=0x4411)
+
+    def refresh_next():
+        context = case.model.dynamic.get(sensor.flow)
+        return sensor.flow in case.model.valid and context.sn_ref % 16 == 15
+
+    def stride_write(model):
+        model.write(TS_STRIDE[1], 320)
+
+    idle = 0
+    for offset, phase in sweep_steps():
+        case.packet(sensor.emit(), sensor.flow, idle)
+        if case.shadow:
+            case.converge(sensor.flow)
+        while not refresh_next():
+            case.packet(sensor.emit(), sensor.flow)
+        case.packet(pacer.emit(PACER_BYTES), pacer.flow, pacer_idle(case, phase))
+        case.sweep_write(TS_STRIDE[1], 320, offset)
+        case.packet_either(sensor.emit(), sensor.flow, stride_write)
+        case.packet_linked(sensor.emit(), sensor.flow, 120)
+        case.write(TS_STRIDE[1], 320)
+        case.quiet = 200
+        idle = 200
+    case.packet(sensor.emit(), sensor.flow, idle)
+    case.converge(sensor.flow)
+    check_sweep_phases(case)
+    for _ in range(10):
+        case.field(1000)
+    read_profiles(case, AFTER_DRAIN)
+    case.read_counters()
+    return case
+
+
 def reset_core_ipudp():
     return reset_case("reset_core_ipudp", 3010, 75, 1, 40, 200, True)
 
@@ -1379,16 +1609,23 @@ CASE_BUILDERS = (workload, mixed, voice_pt, frag_short, bulk_order, malformed,
 # Run by name only, because the sign-off bench takes twelve runs at most
 NAMED_BUILDERS = (long_field, long_field_gap)
 
+# Runs of an extra bench table in both sign-off configurations
+EXTRA_BUILDERS = (stride_sweep, refresh_4_374, refresh_4_1000, refresh_4_7264, refresh_10_374,
+                  refresh_10_1000, refresh_10_7264)
+
 FINAL_BUILDERS = (workload_ipudp, ipudp_alone, ipudp_mixed, profile_write, ipudp_loss,
                   reset_core_ipudp, reset_apb_ipudp, reset_both_ipudp)
 
+# Runs of the final revision's extra bench table
+FINAL_EXTRA_BUILDERS = (stride_sweep_ipudp,)
+
 
 def build_all():
-    return [builder() for builder in CASE_BUILDERS + NAMED_BUILDERS]
+    return [builder() for builder in CASE_BUILDERS + NAMED_BUILDERS + EXTRA_BUILDERS]
 
 
 def build_final():
-    return [builder() for builder in FINAL_BUILDERS]
+    return [builder() for builder in FINAL_BUILDERS + FINAL_EXTRA_BUILDERS]
 
 
 def main():

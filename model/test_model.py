@@ -393,7 +393,8 @@ def alternatives(case):
                 for entry in phase] for phase in case.phases]
 
 
-ALL_BUILDERS = gen_cases.CASE_BUILDERS + gen_cases.NAMED_BUILDERS
+ALL_BUILDERS = gen_cases.CASE_BUILDERS + gen_cases.NAMED_BUILDERS + gen_cases.EXTRA_BUILDERS
+FINAL_ALL_BUILDERS = gen_cases.FINAL_BUILDERS + gen_cases.FINAL_EXTRA_BUILDERS
 
 
 @pytest.mark.parametrize("name", [builder.__name__ for builder in ALL_BUILDERS])
@@ -410,6 +411,42 @@ def test_voice_pt_mostly_uo0(cases):
     kinds_sent = [pdu.kind for pdu in cases["voice_pt"].phases[0]]
     assert {"IR", "IR-DYN", "UOR-2", "UO-0", "UO-1"} <= set(kinds_sent)
     assert kinds_sent[7:].count("UO-0") / len(kinds_sent[7:]) > 0.8
+
+
+def descriptors(words):
+    position = 0
+    while position < len(words):
+        yield words[position]
+        position += 2 + -(-(words[position] & 0xFFF) // 8)
+
+
+def test_stride_sweep_pairs(cases):
+    case = cases["stride_sweep"]
+    pairs = [entry for entry in case.phases[0] if isinstance(entry, Either)]
+    assert len(pairs) == len(gen_cases.sweep_steps())
+    for pair in pairs:
+        fields = parse(pair.old.packet)
+        assert pair.old.data.startswith(build_ir("IR-DYN", 12, fields, 160))
+        assert pair.new.data.startswith(build_ir("IR", 12, fields, 200))
+
+        # An IR-DYN encoded with the new stride is neither outcome
+        wrong = build_ir("IR-DYN", 12, fields, 200)
+        assert not pair.old.data.startswith(wrong) and not pair.new.data.startswith(wrong)
+
+
+def test_sweep_phase_check_rejects_sparse_phases(monkeypatch):
+    monkeypatch.setattr(gen_cases, "SWEEP_PHASES_NS", (0.0, 10.0))
+    with pytest.raises(ValueError, match="without a start"):
+        gen_cases.stride_sweep()
+
+
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.EXTRA_BUILDERS[1:]])
+def test_refresh_burst_at_field_end(cases, name):
+    case = cases[name]
+    index = gen_cases.refresh_splits(case, case.dfl[0] & 0x1FFF)[0]
+    kinds = "".join(KIND_LETTER[pdu.kind] for pdu in case.phases[0][index - 1:index + 8])
+    assert kinds == "0IIII2220" and len(case.phases[0]) - index > 20
+    assert read_hex(CASES / name / "config.hex")[6] == 7
 
 # ---------------------------------------------------------------------------
 # Vector files
@@ -951,7 +988,7 @@ def kind_string(case, flow, phase=0):
                    if isinstance(pdu, Pdu) and pdu.flow == flow)
 
 
-@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
+@pytest.mark.parametrize("name", [builder.__name__ for builder in FINAL_ALL_BUILDERS])
 def test_final_round_trip(final_cases, name):
     case = final_cases[name]
     lengths = [line & 0x1FFF for line in case.dfl if line & 0x1FFF]
@@ -960,13 +997,13 @@ def test_final_round_trip(final_cases, name):
             round_trip(phases, lengths, fragment_ids, 3, ip_udp=True)
 
 
-@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
+@pytest.mark.parametrize("name", [builder.__name__ for builder in FINAL_ALL_BUILDERS])
 def test_final_files_current_and_replay(final_cases, name):
     files_current_and_replay(final_cases[name])
 
 
 def test_final_budget(final_cases, cases):
-    assert len(final_cases) + len(FINAL_KEPT) <= 12 and set(FINAL_KEPT) <= set(cases)
+    assert len(gen_cases.FINAL_BUILDERS) + len(FINAL_KEPT) <= 12 and set(FINAL_KEPT) <= set(cases)
     generated = [path.name for path in CASES.iterdir()
                  if (path / "README").exists() and (path / "README").read_text() == gen_cases.FINAL_README]
     assert sorted(generated) == sorted(final_cases)
@@ -1026,3 +1063,18 @@ def test_profile_write_restarts_only_changed_flows(final_cases):
     assert {pair.new.data[2] for pair in pairs if pair.new.kind == "IR"} == {0x02}
     for flow in (72, 73):
         assert set(kind_string(case, flow)[8:]) == {"0"}
+
+
+def test_stride_sweep_ipudp_links_the_next_packet(final_cases):
+    case = final_cases["stride_sweep_ipudp"]
+    pairs = [entry for entry in case.phases[0] if isinstance(entry, Either)]
+    steps = len(gen_cases.sweep_steps())
+    assert len(pairs) == 2 * steps
+    for packet, following in zip(pairs[::2], pairs[1::2]):
+        assert [ir_sn(pdu) for pdu in (packet.old, packet.new, following.old, following.new)] == [16, 0, 0, 1]
+
+    # IR of SN 0 twice takes the second block of the first pair and the first
+    # of the linked one, which the testbench refuses
+    flags = [word & (gen_cases.EITHER | gen_cases.LINK) for word in descriptors(case.expect)]
+    assert flags.count(gen_cases.EITHER | gen_cases.LINK) == steps
+    assert flags.count(gen_cases.EITHER) == steps
