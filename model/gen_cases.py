@@ -372,7 +372,7 @@ class Case:
         """A write started `offset` beats after the first beat of the next
         packet, which must follow without a gap. It is recorded for the
         check of the sweep's clock phases."""
-        self.sweep.append((offset, self.cycles))
+        self.sweep.append((len(self.phases) - 1, offset, self.cycles))
         self.write(address, data, self.beats + offset, apply=False)
 
     def converge(self, flow):
@@ -861,9 +861,12 @@ def static_rewrite():
         for stream in sweep:
             case.packet(stream.emit(), stream.flow, case.quiet)
 
+    case.read_counters(skip=("CNT_IR", "CNT_UO0", "CNT_UO1"))
+
+    stride_sweep(case)
     for _ in range(10):
         case.field(1000)
-    case.read_counters(skip=("CNT_IR", "CNT_UO0", "CNT_UO1"))
+    case.read_counters(skip=("CNT_IR", "CNT_IR_DYN", "CNT_UO0", "CNT_UO1"))
     return case
 
 
@@ -1013,10 +1016,11 @@ def check_sweep_phases(case):
     all steps, taken relative to their packet's first beat, must lie less
     than one core_clk period apart over the packet and the 16 cycles
     before it, whatever the phase between the two clocks."""
-    for tenth in range(200):
+    phases = {phase for phase, _, _ in case.sweep}
+    for phase, tenth in ((phase, tenth) for phase in phases for tenth in range(200)):
         skew = tenth / 10
         places = []
-        for offset, cycle in case.sweep:
+        for offset, cycle in (entry[1:] for entry in case.sweep if entry[0] == phase):
             reached = skew + (cycle + offset - 1) * CORE_PERIOD_NS
 
             # The APB master looks at the beat count 1 ns after each edge
@@ -1031,15 +1035,15 @@ def check_sweep_phases(case):
                              f"at clock skew {skew} ns")
 
 
-def stride_sweep():
-    """TS_STRIDE0 goes from 160 to 200 while an RTP flow in SO sends a
-    packet with a new TOS, an IR-DYN. Served before the packet's encode,
-    the write makes it an IR that carries 200, and after it the IR-DYN
-    carries 160. A write of 160 then clears every context, so the next
-    packet is an IR under both outcomes."""
-    case = Case("stride_sweep", 818)
+def stride_sweep(case):
+    """A phase in which TS_STRIDE0 goes from 160 to 200 while an RTP flow in
+    SO sends a packet with a new TOS, an IR-DYN. Served before the packet's
+    encode, the write makes it an IR that carries 200, and after it the
+    IR-DYN carries 160. A write of 160 then clears every context, so the
+    next packet is an IR under both outcomes."""
+    case.phase()
     rng = case.rng
-    voice = RtpFlow(12, rng, payload=8)
+    voice = RtpFlow(12, rng, payload=8, sn=100)
     pacer = PlainFlow(13, rng)
     case.configure([voice, pacer], strides=[160], ctrl=0x4A11)
     for _ in range(4):
@@ -1057,10 +1061,6 @@ def stride_sweep():
         for _ in range(3):
             case.packet(voice.emit(), voice.flow)
     check_sweep_phases(case)
-    for _ in range(10):
-        case.field(1000)
-    case.read_counters(skip=("CNT_IR", "CNT_IR_DYN"))
-    return case
 
 # ---------------------------------------------------------------------------
 # Refresh bursts at field ends
@@ -1467,6 +1467,10 @@ def profile_write():
         rounds([flow for index, flow in enumerate(spread) if index not in flipped], 3)
         rounds(spread, 4)
 
+    read_profiles(case, AFTER_DRAIN)
+    case.read_counters(skip=("CNT_IR", "CNT_IR_DYN", "CNT_UO0", "CNT_UO1", "CNT_UOR2", "CNT_UNCOMP"))
+
+    stride_sweep_ipudp(case)
     for _ in range(20):
         case.field(1000)
     read_profiles(case, AFTER_DRAIN)
@@ -1545,15 +1549,15 @@ def workload_ipudp():
     return case
 
 
-def stride_sweep_ipudp():
-    """A TS_STRIDE1 write, which leaves its value, while an IP/UDP flow in
-    SO sends the packet of SN 16, a refresh IR at REFRESH_SHIFT 4. Served
-    before the packet's context read, the write makes it an IR of SN 0 and
-    the next packet the repeated IR of SN 1. Served later, the packet keeps
-    SN 16 and the next packet is an IR of SN 0. That next packet's pair is
-    linked to the first, and a second write clears every context before
-    the flow restarts."""
-    case = Case("stride_sweep_ipudp", 2707, ip_udp=True)
+def stride_sweep_ipudp(case):
+    """A phase with a TS_STRIDE1 write, which leaves its value, while an
+    IP/UDP flow in SO sends the packet of SN 16, a refresh IR at
+    REFRESH_SHIFT 4. Served before the packet's context read, the write
+    makes it an IR of SN 0 and the next packet the repeated IR of SN 1.
+    Served later, the packet keeps SN 16 and the next packet is an IR of
+    SN 0. That next packet's pair is linked to the first, and a second
+    write clears every context before the flow restarts."""
+    case.phase()
     rng = case.rng
     sensor = UdpFlow(40, rng, payload=20)
     pacer = PlainFlow(41, rng)
@@ -1583,11 +1587,6 @@ def stride_sweep_ipudp():
     case.packet(sensor.emit(), sensor.flow, idle)
     case.converge(sensor.flow)
     check_sweep_phases(case)
-    for _ in range(10):
-        case.field(1000)
-    read_profiles(case, AFTER_DRAIN)
-    case.read_counters()
-    return case
 
 
 def reset_core_ipudp():
@@ -1610,14 +1609,11 @@ CASE_BUILDERS = (workload, mixed, voice_pt, frag_short, bulk_order, malformed,
 NAMED_BUILDERS = (long_field, long_field_gap)
 
 # Runs of an extra bench table in both sign-off configurations
-EXTRA_BUILDERS = (stride_sweep, refresh_4_374, refresh_4_1000, refresh_4_7264, refresh_10_374,
-                  refresh_10_1000, refresh_10_7264)
+EXTRA_BUILDERS = (refresh_4_374, refresh_4_1000, refresh_4_7264, refresh_10_374, refresh_10_1000,
+                  refresh_10_7264)
 
 FINAL_BUILDERS = (workload_ipudp, ipudp_alone, ipudp_mixed, profile_write, ipudp_loss,
                   reset_core_ipudp, reset_apb_ipudp, reset_both_ipudp)
-
-# Runs of the final revision's extra bench table
-FINAL_EXTRA_BUILDERS = (stride_sweep_ipudp,)
 
 
 def build_all():
@@ -1625,7 +1621,7 @@ def build_all():
 
 
 def build_final():
-    return [builder() for builder in FINAL_BUILDERS + FINAL_EXTRA_BUILDERS]
+    return [builder() for builder in FINAL_BUILDERS]
 
 
 def main():

@@ -394,7 +394,6 @@ def alternatives(case):
 
 
 ALL_BUILDERS = gen_cases.CASE_BUILDERS + gen_cases.NAMED_BUILDERS + gen_cases.EXTRA_BUILDERS
-FINAL_ALL_BUILDERS = gen_cases.FINAL_BUILDERS + gen_cases.FINAL_EXTRA_BUILDERS
 
 
 @pytest.mark.parametrize("name", [builder.__name__ for builder in ALL_BUILDERS])
@@ -421,8 +420,8 @@ def descriptors(words):
 
 
 def test_stride_sweep_pairs(cases):
-    case = cases["stride_sweep"]
-    pairs = [entry for entry in case.phases[0] if isinstance(entry, Either)]
+    case = cases["static_rewrite"]
+    pairs = [entry for entry in case.phases[1] if isinstance(entry, Either)]
     assert len(pairs) == len(gen_cases.sweep_steps())
     for pair in pairs:
         fields = parse(pair.old.packet)
@@ -437,10 +436,10 @@ def test_stride_sweep_pairs(cases):
 def test_sweep_phase_check_rejects_sparse_phases(monkeypatch):
     monkeypatch.setattr(gen_cases, "SWEEP_PHASES_NS", (0.0, 10.0))
     with pytest.raises(ValueError, match="without a start"):
-        gen_cases.stride_sweep()
+        gen_cases.static_rewrite()
 
 
-@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.EXTRA_BUILDERS[1:]])
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.EXTRA_BUILDERS])
 def test_refresh_burst_at_field_end(cases, name):
     case = cases[name]
     index = gen_cases.refresh_splits(case, case.dfl[0] & 0x1FFF)[0]
@@ -988,7 +987,7 @@ def kind_string(case, flow, phase=0):
                    if isinstance(pdu, Pdu) and pdu.flow == flow)
 
 
-@pytest.mark.parametrize("name", [builder.__name__ for builder in FINAL_ALL_BUILDERS])
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
 def test_final_round_trip(final_cases, name):
     case = final_cases[name]
     lengths = [line & 0x1FFF for line in case.dfl if line & 0x1FFF]
@@ -997,13 +996,13 @@ def test_final_round_trip(final_cases, name):
             round_trip(phases, lengths, fragment_ids, 3, ip_udp=True)
 
 
-@pytest.mark.parametrize("name", [builder.__name__ for builder in FINAL_ALL_BUILDERS])
+@pytest.mark.parametrize("name", [builder.__name__ for builder in gen_cases.FINAL_BUILDERS])
 def test_final_files_current_and_replay(final_cases, name):
     files_current_and_replay(final_cases[name])
 
 
 def test_final_budget(final_cases, cases):
-    assert len(gen_cases.FINAL_BUILDERS) + len(FINAL_KEPT) <= 12 and set(FINAL_KEPT) <= set(cases)
+    assert len(final_cases) + len(FINAL_KEPT) <= 12 and set(FINAL_KEPT) <= set(cases)
     generated = [path.name for path in CASES.iterdir()
                  if (path / "README").exists() and (path / "README").read_text() == gen_cases.FINAL_README]
     assert sorted(generated) == sorted(final_cases)
@@ -1066,8 +1065,8 @@ def test_profile_write_restarts_only_changed_flows(final_cases):
 
 
 def test_stride_sweep_ipudp_links_the_next_packet(final_cases):
-    case = final_cases["stride_sweep_ipudp"]
-    pairs = [entry for entry in case.phases[0] if isinstance(entry, Either)]
+    case = final_cases["profile_write"]
+    pairs = [entry for entry in case.phases[1] if isinstance(entry, Either)]
     steps = len(gen_cases.sweep_steps())
     assert len(pairs) == 2 * steps
     for packet, following in zip(pairs[::2], pairs[1::2]):
@@ -1075,6 +1074,7 @@ def test_stride_sweep_ipudp_links_the_next_packet(final_cases):
 
     # IR of SN 0 twice takes the second block of the first pair and the first
     # of the linked one, which the testbench refuses
-    flags = [word & (gen_cases.EITHER | gen_cases.LINK) for word in descriptors(case.expect)]
+    second = case.expect[case.expect.index(gen_cases.MARK_EXPECT) + 1:]
+    flags = [word & (gen_cases.EITHER | gen_cases.LINK) for word in descriptors(second)]
     assert flags.count(gen_cases.EITHER | gen_cases.LINK) == steps
     assert flags.count(gen_cases.EITHER) == steps
