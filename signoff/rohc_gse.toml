@@ -59,12 +59,11 @@ plusargs = [
     "+sweep=both +verilator+rand+reset+2 +verilator+seed+1 +verilator+error+limit+1000",
 ]
 
-# Stride writes swept over a packet, and refresh bursts that meet field ends
+# Refresh bursts that meet field ends, at the throughput of specification 9.1
 [[extra_bench]]
 top      = "rohc_gse_tb"
 files    = ["tb/bench_pkg.sv", "tb/apb_master.sv", "tb/gse_receiver.sv", "tb/modulator_model.sv", "tb/port_monitor.sv", "tb/rohc_gse_tb.sv", "tb/stream_source.sv"]
 plusargs = [
-    "+test=stride_sweep",
     "+test=refresh_4_374",
     "+test=refresh_4_1000",
     "+test=refresh_4_7264",

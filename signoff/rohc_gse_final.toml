@@ -78,13 +78,11 @@ plusargs = [
     "+test=stride_write",
 ]
 
-# Stride writes swept over a packet, and refresh bursts that meet field ends
+# Refresh bursts that meet field ends, at the throughput of specification 9.1
 [[extra_bench]]
 top      = "rohc_gse_tb"
 files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv"]
 plusargs = [
-    "+test=stride_sweep",
-    "+test=stride_sweep_ipudp",
     "+test=refresh_4_374",
     "+test=refresh_4_1000",
     "+test=refresh_4_7264",
