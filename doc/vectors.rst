@@ -29,8 +29,11 @@ File              Bits   Line format
 ================  =====  ======================================================
 
 A phase marker is a line ``FFFE000000000000`` in ``ingress.hex`` and
-``apb.hex`` and a line ``A5FE000000000000`` in ``expect.hex``. Markers are
-used only by the cases that reset the core (section 5).
+``apb.hex`` and a line ``A5FE000000000000`` in ``expect.hex``. Markers
+separate the phases of the cases that reset the core (section 5), and the
+stride sweep that ``static_rewrite`` and ``profile_write`` run as a second
+phase without a reset (sections 6.1 and 8.1). The second phase's ingress
+starts once its leading operations of start condition 0 are done.
 
 2. Expected PDUs
 ================
@@ -46,6 +49,7 @@ descriptor  63:56       0xA5
             55:48       flow index
             47:32       GSE protocol type (0x0800 for an uncompressed packet)
             31          either-or flag (section 2.1)
+            30          link flag of an either-or pair (section 2.1)
             11:0        PDU length in bytes
 label       47:0        GSE label, bits 47:40 sent first (static word 2,
                         bits 63:16)
@@ -73,12 +77,21 @@ the outcome when a static write is served before the packet's context read,
 which is an IR. The second descriptor has bit 31 clear. The PDUs that follow
 are the same under both outcomes.
 
-Only ``static_rewrite`` uses pairs. The pair is correct when the write is
+In ``static_rewrite`` the pair is correct when the write is
 served after the context read of the flow's previous packet and before the
 context read of its next one. The previous packet starts 9 to 37 beats before
 the write is started, and the next starts at least 120 idle cycles after the
 paired packet's last beat, so any APB latency below about 100 ``core_clk``
 cycles keeps the write in that window.
+
+The stride sweeps of sections 6.1 and 8.1 pair a packet with a ``TS_STRIDE``
+write.
+There the first block is the outcome of the write served after the packet's
+context read, and the second that of the write served before it. Where the
+two outcomes also differ in the flow's next packet, that packet has a pair of
+its own with bit 30 set in its first descriptor. A linked pair must come out
+on the same side as the flow's previous pair, so a packet that takes one
+outcome and a next packet that takes the other are refused.
 
 3. Register operations
 ======================
@@ -106,7 +119,8 @@ The following rules apply to the checks.
   ``CNT_PAD_BYTES`` depend on the modulator's timing and are not compared
   with the file. The testbench checks them against the egress instead.
   ``static_rewrite`` also leaves ``CNT_IR``, ``CNT_UO0`` and ``CNT_UO1``
-  uncompared, because they depend on the outcome of its either-or pairs.
+  uncompared, because they depend on the outcome of its either-or pairs, and
+  ``CNT_IR_DYN`` too after its second phase.
 * An operation that is in progress when a reset is asserted is not checked.
   The vectors place only accesses without effect where a reset can cut them.
 
@@ -182,10 +196,12 @@ A request toggle that the core kept through the reset would repeat the
 6. Cases
 ========
 
-The fourteen cases are listed below. Beats count ingress beats of all phases,
-and PDUs count expected PDUs, each either-or pair once. The sign-off bench
-runs all of them except ``long_field`` and ``long_field_gap``, which are run by
-name, as the top-level testbench document, section 4.1, describes.
+The fourteen cases of the sign-off bench's run list are listed below.
+Beats count ingress beats of all phases, and PDUs count expected PDUs, each
+either-or pair once. The sign-off bench runs all of them except
+``long_field`` and ``long_field_gap``, which are run by name, as the
+top-level testbench document, section 4.1, describes. The refresh cases of
+section 6.2 run in an extra bench of both sign-off configurations.
 
 ==================  ======  =====  =====  =====  ==============================================
 Case                Beats   PDUs   APB    Ready  Content
@@ -228,13 +244,14 @@ Case                Beats   PDUs   APB    Ready  Content
                                                  Total Length, a one-beat bad header, pauses
                                                  inside dropped packets, valid non-candidates
                                                  with IHL 6, 11 and 15
-``static_rewrite``  17,515  1,487  2,398  100    29 rewrites of static word 1 started from 16
+``static_rewrite``  22,363  1,851  2,562  100    29 rewrites of static word 1 started from 16
                                                  beats before to 12 beats into a packet, new
                                                  addresses, ports and SSRC, then every other
                                                  flow index configured and sent three packets
                                                  around a static write to one flow, and two
                                                  more, each after word 0 of half of the flows
-                                                 (by index parity) is written again
+                                                 (by index parity) is written again; second
+                                                 phase: the stride sweep of section 6.1
 ``stride_write``    6,236   372    135    80     five flows with TS steps 90, 160, 320, 400 and
                                                  20,000, then three rounds of ``TS_STRIDE``
                                                  writes that invalidate every flow, the last
@@ -251,6 +268,60 @@ Case                Beats   PDUs   APB    Ready  Content
                                                  second phase
 ==================  ======  =====  =====  =====  ==============================================
 
+6.1 Stride sweep
+----------------
+
+The second phase of ``static_rewrite`` sweeps a ``TS_STRIDE0`` write over a
+packet of an RTP flow (flow 12, 48 bytes, ``CTRL`` 0x4A11, so ``REPEAT`` 1)
+in 60 steps. In a step the flow is in SO, and an 80-byte TCP packet of
+another flow (the pacer) is followed without a gap by the swept packet *x*,
+which has a new TOS and so is an IR-DYN. The write of 200 over 160 is started
+from 16 beats before to 12 beats into *x*, every second beat, while *x*
+starts at four phases of ``apb_clk``, 5 ns apart, which the pacer's idle
+count sets. The pacer is never compressed, so a write started during it
+meets no other packet of the loop. A write of 160 after *x* clears every
+context, and the next packet of the flow, an IR under both outcomes, starts
+200 idle cycles after *x*. The pairs are listed below.
+
+======  ==============================  ==============================
+Packet  Write after the encode          Write before the encode
+======  ==============================  ==============================
+*x*     IR-DYN that carries 160         IR that carries 200
+======  ==============================  ==============================
+
+``model/gen_cases.py`` computes the ``apb_clk`` edge at which each write can
+start, relative to the first beat of its *x*, from the ingress timing with
+``s_axis_tready`` high. It refuses a sweep in which two neighbouring starts
+over the 16 cycles before *x* and the 12 of *x* are one ``core_clk`` period
+or more apart, at any phase of the two clocks.
+
+6.2 Refresh bursts at field ends
+--------------------------------
+
+The six refresh cases are listed below, counted as in section 6.
+
+====================  ======  =====  =====  =====  ==============================================
+Case                  Beats   PDUs   APB    Ready  Content
+====================  ======  =====  =====  =====  ==============================================
+``refresh_4_374``     1,284   107    30     100    back-to-back 48-byte RTP packets of one flow
+                                                   (UDP checksum 0, M = 0, TS step 160) at
+                                                   ``CTRL`` 0x4431 (``REPEAT`` 3,
+                                                   ``REFRESH_SHIFT`` 4), 374-byte fields
+                                                   requested continuously, flag bits 0 to 2
+``refresh_4_1000``    1,236   103    30     100    as ``refresh_4_374``, 1,000-byte fields
+``refresh_4_7264``    3,792   316    30     100    as ``refresh_4_374``, 7,264-byte fields
+``refresh_10_374``    1,056   88     30     100    as ``refresh_4_374`` at ``CTRL`` 0x4A31
+                                                   (``REFRESH_SHIFT`` 10)
+``refresh_10_1000``   1,824   152    30     100    as ``refresh_10_374``, 1,000-byte fields
+``refresh_10_7264``   6,336   528    30     100    as ``refresh_10_374``, 7,264-byte fields
+====================  ======  =====  =====  =====  ==============================================
+
+In each refresh case the flow's first SN is chosen so that the packer of the
+model, with every PDU waiting, ends a field with the start fragment of the
+first IR of a refresh burst (four IRs and three UOR-2 at ``REPEAT`` 3). The
+stream goes on for 20 packets or more after that IR and then ends. The
+generator refuses a case in which no field ends so.
+
 7. Generation and self-checks
 =============================
 
@@ -265,16 +336,24 @@ replay each case from its ``ingress.hex`` and ``apb.hex`` alone into a fresh
 model and compare the result with ``expect.hex`` and the expected read data.
 The settled fields of ``frag_short`` are packed by the model's fill policy
 with every PDU waiting, and each must end with a fragment or a whole packet
-that fills it, so that no decision depends on arrival timing. Every check is
-also fed a deliberately bad input, which it must reject.
+that fills it, so that no decision depends on arrival timing. In the
+stride sweep of ``static_rewrite`` every pair must be the IR-DYN that carries
+160 and the IR that carries 200, and an IR-DYN that carries 200 must match
+neither. The pairs of the sweep in ``profile_write`` must give SN 16 and 0 for
+*x* and SN 0 and 1 for the next packet, so that SN 0 twice crosses the
+sides. Each refresh case must hold the burst IR IR IR IR UOR-2 UOR-2 UOR-2
+around the split IR. Every check is
+also fed a deliberately bad input, which it must reject, and a stride sweep at
+two phases of ``apb_clk`` must be refused.
 
 8. Cases of the final revision
 ==============================
 
 The final revision's testbench runs eight cases of its own and four of the
-base (``mixed``, ``voice_pt``, ``static_rewrite`` and ``apb_traffic``). The
-eight are written by the same generator with the model's IP/UDP option, and
-their README line names the final revision. The base cases are not changed.
+base (``mixed``, ``voice_pt``, ``static_rewrite`` and ``apb_traffic``), and
+its extra bench runs the refresh cases of section 6.2. The eight are written
+by the same generator with the model's IP/UDP option, and their README line
+names the final revision. The base cases are not changed.
 Their formats are those of sections 1 to 5, with the following additions.
 
 * ``configure`` also writes the ``PROFILE`` registers that hold a bit of an
@@ -322,14 +401,15 @@ Case                  Beats   PDUs   APB    Ready  Content
                                                    IP/UDP PDUs up to 1,371 bytes, pauses inside
                                                    packets, a ``TS_STRIDE`` write and a static
                                                    write of one IP/UDP flow between packets
-``profile_write``     8,809   568    295    100    the bit of an RTP flow and of an IP/UDP flow
+``profile_write``     22,981  1,709  470    100    the bit of an RTP flow and of an IP/UDP flow
                                                    flipped at 29 offsets from 16 beats before
                                                    to 12 beats into one of their packets, with
                                                    two flows of the same register beside them;
                                                    then a ``PROFILE3`` write that changes no
                                                    bit among traffic, and three writes to
                                                    ``PROFILE3`` and ``PROFILE4`` that move 3, 4
-                                                   and 5 of eight flows while the others run
+                                                   and 5 of eight flows while the others run;
+                                                   second phase: the stride sweep of section 8.1
 ``ipudp_loss``        9,616   679    64     90     an IP/UDP flow that loses 1, 13, 30, 62, 64
                                                    and 300 packets upstream (IP-ID steps), more
                                                    losses during UO-1 repetitions, IR-DYN and
@@ -351,3 +431,26 @@ block's PDUs with the same ``expect.hex`` byte for byte.
 The model's tests also check that ``ipudp_alone`` reaches the rows of the
 type table that are named above, and that the pairs of ``profile_write``
 differ only for the flipped flow while the flows beside it stay in UO-0.
+
+8.1 Stride sweep of the final revision
+--------------------------------------
+
+The second phase of ``profile_write`` sweeps a ``TS_STRIDE1`` write, which
+leaves the register's value, over a packet of an IP/UDP flow (flow 40, 48
+bytes, ``CTRL`` 0x4411, so ``REPEAT`` 1 and ``REFRESH_SHIFT`` 4), in the 60
+steps of section 6.1. The flow is in SO and *x* carries SN 16, a refresh IR,
+so a write served after the context read and one served after the encode
+give the same blocks. The next packet starts 120 idle cycles after *x*, and
+its pair is linked. The pairs are listed below.
+
+=====================  ==========================  ==========================
+Packet                 Write after the read        Write before the read
+=====================  ==========================  ==========================
+*x*                    IR of SN 16                 IR of SN 0
+next, linked           IR of SN 0                  repeated IR of SN 1
+=====================  ==========================  ==========================
+
+A second ``TS_STRIDE1`` write after the next packet clears every context, and
+the flow starts again 200 idle cycles later from SN 0. Its ``PROFILE`` bits
+are the only ones set in this phase, so the writes of ``configure`` clear the
+bits of the first phase's flows.
