@@ -180,9 +180,11 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        that the decompressor holds with the old one.
      - high
      - A packet of the loop whose entry a stride write marked is sent as IR.
-     - context-loop Murphi model (variant 4); bench run ``stride_write``
-       does not reach the few cycles of this window
-     - model passes; bench window not reached
+     - context-loop Murphi model (variant 4); stride sweeps of
+       ``static_rewrite`` and ``profile_write``, which serve the write in
+       every cycle of a packet
+     - passes; the sweeps failed in two one-cycle windows before the
+       scoreboard and stride-register fixes
    * - D3
      - The static words are read at beat 1 and the dynamic words at beat 2. A
        static write served between the two reads gives an IR with the old

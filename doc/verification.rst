@@ -52,7 +52,9 @@ Check                     Rule
 ========================  =====================================================
 PDU content               each reassembled PDU equals the next expected PDU
                           of its flow in protocol type, label, length and
-                          every byte; an either-or pair accepts either block
+                          every byte; an either-or pair accepts either block,
+                          and a linked pair only the block on the side that
+                          the flow's previous pair took
 Completeness              every expected PDU is received, and no PDU arrives
                           that no flow expects
 Start order               whole packets and start fragments begin the PDUs
@@ -160,6 +162,13 @@ been released too.
 operation is presented at the release, in the first ``apb_clk`` cycle, and
 must complete normally. The datapath is checked exactly.
 
+Without a reset (plan 0), a phase marker only orders the work. The APB master
+passes it once the phase's operations are done, the last of which wait for
+every expected PDU of the phase, and the ingress source starts the next phase
+once that phase's leading operations of start condition 0 are done.
+``static_rewrite`` and ``profile_write`` use such a phase for their stride
+sweep.
+
 4. Runs
 =======
 
@@ -188,8 +197,10 @@ Run                 Purpose                                                     
                     a rest read up to the word being written
 ``bulk_order``      one bulk flow in 4,826-byte fields with a slow modulator     R2
 ``malformed``       truncated, over-long, null-byte and bad-header packets       R6
-``static_rewrite``  static rewrite at 29 offsets around a packet of that flow;   R5
-                    every flow index, with a static write to another flow
+``static_rewrite``  static rewrite at 29 offsets around a packet of that flow;   R5, D2
+                    every flow index, with a static write to another flow;
+                    second phase: ``TS_STRIDE0`` write swept over an IR-DYN
+                    (section 4.3)
 ``stride_write``    ``TS_STRIDE`` writes during traffic                          S3
 ``apb_traffic``     register file, errors, snapshots and reads during traffic    S4
 ``reset_core``      ``core_rst_n`` alone inside a 1,500-byte packet, access in   R4, R7, S1
@@ -281,6 +292,95 @@ field (a start fragment with ID 2 where the fill policy gives ID 0), so the
 runs do depend on the ID count. ``mixed``, ``reset_core`` and ``reset_both``
 also passed once at 2 IDs by hand, but are not part of the target. A build
 at 3 IDs was not run.
+
+4.3 Stride sweeps
+-----------------
+
+A ``TS_STRIDE`` write is served in one ``core_clk`` cycle, which the
+testbench can place only through the beat count at which the APB master
+starts it and the phase of ``apb_clk``. The second phase of
+``static_rewrite`` and, in the final revision, of ``profile_write`` therefore
+start the write at 60 points around one packet *x* of a flow in SO: from 16
+beats before to 12 beats into *x*, every second beat, with *x* at four phases
+of ``apb_clk`` 5 ns apart (testbench vectors, sections 6.1 and 8.1). The
+generator shows that two neighbouring starts are less than one ``core_clk``
+period apart over that range at any phase of the two clocks, so some step
+serves the write in each cycle of the packet, the context read and the
+encode included. Each step is an either-or pair of the two outcomes that
+the specification, sections 6.3 and 6.9.2, allows.
+
+===========================  ===============================  ================================
+Sweep                        Write and swept packet *x*       Outcomes of *x* (and next packet)
+===========================  ===============================  ================================
+``static_rewrite``, RTP      ``TS_STRIDE0`` from 160 to 200;  IR-DYN that carries 160, or IR
+                             *x* an IR-DYN (new TOS)          that carries 200
+``profile_write``, IP/UDP    ``TS_STRIDE1`` with its own      IR of SN 16 and IR of SN 0, or
+                             value; *x* the refresh IR of     IR of SN 0 and repeated IR of
+                             SN 16                            SN 1
+===========================  ===============================  ================================
+
+An IR-DYN that carries 200 is neither outcome. In the IP/UDP sweep the next
+packet's pair is linked, so an IR of SN 0 followed by another IR of SN 0 takes
+the second block of one pair and the first of the next and is refused.
+
+Before the scoreboard entry was taken unmarked in the cycle of a stride
+write's valid clear, and before the stride register was stored at the edge
+at which the write marks the entry, both sweeps failed, with these lines.
+
+.. code-block:: text
+
+   receiver: field 193 byte 234: PDU of flow 12 (expected PDU 204 of that flow, phase 1): byte 3 is 0xb0, expected 0xf6
+   receiver: field 115 byte 0: PDU of flow 40 (expected PDU 377 of that flow, phase 1): linked pair came out with the write after the read, the pair before it with the write before
+
+The first is the IR-DYN of the step that starts the write 2 beats into *x*
+at 15 ns, whose header CRC covers the stride 200. The second is the packet
+after the step that starts the write 6 beats before *x* at 0 ns. A copy of
+the receiver that logged such PDUs instead of failing, built once by hand,
+found two steps in the RTP sweep (2 beats at 15 ns, 4 beats at 10 ns) and
+three in the IP/UDP sweep (6 beats before *x* at 0, 5 and 10 ns). With both
+fixes every step passes, and the pairs came out as listed below.
+
+==================================  ===========  ====================  ====================
+Run                                 Revision     Write after the read  Write before the read
+==================================  ===========  ====================  ====================
+``static_rewrite`` (both phases)    base, final  39                    50
+``profile_write`` (both phases)     final        99                    79
+==================================  ===========  ====================  ====================
+
+4.4 Refresh bursts at field ends
+--------------------------------
+
+Six runs check the sustained stream of the specification, section 9.1, with
+a refresh in it: back-to-back 48-byte RTP packets of one flow (UDP checksum
+0, M = 0, TS step 160), ``m_axis_tready`` always high and a request always
+waiting, at ``CTRL.REFRESH_SHIFT`` 4 and 10 with 374-, 1,000- and
+7,264-byte fields. Flag bits 0 and 2 fail the run on any cycle of
+``s_axis_tready`` low after the first beat. Each case starts its SN so that a
+field ends with the start fragment of the first IR of a refresh burst
+(testbench vectors, section 6.2), which sends no more than 528 packets. The
+runs form an extra bench of ``rohc_gse_tb`` in both sign-off configurations,
+so the bench check does not run them, and coverage and mutants do.
+
+With the two-entry record queue of ``pdu_builder`` every run failed.
+``s_axis_tready`` fell for 1 to 4 cycles, once or twice 12 or 13 cycles
+apart, in the field after the one that ended inside the burst. With the
+three-entry queue every run passes at 4.000 bytes a cycle and never drops
+``s_axis_tready``.
+
+====================  ==========================================================  ======
+Run                   Before: first cycle of ``s_axis_tready`` low                After
+====================  ==========================================================  ======
+``refresh_4_374``     cycle 1,049, in field 5, after 685 ingress beats            pass
+``refresh_4_1000``    cycle 1,373, in field 3, after 1,009 ingress beats          pass
+``refresh_4_7264``    cycle 3,929, in field 2, after 3,565 ingress beats          pass
+``refresh_10_374``    cycle 1,193, in field 4, after 829 ingress beats            pass
+``refresh_10_1000``   cycle 1,961, in field 3, after 1,597 ingress beats          pass
+``refresh_10_7264``   cycle 6,473, in field 2, after 6,109 ingress beats          pass
+====================  ==========================================================  ======
+
+The six runs take 0.5 s together. The twelve runs of the sign-off bench took
+7.4 s (base) and 7.8 s (final) in the bench check, against 40 s allowed for
+all runs.
 
 5. Readings of the specification
 ================================
@@ -560,7 +660,22 @@ state. The sign-off misses also stand in ``signoff/pending``.
    * - A ``TS_STRIDE`` write between a packet's context read and its encode
        (D2) is covered only by the context-loop model
      - design review D2
-     - bench window not reached
+     - closed: the stride sweeps of section 4.3 serve the write in every cycle
+       of a packet, and found two one-cycle windows that the fixes closed
+   * - The stride sweeps rely on an APB write being served within about 100
+       ``core_clk`` cycles of its start, and on ``s_axis_tready`` staying high
+       in the sweep, for their phases. That every cycle is reached rests on
+       the generator's computation and on the failures before the fixes. No
+       run measures it
+     - section 4.3
+     - open
+   * - The refresh runs are an extra bench, which the bench check does not run
+       and a release does not count. Coverage and mutants run them. Their
+       field ends follow from the model's packet sizes, so a change of a GSE
+       or ROHC format makes the generator refuse a case until its first SN
+       is chosen again
+     - section 4.4
+     - open
    * - Throughput is stated and tested only for fields of up to 1,000 bytes
        (D4)
      - design review D4
@@ -727,7 +842,9 @@ Run                     Purpose
 ``ipudp_mixed``         both profiles and pass-through together, stride and
                         static writes with IP/UDP flows
 ``profile_write``       profile bit flipped at 29 offsets around a packet in
-                        both directions (D10), multi-flow writes in traffic
+                        both directions (D10), multi-flow writes in traffic;
+                        second phase: stride sweep over an IP/UDP refresh IR
+                        with linked pairs (section 4.3)
 ``ipudp_loss``          upstream losses as IP-ID steps, drops and uncompressed
                         packets that do not step the generated SN (D11); opens
                         with the settled fields of ``frag_short`` at
@@ -746,7 +863,8 @@ They must stand in the final sign-off configuration as an extra bench of
 them. An extra bench does not count at a release, so the settled fields of
 ``frag_short``, which reach the rest age of every fragment ID, are repeated
 at the start of ``ipudp_loss``. ``model/gen_cases.py`` builds them for both
-runs from one function.
+runs from one function. A second extra bench of ``rohc_gse_tb`` runs the six
+refresh runs of section 4.4 in both revisions.
 
 10.3 Results
 ------------
@@ -866,8 +984,9 @@ unchanged.
 
 * A ``TS_STRIDE`` write that meets an IP/UDP packet between its context read
   and its encode sends an IR that keeps the SN it was read with. The model
-  has no such outcome, so the vectors place stride writes between packets
-  and no run reaches this case.
+  has no such outcome, so the stride sweep of ``profile_write`` reaches it
+  only on a refresh IR, whose outcome equals that of a write after the
+  packet. A compressed packet turned into an IR is not run.
 * Link loss is checked in the model's tests only (testbench vectors,
   section 8). The testbench does not decompress.
 * Profile writes race a packet only one flow at a time. The writes that move
