@@ -49,7 +49,6 @@ descriptor  63:56       0xA5
             55:48       flow index
             47:32       GSE protocol type (0x0800 for an uncompressed packet)
             31          either-or flag (section 2.1)
-            30          link flag of an either-or pair (section 2.1)
             11:0        PDU length in bytes
 label       47:0        GSE label, bits 47:40 sent first (static word 2,
                         bits 63:16)
@@ -89,9 +88,7 @@ write.
 There the first block is the outcome of the write served after the packet's
 context read, and the second that of the write served before it. Where the
 two outcomes also differ in the flow's next packet, that packet has a pair of
-its own with bit 30 set in its first descriptor. A linked pair must come out
-on the same side as the flow's previous pair, so a packet that takes one
-outcome and a next packet that takes the other are refused.
+its own.
 
 3. Register operations
 ======================
@@ -440,14 +437,14 @@ leaves the register's value, over a packet of an IP/UDP flow (flow 40, 48
 bytes, ``CTRL`` 0x4411, so ``REPEAT`` 1 and ``REFRESH_SHIFT`` 4), in the 60
 steps of section 6.1. The flow is in SO and *x* carries SN 16, a refresh IR,
 so a write served after the context read and one served after the encode
-give the same blocks. The next packet starts 120 idle cycles after *x*, and
-its pair is linked. The pairs are listed below.
+give the same blocks. The next packet starts 120 idle cycles after *x* and
+has a pair of its own. The pairs are listed below.
 
 =====================  ==========================  ==========================
 Packet                 Write after the read        Write before the read
 =====================  ==========================  ==========================
 *x*                    IR of SN 16                 IR of SN 0
-next, linked           IR of SN 0                  repeated IR of SN 1
+next                   IR of SN 0                  repeated IR of SN 1
 =====================  ==========================  ==========================
 
 A second ``TS_STRIDE1`` write after the next packet clears every context, and

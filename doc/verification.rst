@@ -52,9 +52,7 @@ Check                     Rule
 ========================  =====================================================
 PDU content               each reassembled PDU equals the next expected PDU
                           of its flow in protocol type, label, length and
-                          every byte; an either-or pair accepts either block,
-                          and a linked pair only the block on the side that
-                          the flow's previous pair took
+                          every byte; an either-or pair accepts either block
 Completeness              every expected PDU is received, and no PDU arrives
                           that no flow expects
 Start order               whole packets and start fragments begin the PDUs
@@ -319,33 +317,11 @@ Sweep                        Write and swept packet *x*       Outcomes of *x* (a
                              SN 16                            SN 1
 ===========================  ===============================  ================================
 
-An IR-DYN that carries 200 is neither outcome. In the IP/UDP sweep the next
-packet's pair is linked, so an IR of SN 0 followed by another IR of SN 0 takes
-the second block of one pair and the first of the next and is refused.
-
-Before the scoreboard entry was taken unmarked in the cycle of a stride
-write's valid clear, and before the stride register was stored at the edge
-at which the write marks the entry, both sweeps failed, with these lines.
-
-.. code-block:: text
-
-   receiver: field 193 byte 234: PDU of flow 12 (expected PDU 204 of that flow, phase 1): byte 3 is 0xb0, expected 0xf6
-   receiver: field 115 byte 0: PDU of flow 40 (expected PDU 377 of that flow, phase 1): linked pair came out with the write after the read, the pair before it with the write before
-
-The first is the IR-DYN of the step that starts the write 2 beats into *x*
-at 15 ns, whose header CRC covers the stride 200. The second is the packet
-after the step that starts the write 6 beats before *x* at 0 ns. A copy of
-the receiver that logged such PDUs instead of failing, built once by hand,
-found two steps in the RTP sweep (2 beats at 15 ns, 4 beats at 10 ns) and
-three in the IP/UDP sweep (6 beats before *x* at 0, 5 and 10 ns). With both
-fixes every step passes, and the pairs came out as listed below.
-
-==================================  ===========  ====================  ====================
-Run                                 Revision     Write after the read  Write before the read
-==================================  ===========  ====================  ====================
-``static_rewrite`` (both phases)    base, final  39                    50
-``profile_write`` (both phases)     final        99                    79
-==================================  ===========  ====================  ====================
+An IR-DYN that carries 200 is neither outcome. The receiver judges each
+pair on its own, so in the IP/UDP sweep it cannot refuse an IR of SN 0
+followed by another IR of SN 0, which takes the second block of one pair and
+the first of the next. That needs a check across pairs in the receiver,
+which it does not have (section 9).
 
 4.4 Refresh bursts at field ends
 --------------------------------
@@ -361,26 +337,7 @@ field ends with the start fragment of the first IR of a refresh burst
 runs form an extra bench of ``rohc_gse_tb`` in both sign-off configurations,
 so the bench check does not run them, and coverage and mutants do.
 
-With the two-entry record queue of ``pdu_builder`` every run failed.
-``s_axis_tready`` fell for 1 to 4 cycles, once or twice 12 or 13 cycles
-apart, in the field after the one that ended inside the burst. With the
-three-entry queue every run passes at 4.000 bytes a cycle and never drops
-``s_axis_tready``.
-
-====================  ==========================================================  ======
-Run                   Before: first cycle of ``s_axis_tready`` low                After
-====================  ==========================================================  ======
-``refresh_4_374``     cycle 1,049, in field 5, after 685 ingress beats            pass
-``refresh_4_1000``    cycle 1,373, in field 3, after 1,009 ingress beats          pass
-``refresh_4_7264``    cycle 3,929, in field 2, after 3,565 ingress beats          pass
-``refresh_10_374``    cycle 1,193, in field 4, after 829 ingress beats            pass
-``refresh_10_1000``   cycle 1,961, in field 3, after 1,597 ingress beats          pass
-``refresh_10_7264``   cycle 6,473, in field 2, after 6,109 ingress beats          pass
-====================  ==========================================================  ======
-
-The six runs take 0.5 s together. The twelve runs of the sign-off bench took
-7.4 s (base) and 7.8 s (final) in the bench check, against 40 s allowed for
-all runs.
+The six runs take about 0.5 s together.
 
 5. Readings of the specification
 ================================
@@ -661,7 +618,7 @@ state. The sign-off misses also stand in ``signoff/pending``.
        (D2) is covered only by the context-loop model
      - design review D2
      - closed: the stride sweeps of section 4.3 serve the write in every cycle
-       of a packet, and found two one-cycle windows that the fixes closed
+       of a packet
    * - The stride sweeps rely on an APB write being served within about 100
        ``core_clk`` cycles of its start, and on ``s_axis_tready`` staying high
        in the sweep, for their phases. That every cycle is reached rests on
@@ -675,6 +632,14 @@ state. The sign-off misses also stand in ``signoff/pending``.
        or ROHC format makes the generator refuse a case until its first SN
        is chosen again
      - section 4.4
+     - open
+   * - The receiver judges each either-or pair on its own, so the IP/UDP
+       stride sweep cannot refuse a packet and the next one that take
+       opposite sides of one write (an IR of SN 0 twice, the fault that the
+       scoreboard's unmarked entry removed). The check needs a change to the
+       receiver that is outside the change allowed to it for the CRC-32
+       placement
+     - section 4.3
      - open
    * - Throughput is stated and tested only for fields of up to 1,000 bytes
        (D4)
@@ -844,7 +809,7 @@ Run                     Purpose
 ``profile_write``       profile bit flipped at 29 offsets around a packet in
                         both directions (D10), multi-flow writes in traffic;
                         second phase: stride sweep over an IP/UDP refresh IR
-                        with linked pairs (section 4.3)
+                        (section 4.3)
 ``ipudp_loss``          upstream losses as IP-ID steps, drops and uncompressed
                         packets that do not step the generated SN (D11); opens
                         with the settled fields of ``frag_short`` at

@@ -27,7 +27,6 @@ MARK_APB = 0xFFFE << 48
 MARK_EXPECT = 0xA5FE << 48
 AFTER_DRAIN = 0xFFFF
 EITHER = 1 << 31
-LINK = 1 << 30
 SETTLED = 1 << 15
 FULL_RATE = 1 << 37
 
@@ -318,9 +317,9 @@ class Case:
         self.phases[-1].append(pdu)
         self.expect.extend(self.pdu_lines(pdu))
 
-    def pdu_lines(self, pdu, either=False, link=False):
+    def pdu_lines(self, pdu, either=False):
         lines = [0xA5 << 56 | pdu.flow << 48 | pdu.protocol << 32 | either * EITHER
-                 | link * LINK | len(pdu.data), pdu.label]
+                 | len(pdu.data), pdu.label]
         data = pdu.data + bytes(-len(pdu.data) % 8)
         lines += [int.from_bytes(data[index:index + 8], "little")
                   for index in range(0, len(data), 8)]
@@ -351,22 +350,23 @@ class Case:
         self.phases[-1].append(Either(old, new))
         self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
 
-    def packet_linked(self, data, flow, idle=0):
+    def packet_following(self, data, flow, idle=0):
         """A packet after an either-or packet whose two outcomes still
-        differ. Its pair is linked, so the testbench takes the side that the
-        flow's last pair took."""
+        differ, given as an either-or pair of its own. The testbench takes
+        each pair on its own, so it cannot refuse a packet and its follower
+        that came out on opposite sides of one write."""
         beats = packet_beats(data, flow)
         beats[0].idle = idle
         if idle < self.quiet:
-            raise ValueError(f"{self.name}: linked packet follows a register write too soon")
+            raise ValueError(f"{self.name}: following packet comes too soon after a register write")
         self.quiet = 0
         self.queue(beats)
         new = self.shadow.packet(copy.deepcopy(beats))
         old = self.model.packet(beats)
         if old.data == new.data:
-            raise ValueError(f"{self.name}: linked packet has one outcome")
+            raise ValueError(f"{self.name}: following packet has one outcome")
         self.phases[-1].append(Either(old, new))
-        self.expect.extend(self.pdu_lines(old, True, True) + self.pdu_lines(new))
+        self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
 
     def sweep_write(self, address, data, offset):
         """A write started `offset` beats after the first beat of the next
@@ -1555,7 +1555,7 @@ def stride_sweep_ipudp(case):
     REFRESH_SHIFT 4. Served before the packet's context read, the write
     makes it an IR of SN 0 and the next packet the repeated IR of SN 1.
     Served later, the packet keeps SN 16 and the next packet is an IR of
-    SN 0. That next packet's pair is linked to the first, and a second
+    SN 0. That next packet is an either-or pair of its own, and a second
     write clears every context before the flow restarts."""
     case.phase()
     rng = case.rng
@@ -1580,7 +1580,7 @@ def stride_sweep_ipudp(case):
         case.packet(pacer.emit(PACER_BYTES), pacer.flow, pacer_idle(case, phase))
         case.sweep_write(TS_STRIDE[1], 320, offset)
         case.packet_either(sensor.emit(), sensor.flow, stride_write)
-        case.packet_linked(sensor.emit(), sensor.flow, 120)
+        case.packet_following(sensor.emit(), sensor.flow, 120)
         case.write(TS_STRIDE[1], 320)
         case.quiet = 200
         idle = 200

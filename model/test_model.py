@@ -1064,7 +1064,7 @@ def test_profile_write_restarts_only_changed_flows(final_cases):
         assert set(kind_string(case, flow)[8:]) == {"0"}
 
 
-def test_stride_sweep_ipudp_links_the_next_packet(final_cases):
+def test_stride_sweep_ipudp_pairs_the_next_packet(final_cases):
     case = final_cases["profile_write"]
     pairs = [entry for entry in case.phases[1] if isinstance(entry, Either)]
     steps = len(gen_cases.sweep_steps())
@@ -1072,9 +1072,7 @@ def test_stride_sweep_ipudp_links_the_next_packet(final_cases):
     for packet, following in zip(pairs[::2], pairs[1::2]):
         assert [ir_sn(pdu) for pdu in (packet.old, packet.new, following.old, following.new)] == [16, 0, 0, 1]
 
-    # IR of SN 0 twice takes the second block of the first pair and the first
-    # of the linked one, which the testbench refuses
+    # Each pair is judged on its own, so an IR of SN 0 twice passes
     second = case.expect[case.expect.index(gen_cases.MARK_EXPECT) + 1:]
-    flags = [word & (gen_cases.EITHER | gen_cases.LINK) for word in descriptors(second)]
-    assert flags.count(gen_cases.EITHER | gen_cases.LINK) == steps
-    assert flags.count(gen_cases.EITHER) == steps
+    flags = [word & gen_cases.EITHER for word in descriptors(second)]
+    assert flags.count(gen_cases.EITHER) == 2 * steps
