@@ -1,5 +1,5 @@
 diff --git a/rtl/context_store.sv b/rtl/context_store.sv
-index 10e4f11..7cde80e 100644
+index 9280ce6..9a155c0 100644
 --- a/rtl/context_store.sv
 +++ b/rtl/context_store.sv
 @@ -18,6 +18,7 @@ module context_store (
@@ -64,7 +64,7 @@ index 10e4f11..7cde80e 100644
      // ========================================================================
      // Scoreboard
      // ========================================================================
-@@ -113,10 +154,13 @@ module context_store (
+@@ -118,10 +159,13 @@ module context_store (
      logic       entry_marked;
      logic       entry_stride_hit;
      logic       entry_static_hit;
@@ -78,7 +78,7 @@ index 10e4f11..7cde80e 100644
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -132,7 +176,7 @@ module context_store (
+@@ -137,7 +181,7 @@ module context_store (
          end else if (writeback_valid || release_valid) begin
              entry_valid <= 1'b0;
          end else if (entry_valid) begin
@@ -87,7 +87,7 @@ index 10e4f11..7cde80e 100644
              entry_stride_hit <= entry_stride_hit || stride_write;
          end
      end
-@@ -144,6 +188,7 @@ module context_store (
+@@ -149,6 +193,7 @@ module context_store (
      logic [255:0] context_valid;
      logic         valid_set;
      logic         valid_sample;
@@ -95,7 +95,7 @@ index 10e4f11..7cde80e 100644
  
      // A clear in the cycle of an IR write-back wins, so the packet leaves its flow invalid.
      assign valid_set = writeback_valid && writeback_set_valid && !entry_marked;
-@@ -153,7 +198,8 @@ module context_store (
+@@ -158,7 +203,8 @@ module context_store (
              context_valid <= '0;
          end else begin
              for (int flow = 0; flow < 256; flow++) begin
@@ -105,7 +105,7 @@ index 10e4f11..7cde80e 100644
                      context_valid[flow] <= 1'b0;
                  end else if (valid_set && entry_flow == 8'(flow)) begin
                      context_valid[flow] <= 1'b1;
-@@ -167,9 +213,13 @@ module context_store (
+@@ -172,9 +218,13 @@ module context_store (
          if (!rst_n) begin
              valid_sample         <= 1'b0;
              lookup_context_valid <= 1'b0;

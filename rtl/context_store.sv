@@ -107,6 +107,11 @@ module context_store (
     // One entry is enough: a packet leaves the loop one cycle after its
     // header end, before the next packet's beat 1. A read waits while the
     // entry is busy.
+    //
+    // The entry is taken unmarked. A write that clears valid bits at the edge
+    // that takes it is seen by valid_sample one edge later, so the packet
+    // already reads it as clear. Only the clears from the next edge on, which
+    // valid_sample misses, mark the entry.
 
     logic       entry_valid;
     logic [7:0] entry_flow;
@@ -127,8 +132,8 @@ module context_store (
         end else if (lookup_request) begin
             entry_valid      <= 1'b1;
             entry_flow       <= lookup_flow;
-            entry_marked     <= stride_write;
-            entry_stride_hit <= stride_write;
+            entry_marked     <= 1'b0;
+            entry_stride_hit <= 1'b0;
         end else if (writeback_valid || release_valid) begin
             entry_valid <= 1'b0;
         end else if (entry_valid) begin
