@@ -120,7 +120,7 @@ index 9280ce6..9a155c0 100644
      end
  
 diff --git a/rtl/control_registers.sv b/rtl/control_registers.sv
-index f8545c5..6145966 100644
+index b0fda9d..0d3c830 100644
 --- a/rtl/control_registers.sv
 +++ b/rtl/control_registers.sv
 @@ -26,6 +26,12 @@ module control_registers
@@ -152,9 +152,9 @@ index f8545c5..6145966 100644
  
      for (genvar index = 0; index < 4; index++) begin : g_stride_write
          assign write_stride[index] = reg_request && reg_write && select_stride && reg_address[1:0] == 2'(index);
-@@ -163,6 +171,26 @@ module control_registers
-         end
-     end
+@@ -171,6 +179,26 @@ module control_registers
+     assign ts_stride2 = stride[2];
+     assign ts_stride3 = stride[3];
  
 +    // ========================================================================
 +    // Profile bits, held in the context store
@@ -179,7 +179,7 @@ index f8545c5..6145966 100644
      // ========================================================================
      // Static word access
      // ========================================================================
-@@ -382,8 +410,9 @@ module control_registers
+@@ -390,8 +418,9 @@ module control_registers
  
      assign counter_value = snapshot_read[reg_address[3:0]];
  

@@ -130,7 +130,27 @@ module control_registers
     end
 
     // TS strides
+    // A write is held for one cycle and stored at the edge at which
+    // stride_write clears the valid bits and marks the scoreboard entry. The
+    // compressor then never encodes with the new stride a packet that is not
+    // yet marked.
     logic [15:0] stride [4];
+    logic [1:0]  stride_write_index;
+    logic [15:0] stride_write_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stride_write       <= 1'b0;
+            stride_write_index <= 2'd0;
+            stride_write_data  <= 16'd0;
+        end else begin
+            stride_write <= |write_stride;
+            if (|write_stride) begin
+                stride_write_index <= reg_address[1:0];
+                stride_write_data  <= reg_write_data[15:0];
+            end
+        end
+    end
 
     // The strides are not clock gated. Their reset values are not zero, and a
     // gated bank held closed would keep its power-up value in a simulation
@@ -141,12 +161,8 @@ module control_registers
             stride[1] <= TS_STRIDE1_RESET;
             stride[2] <= TS_STRIDE2_RESET;
             stride[3] <= TS_STRIDE3_RESET;
-        end else begin
-            for (int index = 0; index < 4; index++) begin
-                if (write_stride[index]) begin
-                    stride[index] <= reg_write_data[15:0];
-                end
-            end
+        end else if (stride_write) begin
+            stride[stride_write_index] <= stride_write_data;
         end
     end
 
@@ -154,14 +170,6 @@ module control_registers
     assign ts_stride1 = stride[1];
     assign ts_stride2 = stride[2];
     assign ts_stride3 = stride[3];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stride_write <= 1'b0;
-        end else begin
-            stride_write <= |write_stride;
-        end
-    end
 
     // ========================================================================
     // Static word access
