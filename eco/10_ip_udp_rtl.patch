@@ -1,8 +1,8 @@
 diff --git a/rtl/context_store.sv b/rtl/context_store.sv
-index 9280ce6..9a155c0 100644
+index 0451a41..1896e2c 100644
 --- a/rtl/context_store.sv
 +++ b/rtl/context_store.sv
-@@ -18,6 +18,7 @@ module context_store (
+@@ -19,6 +19,7 @@ module context_store (
      output logic [31:0] dynamic_word1,
      output logic [31:0] dynamic_word2,
      output logic        lookup_context_valid,
@@ -10,7 +10,7 @@ index 9280ce6..9a155c0 100644
      output logic        lookup_stride_hit,
  
      // end of the packet in the loop
-@@ -30,6 +31,11 @@ module context_store (
+@@ -31,6 +32,11 @@ module context_store (
  
      // firmware
      input  logic        stride_write,
@@ -22,9 +22,9 @@ index 9280ce6..9a155c0 100644
      input  logic        ctx_request,
      input  logic        ctx_write,
      input  logic [7:0]  ctx_flow,
-@@ -101,6 +107,41 @@ module context_store (
-         end
-     end
+@@ -120,6 +126,41 @@ module context_store (
+     assign static_write   = static_firmware && ctx_write;
+     assign static_address = static_firmware ? ctx_flow : static_lookup_address;
  
 +    // ========================================================================
 +    // Profile bits
@@ -64,7 +64,7 @@ index 9280ce6..9a155c0 100644
      // ========================================================================
      // Scoreboard
      // ========================================================================
-@@ -118,10 +159,13 @@ module context_store (
+@@ -137,10 +178,13 @@ module context_store (
      logic       entry_marked;
      logic       entry_stride_hit;
      logic       entry_static_hit;
@@ -78,7 +78,7 @@ index 9280ce6..9a155c0 100644
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -137,7 +181,7 @@ module context_store (
+@@ -156,7 +200,7 @@ module context_store (
          end else if (writeback_valid || release_valid) begin
              entry_valid <= 1'b0;
          end else if (entry_valid) begin
@@ -87,7 +87,7 @@ index 9280ce6..9a155c0 100644
              entry_stride_hit <= entry_stride_hit || stride_write;
          end
      end
-@@ -149,6 +193,7 @@ module context_store (
+@@ -168,6 +212,7 @@ module context_store (
      logic [255:0] context_valid;
      logic         valid_set;
      logic         valid_sample;
@@ -95,7 +95,7 @@ index 9280ce6..9a155c0 100644
  
      // A clear in the cycle of an IR write-back wins, so the packet leaves its flow invalid.
      assign valid_set = writeback_valid && writeback_set_valid && !entry_marked;
-@@ -158,7 +203,8 @@ module context_store (
+@@ -177,7 +222,8 @@ module context_store (
              context_valid <= '0;
          end else begin
              for (int flow = 0; flow < 256; flow++) begin
@@ -105,7 +105,7 @@ index 9280ce6..9a155c0 100644
                      context_valid[flow] <= 1'b0;
                  end else if (valid_set && entry_flow == 8'(flow)) begin
                      context_valid[flow] <= 1'b1;
-@@ -172,9 +218,13 @@ module context_store (
+@@ -191,9 +237,13 @@ module context_store (
          if (!rst_n) begin
              valid_sample         <= 1'b0;
              lookup_context_valid <= 1'b0;
@@ -120,10 +120,10 @@ index 9280ce6..9a155c0 100644
      end
  
 diff --git a/rtl/control_registers.sv b/rtl/control_registers.sv
-index b0fda9d..0d3c830 100644
+index 6ae119d..35680f9 100644
 --- a/rtl/control_registers.sv
 +++ b/rtl/control_registers.sv
-@@ -26,6 +26,12 @@ module control_registers
+@@ -27,6 +27,12 @@ module control_registers
      output logic [15:0] ts_stride3,
      output logic        stride_write,
  
@@ -136,7 +136,7 @@ index b0fda9d..0d3c830 100644
      output logic        ctx_request,
      output logic        ctx_write,
      output logic [7:0]  ctx_flow,
-@@ -98,6 +104,7 @@ module control_registers
+@@ -99,6 +105,7 @@ module control_registers
      logic write_ctx_low;
      logic write_ctx_high;
      logic write_ctx_command;
@@ -144,7 +144,7 @@ index b0fda9d..0d3c830 100644
      logic [3:0] write_stride;
  
      assign write_ctrl        = reg_request && reg_write && select_ctrl;
-@@ -106,6 +113,7 @@ module control_registers
+@@ -107,6 +114,7 @@ module control_registers
      assign write_ctx_low     = reg_request && reg_write && select_ctx_low;
      assign write_ctx_high    = reg_request && reg_write && select_ctx_high;
      assign write_ctx_command = reg_request && reg_write && select_ctx_command;
@@ -152,7 +152,7 @@ index b0fda9d..0d3c830 100644
  
      for (genvar index = 0; index < 4; index++) begin : g_stride_write
          assign write_stride[index] = reg_request && reg_write && select_stride && reg_address[1:0] == 2'(index);
-@@ -171,6 +179,26 @@ module control_registers
+@@ -172,6 +180,26 @@ module control_registers
      assign ts_stride2 = stride[2];
      assign ts_stride3 = stride[3];
  
@@ -179,7 +179,7 @@ index b0fda9d..0d3c830 100644
      // ========================================================================
      // Static word access
      // ========================================================================
-@@ -390,8 +418,9 @@ module control_registers
+@@ -401,8 +429,9 @@ module control_registers
  
      assign counter_value = snapshot_read[reg_address[3:0]];
  
@@ -897,10 +897,10 @@ index 97b58ee..223d97c 100644
          end else if (joined_stride < 16'd16384) begin
              crc8 = stride_two;
 diff --git a/rtl/rohc_gse.sv b/rtl/rohc_gse.sv
-index 98ac8f5..e0f20f4 100644
+index 8a9c00b..19aaafb 100644
 --- a/rtl/rohc_gse.sv
 +++ b/rtl/rohc_gse.sv
-@@ -87,6 +87,12 @@ module rohc_gse
+@@ -103,6 +103,12 @@ module rohc_gse
      logic [15:0] ts_stride3;
      logic        stride_write;
  
@@ -913,7 +913,7 @@ index 98ac8f5..e0f20f4 100644
      logic        ctx_request;
      logic        ctx_write;
      logic [7:0]  ctx_flow;
-@@ -156,6 +162,11 @@ module rohc_gse
+@@ -173,6 +179,11 @@ module rohc_gse
          .ts_stride2         (ts_stride2),
          .ts_stride3         (ts_stride3),
          .stride_write       (stride_write),
@@ -925,7 +925,7 @@ index 98ac8f5..e0f20f4 100644
          .ctx_request        (ctx_request),
          .ctx_write          (ctx_write),
          .ctx_flow           (ctx_flow),
-@@ -239,6 +250,7 @@ module rohc_gse
+@@ -256,6 +267,7 @@ module rohc_gse
      logic [31:0] parse_timestamp;
      logic        parse_maybe_candidate;
      logic        parse_candidate;
@@ -933,7 +933,7 @@ index 98ac8f5..e0f20f4 100644
      logic        parse_checksum_ok;
  
      header_parser u_header_parser (
-@@ -272,6 +284,7 @@ module rohc_gse
+@@ -289,6 +301,7 @@ module rohc_gse
          .parse_timestamp       (parse_timestamp),
          .parse_maybe_candidate (parse_maybe_candidate),
          .parse_candidate       (parse_candidate),
@@ -941,7 +941,7 @@ index 98ac8f5..e0f20f4 100644
          .parse_checksum_ok     (parse_checksum_ok),
          .ev_hdr_drop           (ev_hdr_drop)
      );
-@@ -288,6 +301,7 @@ module rohc_gse
+@@ -305,6 +318,7 @@ module rohc_gse
      logic [31:0] dynamic_word1;
      logic [31:0] dynamic_word2;
      logic        lookup_context_valid;
@@ -949,7 +949,7 @@ index 98ac8f5..e0f20f4 100644
      logic        lookup_stride_hit;
      logic        writeback_valid;
      logic        writeback_set_valid;
-@@ -311,6 +325,7 @@ module rohc_gse
+@@ -329,6 +343,7 @@ module rohc_gse
          .dynamic_word1        (dynamic_word1),
          .dynamic_word2        (dynamic_word2),
          .lookup_context_valid (lookup_context_valid),
@@ -957,7 +957,7 @@ index 98ac8f5..e0f20f4 100644
          .lookup_stride_hit    (lookup_stride_hit),
          .writeback_valid      (writeback_valid),
          .writeback_set_valid  (writeback_set_valid),
-@@ -319,6 +334,11 @@ module rohc_gse
+@@ -337,6 +352,11 @@ module rohc_gse
          .writeback_word2      (writeback_word2),
          .release_valid        (release_valid),
          .stride_write         (stride_write),
@@ -969,7 +969,7 @@ index 98ac8f5..e0f20f4 100644
          .ctx_request          (ctx_request),
          .ctx_write            (ctx_write),
          .ctx_flow             (ctx_flow),
-@@ -370,6 +390,7 @@ module rohc_gse
+@@ -388,6 +408,7 @@ module rohc_gse
          .parse_timestamp       (parse_timestamp),
          .parse_maybe_candidate (parse_maybe_candidate),
          .parse_candidate       (parse_candidate),
@@ -977,7 +977,7 @@ index 98ac8f5..e0f20f4 100644
          .parse_checksum_ok     (parse_checksum_ok),
          .lookup_request        (lookup_request),
          .lookup_flow           (lookup_flow),
-@@ -382,6 +403,7 @@ module rohc_gse
+@@ -400,6 +421,7 @@ module rohc_gse
          .dynamic_word1         (dynamic_word1),
          .dynamic_word2         (dynamic_word2),
          .lookup_context_valid  (lookup_context_valid),

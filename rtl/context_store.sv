@@ -4,6 +4,7 @@
 module context_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sram_rst_n,
     input  logic        test_enable,
 
     // pipeline read of all six words
@@ -47,6 +48,9 @@ module context_store (
 
     logic       firmware_pending;
     logic       firmware_issue;
+    logic       static_firmware;
+    logic       static_lookup;
+    logic [7:0] static_lookup_address;
     logic [2:0] static_enable;
     logic       static_write;
     logic [7:0] static_address;
@@ -62,9 +66,6 @@ module context_store (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             firmware_pending      <= 1'b0;
-            static_enable         <= 3'b000;
-            static_write          <= 1'b0;
-            static_address        <= 8'd0;
             dynamic_read_enable   <= 1'b0;
             dynamic_read_address  <= 8'd0;
             firmware_served       <= 1'b0;
@@ -79,18 +80,9 @@ module context_store (
             end else if (firmware_issue) begin
                 firmware_pending <= 1'b0;
             end
-            for (int word = 0; word < 3; word++) begin
-                static_enable[word] <= lookup_request || (firmware_issue && ctx_word == 2'(word));
-            end
-            static_write          <= firmware_issue && ctx_write;
             firmware_served       <= firmware_issue;
             firmware_served_write <= firmware_issue && ctx_write;
-            if (lookup_request) begin
-                static_address <= lookup_flow;
-            end else if (firmware_issue) begin
-                static_address <= ctx_flow;
-            end
-            dynamic_read_enable <= lookup_request;
+            dynamic_read_enable   <= lookup_request;
             if (lookup_request) begin
                 dynamic_read_address <= lookup_flow;
             end
@@ -100,6 +92,33 @@ module context_store (
             lookup_data_valid  <= lookup_returning;
         end
     end
+
+    // Static SRAM pins
+    // A core reset must leave the static words unchanged, and it asserts at
+    // any time. The flops behind these pins are cleared only at an edge, by
+    // sram_rst_n, and the single flop static_firmware picks the firmware
+    // access or the pipeline read, so an edge disturbed by the reset gives
+    // either the whole firmware access or a read.
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
+            static_firmware       <= 1'b0;
+            static_lookup         <= 1'b0;
+            static_lookup_address <= 8'd0;
+        end else begin
+            static_firmware <= firmware_issue;
+            static_lookup   <= lookup_request;
+            if (lookup_request) begin
+                static_lookup_address <= lookup_flow;
+            end
+        end
+    end
+
+    for (genvar word = 0; word < 3; word++) begin : g_static_enable
+        assign static_enable[word] = static_firmware ? ctx_word == 2'(word) : static_lookup;
+    end
+
+    assign static_write   = static_firmware && ctx_write;
+    assign static_address = static_firmware ? ctx_flow : static_lookup_address;
 
     // ========================================================================
     // Scoreboard

@@ -6,6 +6,7 @@ module control_registers
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sram_rst_n,
     input  logic        test_enable,
 
     input  logic        reg_request,
@@ -186,8 +187,11 @@ module control_registers
     logic        ctx_low_load;
     logic        ctx_high_load;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The access registers feed the static SRAM pins. Like those pins they
+    // are cleared on a clock edge by sram_rst_n, so that a core reset cannot
+    // change the address or word of a write between edges.
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
             ctx_select <= '0;
         end else if (write_ctx_select) begin
             ctx_select <= reg_write_data[9:0];
@@ -206,15 +210,21 @@ module control_registers
         if (!rst_n) begin
             ctx_wait    <= 1'b0;
             ctx_request <= 1'b0;
-            ctx_write   <= 1'b0;
         end else begin
             ctx_request <= ctx_start;
             if (ctx_start) begin
-                ctx_wait  <= 1'b1;
-                ctx_write <= reg_write_data[0];
+                ctx_wait <= 1'b1;
             end else if (ctx_done) begin
-                ctx_wait  <= 1'b0;
+                ctx_wait <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
+            ctx_write <= 1'b0;
+        end else if (ctx_start) begin
+            ctx_write <= reg_write_data[0];
         end
     end
 
@@ -222,22 +232,23 @@ module control_registers
     assign ctx_low_load  = write_ctx_low || (ctx_answer && !ctx_write);
     assign ctx_high_load = write_ctx_high || (ctx_answer && !ctx_write);
 
+    // The gates open during sram_rst_n for the clear
     clock_gate u_ctx_low_gate (
         .clk         (clk),
-        .enable      (ctx_low_load),
+        .enable      (ctx_low_load || !sram_rst_n),
         .test_enable (test_enable),
         .gated_clk   (ctx_low_clk)
     );
 
     clock_gate u_ctx_high_gate (
         .clk         (clk),
-        .enable      (ctx_high_load),
+        .enable      (ctx_high_load || !sram_rst_n),
         .test_enable (test_enable),
         .gated_clk   (ctx_high_clk)
     );
 
-    always_ff @(posedge ctx_low_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge ctx_low_clk) begin
+        if (!sram_rst_n) begin
             ctx_data_low <= '0;
         end else if (ctx_answer) begin
             ctx_data_low <= ctx_read_data[31:0];
@@ -246,8 +257,8 @@ module control_registers
         end
     end
 
-    always_ff @(posedge ctx_high_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge ctx_high_clk) begin
+        if (!sram_rst_n) begin
             ctx_data_high <= '0;
         end else if (ctx_answer) begin
             ctx_data_high <= ctx_read_data[63:32];

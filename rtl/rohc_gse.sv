@@ -62,6 +62,22 @@ module rohc_gse
         .rst_n_out (apb_reset_n)
     );
 
+    // Static SRAM path reset
+    // A copy of core_reset_n that asserts on a core_clk edge, two edges later.
+    // It clears the flops behind the static SRAM pins, so that no pin changes
+    // between edges when core_rst_n falls.
+    logic sram_reset_n;
+
+    sync_cell #(
+        .STAGES (2)
+    ) u_sram_reset_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .clear (1'b0),
+        .d     (core_reset_n),
+        .q     (sram_reset_n)
+    );
+
     // Chains are stitched after synthesis, which rewires scan_in and scan_out.
     assign scan_out = '0;
 
@@ -139,6 +155,7 @@ module rohc_gse
     control_registers u_control_registers (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .sram_rst_n         (sram_reset_n),
         .test_enable        (scan_en),
         .reg_request        (reg_request),
         .reg_write          (reg_write),
@@ -299,6 +316,7 @@ module rohc_gse
     context_store u_context_store (
         .clk                  (core_clk),
         .rst_n                (core_reset_n),
+        .sram_rst_n           (sram_reset_n),
         .test_enable          (scan_en),
         .lookup_request       (lookup_request),
         .lookup_flow          (lookup_flow),
