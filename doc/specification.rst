@@ -89,8 +89,9 @@ reset: no false request and no false acknowledge can arise.
 
 Each reset must be held low for at least 200 ns, which is 10 cycles of
 ``apb_clk`` and 24 cycles of ``core_clk``. This covers the two-stage reset
-synchronizer of each domain, the two-stage crossing into the other domain and
-the four-stage toggle synchronizers. Both clocks must run during reset. The
+synchronizer of each domain, the two-stage crossing into the other domain,
+the four-stage toggle synchronizers and the two-stage copy of the core reset
+for the static SRAMs. Both clocks must run during reset. The
 resets may be released in any order.
 
 The effects of each reset are listed below.
@@ -103,9 +104,9 @@ Reset             Effect
                   ``dfl_ready`` are low from the assertion until two
                   ``core_clk`` cycles after the release. Every context-valid
                   bit, every register and every counter returns to its reset
-                  value, so ``CTRL.ENABLE`` is cleared. SRAM contents are not
-                  changed. An APB access during this time completes at once
-                  with ``apb_pslverr`` set and has no effect.
+                  value, so ``CTRL.ENABLE`` is cleared. The static words are
+                  not changed. An APB access during this time completes at
+                  once with ``apb_pslverr`` set and has no effect.
 ``apb_rst_n``     The APB slave is idle and ``apb_pready`` is low. An access in
                   progress is abandoned. If its request had reached the core
                   before the reset did, the core performs it, otherwise not.
@@ -115,6 +116,18 @@ Reset             Effect
 The shaper's stream logic and the mode adaptation's egress and request logic
 share ``core_rst_n`` with the block, so a packet or data field in progress is
 abandoned on both sides of a port.
+
+The static words must survive a core reset that asserts at any time. The
+flops behind the static SRAM pins (the pipeline read, the firmware access,
+``CTX_SEL``, ``CTX_DATA_LO`` and ``CTX_DATA_HI``) therefore have no
+asynchronous clear. They are cleared at a ``core_clk`` edge by a copy of the
+synchronized core reset that passes two more flops, so no pin of a static SRAM
+changes between clock edges. A single flop selects the firmware access or the
+pipeline read for the pins. A static-word write in progress is therefore either
+completed with its own address and word or not performed, and no other word is
+written. The dynamic words and the fragment buffers can be changed by a reset
+during a write. This is harmless, because every valid bit is cleared and every
+rest is abandoned.
 
 4. Ingress
 ==========
@@ -253,8 +266,8 @@ fixed as follows.
   served, and marks every scoreboard entry of *f*, so that its write-back
   leaves valid(*f*) clear. The next packet of *f* that reads the context after
   the write is served goes out as IR with the new fields.
-* A write to any ``TS_STRIDE`` register clears every valid bit and marks every
-  scoreboard entry.
+* A write to any ``TS_STRIDE`` register stores the new value, clears every
+  valid bit and marks every scoreboard entry at one edge.
 * In the final revision, a write to a ``PROFILE`` register acts as a static
   write of every flow whose profile bit it changes.
 
@@ -267,15 +280,18 @@ value. The profile bit of the final revision is sampled with valid(*f*) at
 the read, so a profile write meets a packet in the loop as a static write
 does (section 6.9.7).
 
-The static words, the dynamic words and valid(*f*) (in the final revision
-also the profile bit) are read in one cycle, and the scoreboard entry is
-taken in that cycle, so a firmware write falls wholly
-before or after a packet. Static-word writes are served only in cycles
-without such a read. A stride write (and in the final revision a profile
-write) is not held off, and the marking of the entry orders it against the
-read. The scoreboard has one entry, since a packet leaves the loop
-before the next packet's beat 1. A read is held while the entry is in use, so
-the two ports of a dynamic SRAM never address one word in one cycle.
+The static words, the dynamic words and valid(*f*) (in the final revision also
+the profile bit) are sampled at one edge, the read edge. The scoreboard entry
+is taken unmarked at the edge before it. Every firmware write stores its value
+and clears the valid bits at one edge. A write whose edge is the edge that
+takes the entry, or an earlier one, is seen by the read, so it falls wholly
+before the packet. A write whose edge comes later, while the entry is held,
+marks it, so it falls wholly after the read. Static-word writes are served
+only in cycles without a pipeline read. A stride write (and in the final
+revision a profile write) is not held off. The scoreboard has one entry, since
+a packet leaves the loop before the next packet's beat 1. A read is held while
+the entry is in use, so the two ports of a dynamic SRAM never address one word
+in one cycle.
 
 6.4 Packet type choice
 ----------------------
@@ -470,9 +486,24 @@ valid(*f*) was set at the context read, and 0 when it was clear. Only
 compressed packets step the SN. A packet that is dropped, sent uncompressed or
 counted as a static miss leaves the context as it was. The IP-ID offset is
 taken against the generated SN, so a source that steps its IP-ID by one for
-every packet keeps a constant offset. A packet that a TS-stride write turns
-into an IR while it is in the loop (section 6.3) keeps the SN that it was
-read with.
+every packet keeps a constant offset.
+
+A ``TS_STRIDE`` write meets a packet of an IP/UDP flow as listed below, by the
+edge at which it takes effect (section 6.3). Cycles are those of the loop
+table in section 6.9.8.
+
+===============================  ============================================
+Edge of the stride write         Outcome
+===============================  ============================================
+end of cycle 0 (the entry is     before the packet: it reads valid(*f*)
+taken) or earlier                clear and is sent as IR with SN 0
+end of cycle 1 to end of         after the read: the packet is sent as IR
+cycle 7                          and keeps the SN that it was read with. Its
+                                 write-back leaves valid(*f*) clear, so the
+                                 next packet is an IR with SN 0.
+end of cycle 8 (the type is      after the packet: it is sent as chosen,
+chosen) or later                 and the next packet is an IR with SN 0
+===============================  ============================================
 
 6.9.3 Packet type choice
 ~~~~~~~~~~~~~~~~~~~~~~~~
