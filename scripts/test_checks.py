@@ -61,6 +61,89 @@ def test_reset_xcheck_fails_output_without_reset(tmp_path):
 
 
 # ---------------------------------------------------------------------------
+# Static SRAM inputs through a core reset
+# ---------------------------------------------------------------------------
+RESET_SAFE = os.path.join(CASES, "reset_safe_pins")
+
+
+def final_design(folder):
+    """The final revision's design: a copy of rtl/ with the RTL patch applied."""
+    subprocess.run(["cp", "-r", os.path.join(ROOT, "rtl"), str(folder)], check=True)
+    with open(os.path.join(ROOT, "eco", "10_ip_udp_rtl.patch")) as patch:
+        subprocess.run(["patch", "-p1", "--fuzz=0", "--batch", "--quiet", "-d", str(folder)], stdin=patch, check=True)
+    design = json.load(open(os.path.join(ROOT, "design.json")))
+    design["files"] = [str(folder / name) for name in design["files"]]
+    path = folder / "design.json"
+    path.write_text(json.dumps(design))
+    return str(path)
+
+
+@pytest.mark.parametrize("revision", ["base", "final"])
+def test_reset_safe_pins_fails_present_rtl(tmp_path, revision):
+    design = final_design(tmp_path) if revision == "final" else "design.json"
+    status, output = run_check("reset_safe_pins.py", "--design", design, "--work", str(tmp_path / "work"))
+    assert status == 1, output
+    for line in ["FAIL  u_context_store.u_static_0.u_macro/A_ADDR: flops with asynchronous clear or set: "
+                 "u_context_store.static_address",
+                 "FAIL  u_context_store.u_static_1.u_macro/A_MEN: flops with asynchronous clear or set: "
+                 "u_context_store.static_enable",
+                 "FAIL  u_context_store.u_static_2.u_macro/A_DIN: flops with asynchronous clear or set: "
+                 "u_control_registers.ctx_data_high, u_control_registers.ctx_data_low",
+                 "15 input groups of the 3 protected SRAMs can move between clock edges in a reset"]:
+        assert line in output
+
+
+# The SRAM outside the table sits behind asynchronously cleared registers and
+# must not be judged.
+def test_reset_safe_pins_passes_synchronous_clear(tmp_path):
+    status, output = run_check("reset_safe_pins.py", "--design", os.path.join(RESET_SAFE, "clean_design.json"),
+                               "--work", str(tmp_path))
+    assert status == 0, output
+    assert "pass  u_static_0.u_macro/A_ADDR" in output
+    assert "u_scratch_0" not in output
+    assert "every input of the 1 protected SRAM comes from flops without asynchronous reset" in output
+
+
+def test_reset_safe_pins_fails_reset_paths(tmp_path):
+    status, output = run_check("reset_safe_pins.py", "--design", os.path.join(RESET_SAFE, "async_design.json"),
+                               "--work", str(tmp_path))
+    assert status == 1, output
+    for line in ["FAIL  u_static_0.u_macro/A_ADDR: flops with asynchronous clear or set: address_q",
+                 "FAIL  u_static_0.u_macro/A_MEN: reset synchronizer output: reset_n",
+                 "FAIL  u_static_0.u_macro/A_WEN: reset port: rst_n",
+                 "4 input groups of the 1 protected SRAM can move"]:
+        assert line in output
+    assert "pass  u_static_0.u_macro/A_DIN" in output
+
+
+def test_reset_safe_pins_takes_named_sram(tmp_path):
+    status, output = run_check("reset_safe_pins.py", "--design", os.path.join(RESET_SAFE, "clean_design.json"),
+                               "--macro", r"u_scratch_0\.u_macro$", "--work", str(tmp_path))
+    assert status == 1, output
+    assert "FAIL  u_scratch_0.u_macro/A_ADDR: flops with asynchronous clear or set: scratch_address" in output
+    assert "u_static_0" not in output
+
+
+def test_reset_safe_pins_cannot_read_broken_rtl(tmp_path):
+    design = json.load(open(os.path.join(RESET_SAFE, "clean_design.json")))
+    broken = tmp_path / "clean_store.sv"
+    broken.write_text(open(os.path.join(RESET_SAFE, "clean_store.sv")).read().replace("endmodule", ""))
+    design["files"][-1] = str(broken)
+    (tmp_path / "design.json").write_text(json.dumps(design))
+    status, output = run_check("reset_safe_pins.py", "--design", str(tmp_path / "design.json"),
+                               "--work", str(tmp_path / "work"))
+    assert status == 2, output
+    assert "cannot run: yosys failed" in output
+
+
+def test_reset_safe_pins_cannot_run_without_sram(tmp_path):
+    status, output = run_check("reset_safe_pins.py", "--design", os.path.join(RESET_SAFE, "clean_design.json"),
+                               "--macro", "u_no_such_sram", "--work", str(tmp_path))
+    assert status == 2, output
+    assert "cannot run: no SRAM instance matches u_no_such_sram" in output
+
+
+# ---------------------------------------------------------------------------
 # Clock report and SRAM pins, on a small placed database
 # ---------------------------------------------------------------------------
 @pytest.fixture(scope="module")
@@ -217,6 +300,7 @@ def test_handoff_check_fails_moved_pin(tmp_path):
 @pytest.mark.parametrize("script, arguments", [
     ("scan_shift.py", ["no_such_netlist.v"]),
     ("reset_xcheck.py", ["--design", "no_such_design.json"]),
+    ("reset_safe_pins.py", ["--design", "no_such_design.json"]),
     ("clock_report.py", ["no_such_database.odb"]),
     ("sram_pins.py", ["no_such_database.odb"]),
     ("handoff_check.py", ["--views", "no_such_folder"]),
