@@ -265,6 +265,7 @@ signoff: $(FLOW_DIR)/final/6_final.gds
 	scripts/reset_xcheck.py --design $(DESIGN_JSON) --netlist $(FLOW_DIR)/final/6_final.v --work $(OWN_DIR)/reset_xcheck || status=1; \
 	scripts/clock_report.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/clock_report || status=1; \
 	scripts/sram_pins.py $(FINAL) $(SIGNOFF_SPEF) --work $(OWN_DIR)/sram_pins || status=1; \
+	scripts/reset_safe_pins.py --design $(DESIGN_JSON) --work $(OWN_DIR)/reset_safe_pins || status=1; \
 	mkdir -p $(OWN_DIR); scripts/check_floorplan.py --revision $(REVISION) $(FINAL) 2>&1 | tee $(OWN_DIR)/check_floorplan.log || status=1; \
 	exit $$status
 endif
@@ -272,7 +273,7 @@ endif
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench bench-frag2 model ci-signoff ci-signoff-final ci
+.PHONY: cases bench bench-frag2 model ci-signoff ci-signoff-final reset-safe-pins ci
 
 cases:
 	python3 model/gen_cases.py
@@ -295,12 +296,20 @@ ci-signoff:
 ci-signoff-final: $(FINAL_SRC)/design.json
 	signoff run signoff/rohc_gse_final.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci_final
 
+# Static SRAM inputs of both revisions, read from the RTL (a few seconds each)
+reset-safe-pins: $(FINAL_SRC)/design.json
+	status=0; \
+	scripts/reset_safe_pins.py --design design.json --work build/checks/reset_safe_pins/base || status=1; \
+	scripts/reset_safe_pins.py --design $(FINAL_SRC)/design.json --work build/checks/reset_safe_pins/final || status=1; \
+	exit $$status
+
 # Continuous integration, as .ci/run calls it
 ci:
 	python3 -m pytest -q model scripts
 	$(MAKE) ci-signoff
 	$(MAKE) ci-signoff-final
 	$(MAKE) ci-flow
+	$(MAKE) reset-safe-pins
 
 # Global route of the clock-tree database cut to five overflow iterations, to
 # read a congested database's overflow and hot spots (a diagnostic, no stage)
