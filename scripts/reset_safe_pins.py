@@ -308,23 +308,39 @@ def main(arguments):
         if tied:
             print(f"pass  {macro}: {tied} groups tied to constants")
 
-    # Flops that drive the pins can still sample logic that the reset clears
-    # between edges, and load a mixed command one edge later. Whether that
-    # command reaches the SRAM depends on when the synchronous clear asserts,
-    # which the walk cannot tell, so these flops are counted but not judged.
+    # A flop that drives a pin can still sample logic that the reset changes
+    # between edges. It may then load a mixed command at the edge after the
+    # reset's fall, which the SRAM takes at the next edge, before any
+    # synchronous clear acts. That is reported, and judged only with --sampled.
+    sampled = []
     for macro, bits in sorted(launch.items()):
         if not bits:
             continue
-        exposed = {bit for bit in bits if netlist.cone(netlist.sampled(*bit)).get("async")}
-        example = f", e.g. {listed({netlist.register(name) for name, _ in exposed}, 2)}" if exposed else ""
-        print(f"note  {macro}: {len(exposed)} of {len(bits)} clean flop bits sample logic of asynchronously "
-              f"reset flops{example}")
+        exposed = set()
+        reached = set()
+        for bit in bits:
+            found = netlist.cone(netlist.sampled(*bit))
+            moving = {netlist.register(name) for name, _ in found.get("async", set())}
+            moving |= found.get("port", set()) & set(resets)
+            if moving:
+                exposed.add(bit)
+                reached |= moving
+        line = f"{macro}: {len(exposed)} of {len(bits)} driving flop bits sample logic that the reset changes"
+        if exposed:
+            line += f", from {listed(reached)}"
+        if exposed and arguments.sampled:
+            sampled.append(line)
+        else:
+            print(f"note  {line}")
 
-    for failure in failures:
+    for failure in failures + sampled:
         print(f"FAIL  {failure}")
     count = f"{len(macros)} protected SRAM" + ("s" if len(macros) > 1 else "")
     if failures:
         print(f"reset_safe_pins: {failed} input groups of the {count} can move between clock edges in a reset")
+    if sampled:
+        print(f"reset_safe_pins: driving flops of {len(sampled)} of the {count} sample what the reset changes")
+    if failures or sampled:
         return 1
     print(f"reset_safe_pins: every input of the {count} comes from flops without asynchronous reset "
           "or from constants")
@@ -336,6 +352,8 @@ if __name__ == "__main__":
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--macro", action="append", default=[], metavar="REGEX",
                         help="protected SRAM instance path, instead of the table")
+    parser.add_argument("--sampled", action="store_true",
+                        help="also fail where a flop that drives a pin samples logic that the reset changes")
     parser.add_argument("--work", default="build/checks/reset_safe_pins")
     options = parser.parse_args()
     try:

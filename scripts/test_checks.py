@@ -97,7 +97,7 @@ def test_reset_safe_pins_fails_present_rtl(tmp_path, revision):
 # must not be judged.
 def test_reset_safe_pins_passes_synchronous_clear(tmp_path):
     status, output = run_check("reset_safe_pins.py", "--design", os.path.join(RESET_SAFE, "clean_design.json"),
-                               "--work", str(tmp_path))
+                               "--sampled", "--work", str(tmp_path))
     assert status == 0, output
     assert "pass  u_static_0.u_macro/A_ADDR" in output
     assert "u_scratch_0" not in output
@@ -114,6 +114,19 @@ def test_reset_safe_pins_fails_reset_paths(tmp_path):
                  "4 input groups of the 1 protected SRAM can move"]:
         assert line in output
     assert "pass  u_static_0.u_macro/A_DIN" in output
+
+
+# The command registers clear synchronously but sample a request register that
+# the reset clears asynchronously, which only --sampled judges.
+def test_reset_safe_pins_sampled_request(tmp_path):
+    design = os.path.join(RESET_SAFE, "retimed_design.json")
+    status, output = run_check("reset_safe_pins.py", "--design", design, "--work", str(tmp_path))
+    assert status == 0, output
+    assert "note  u_static_0.u_macro: 1 of 74 driving flop bits sample logic that the reset changes, " \
+           "from request_q" in output
+    status, output = run_check("reset_safe_pins.py", "--design", design, "--sampled", "--work", str(tmp_path))
+    assert status == 1, output
+    assert "FAIL  u_static_0.u_macro: 1 of 74 driving flop bits sample logic that the reset changes" in output
 
 
 def test_reset_safe_pins_takes_named_sram(tmp_path):
