@@ -754,6 +754,17 @@ state. The sign-off misses also stand in ``signoff/pending``.
      - open; left as they are in release 1.0, whose tree the clean-checkout
        run built, since a change to a flow script also changes the input
        hash of every stage that reads it
+   * - The address, data, enable and write enable of the three static SRAMs
+       come from registers that the core reset clears asynchronously, so a
+       core reset during a static write can write a partly cleared word to
+       another flow, in both revisions
+     - ``reset_safe_pins``, section 11
+     - open, pending
+   * - The flops that drive the static SRAM inputs may sample logic that the
+       core reset clears asynchronously. ``reset_safe_pins`` counts them and
+       fails on them only with ``--sampled``
+     - section 11.2
+     - open
 
 10. Final revision testbench
 ============================
@@ -961,3 +972,106 @@ unchanged.
   sign-off's gate simulation runs the twelve runs on the synthesized and on
   the final netlist (24 of 24 pass in the run record "release 1.0 from a
   clean checkout"); the moved runs ran on no netlist of this revision.
+
+11. Static SRAM inputs in a core reset
+======================================
+
+``core_rst_n`` asserts asynchronously, and its clear reaches the registers one
+by one, each after its own delay. A register that drives an SRAM input
+directly therefore changes between clock edges, and the SRAM can take a partly
+cleared address or data word while its enable and write enable are still set.
+The static words must survive a core reset (specification, section 3.2), so
+the inputs of the static SRAMs are checked structurally by
+``scripts/reset_safe_pins.py``. No simulation shows the fault, because the
+simulator clears every register at once.
+
+11.1 Method
+-----------
+
+The check reads the RTL of a ``design.json`` with Yosys (``read_slang``),
+flattens it and maps its small memories to flops. From each input of a
+protected SRAM, its clock pins aside, it walks back through combinational cells
+to flops, SRAM outputs, ports and constants. A bitwise cell or multiplexer is
+followed bit by bit, and any other cell through all its inputs. An input group
+passes when it reaches only flops without an asynchronous clear or set, SRAM
+outputs, constants and ports other than the resets. It fails on any of the
+following:
+
+* a flop with an asynchronous clear or set
+* a reset synchronizer's output, that is a flop whose output reaches an
+  asynchronous clear or set
+* a combinational path from ``core_rst_n`` or ``apb_rst_n``
+* a latch, an undriven net or an unconnected input
+
+The check exits with status 1 on a failure, and with status 2 when it cannot
+run (no Yosys, Liberty or RTL file, an RTL error, or a cell that it has no
+model for).
+
+The protected SRAMs are held in a table in the script, given below. The
+``--macro`` option replaces the table with an instance path.
+
+================================================  ==========================================
+Instances                                         Reason
+================================================  ==========================================
+``u_context_store.u_static_0`` to ``u_static_2``  static context words, which firmware writes
+                                                  and a core reset must leave unchanged
+                                                  (specification, sections 3.2 and 6.1)
+================================================  ==========================================
+
+The dynamic words and the fragment buffers are not protected. A core reset
+clears every context-valid bit and abandons every rest, so their contents
+after the reset never matter.
+
+11.2 Sampled logic
+------------------
+
+A flop that drives a protected input can still sample logic that the reset
+changes between edges. It can then load a mixed command at the first edge
+after the reset's fall, and the SRAM takes that command at the next edge,
+before a synchronous clear of the flop has acted. The check counts such flop
+bits on a ``note`` line, with the asynchronously reset flops and reset ports
+that they sample, and fails on them only with ``--sampled``. The count also
+holds data flops that load only while no write is pending, which a structural
+walk cannot tell apart from a write command.
+
+11.3 Results
+------------
+
+``make reset-safe-pins`` checks both revisions in about 7 s and is part of
+``make ci``. ``make signoff`` runs the check on the revision's own design among
+the own checks. The tests in ``scripts/test_checks.py`` run it on the RTL of
+both revisions and on three small designs in ``tests/cases/reset_safe_pins``.
+The results are given below.
+
+====================  ======  =========================================================
+Design                Status  Result
+====================  ======  =========================================================
+base revision         1       15 of 15 input groups fail (``A_ADDR``, ``A_DIN``,
+                              ``A_MEN``, ``A_REN`` and ``A_WEN`` of each static SRAM),
+                              from ``static_address``, ``static_enable`` and
+                              ``static_write`` of ``context_store`` and
+                              ``ctx_data_low`` and ``ctx_data_high`` of
+                              ``control_registers``
+final revision        1       the same 15 groups
+``clean_store``       0       command registers cleared by a copy of the reset that
+                              asserts at a clock edge, also with ``--sampled``; a
+                              second SRAM outside the table is not judged
+``async_store``       1       address from an asynchronously cleared register, enable
+                              through the synchronizer output, write enable also
+                              through ``rst_n``
+``retimed_store``     0, 1    as ``clean_store``, with a request register that the
+                              reset clears asynchronously; it fails with ``--sampled``
+====================  ======  =========================================================
+
+In both revisions the other 27 input groups of the static SRAMs (``A_BM``,
+``A_DLY`` and the BIST inputs) are tied to constants and pass.
+
+11.4 Limits
+-----------
+
+* The check reads the RTL, not the netlist. Synthesis adds no asynchronous
+  control, but a cell that scan insertion or an ECO puts on an SRAM input is
+  not seen.
+* The clock pins are not walked.
+* A path through word-level logic (an adder or a comparison) is followed
+  through every input bit, so such a path can fail an input that is safe.
