@@ -754,15 +754,12 @@ state. The sign-off misses also stand in ``signoff/pending``.
      - open; left as they are in release 1.0, whose tree the clean-checkout
        run built, since a change to a flow script also changes the input
        hash of every stage that reads it
-   * - The address, data, enable and write enable of the three static SRAMs
-       come from registers that the core reset clears asynchronously, so a
-       core reset during a static write can write a partly cleared word to
-       another flow, in both revisions
-     - ``reset_safe_pins``, section 11
-     - open, pending
-   * - The flops that drive the static SRAM inputs may sample logic that the
-       core reset clears asynchronously. ``reset_safe_pins`` counts them and
-       fails on them only with ``--sampled``
+   * - The flops that drive the static SRAM inputs sample logic that the
+       core reset clears asynchronously (85 of 85 bits in both revisions).
+       One flop, ``static_firmware``, chooses between the firmware access and
+       the pipeline read, so a disturbed edge gives the whole access or a
+       read, but that rests on reading the RTL. ``reset_safe_pins`` counts
+       these bits and fails on them only with ``--sampled``
      - section 11.2
      - open
 
@@ -1046,13 +1043,10 @@ The results are given below.
 ====================  ======  =========================================================
 Design                Status  Result
 ====================  ======  =========================================================
-base revision         1       15 of 15 input groups fail (``A_ADDR``, ``A_DIN``,
-                              ``A_MEN``, ``A_REN`` and ``A_WEN`` of each static SRAM),
-                              from ``static_address``, ``static_enable`` and
-                              ``static_write`` of ``context_store`` and
-                              ``ctx_data_low`` and ``ctx_data_high`` of
-                              ``control_registers``
-final revision        1       the same 15 groups
+base revision         0       every input of the three static SRAMs comes from flops
+                              without asynchronous reset or from constants; 85 of 85
+                              driving flop bits sample logic that the reset changes
+final revision        0       the same
 ``clean_store``       0       command registers cleared by a copy of the reset that
                               asserts at a clock edge, also with ``--sampled``; a
                               second SRAM outside the table is not judged

@@ -79,18 +79,11 @@ def final_design(folder):
 
 
 @pytest.mark.parametrize("revision", ["base", "final"])
-def test_reset_safe_pins_fails_present_rtl(tmp_path, revision):
+def test_reset_safe_pins_passes_present_rtl(tmp_path, revision):
     design = final_design(tmp_path) if revision == "final" else "design.json"
     status, output = run_check("reset_safe_pins.py", "--design", design, "--work", str(tmp_path / "work"))
-    assert status == 1, output
-    for line in ["FAIL  u_context_store.u_static_0.u_macro/A_ADDR: flops with asynchronous clear or set: "
-                 "u_context_store.static_address",
-                 "FAIL  u_context_store.u_static_1.u_macro/A_MEN: flops with asynchronous clear or set: "
-                 "u_context_store.static_enable",
-                 "FAIL  u_context_store.u_static_2.u_macro/A_DIN: flops with asynchronous clear or set: "
-                 "u_control_registers.ctx_data_high, u_control_registers.ctx_data_low",
-                 "15 input groups of the 3 protected SRAMs can move between clock edges in a reset"]:
-        assert line in output
+    assert status == 0, output
+    assert "every input of the 3 protected SRAMs comes from flops without asynchronous reset" in output
 
 
 # The SRAM outside the table sits behind asynchronously cleared registers and
