@@ -900,6 +900,7 @@ def stride_write():
     for flow in small:
         for word, value in enumerate(flow.words()):
             case.static_word(flow.flow, word, value)
+
     case.write(TS_STRIDE[1], 3)
     case.write(TS_STRIDE[2], 2)
     case.write(TS_STRIDE[3], 0)
@@ -914,6 +915,14 @@ def stride_write():
     for _ in range(10):
         case.field(1000)
     case.read_counters()
+
+    # Every stride bit written both ways, each register read back after
+    # writes to the others
+    for pattern in (0x5A5A, 0xA5A5):
+        for index in range(4):
+            case.write(TS_STRIDE[index], pattern ^ 0x1111 * index, AFTER_DRAIN if index == 0 else None)
+        for index in range(4):
+            case.read(TS_STRIDE[index])
     return case
 
 
