@@ -915,14 +915,6 @@ def stride_write():
     for _ in range(10):
         case.field(1000)
     case.read_counters()
-
-    # Every stride bit written both ways, each register read back after
-    # writes to the others
-    for pattern in (0x5A5A, 0xA5A5):
-        for index in range(4):
-            case.write(TS_STRIDE[index], pattern ^ 0x1111 * index, AFTER_DRAIN if index == 0 else None)
-        for index in range(4):
-            case.read(TS_STRIDE[index])
     return case
 
 
@@ -987,6 +979,14 @@ def apb_traffic():
         case.field(2000, idle=rng.choice([0, 400]))
     case.read_counters()
     case.read(CTRL, AFTER_DRAIN)
+
+    # Every stride bit written both ways, each register read back after
+    # writes to the others
+    for pattern in (0x5A5A, 0xA5A5):
+        for index in range(4):
+            case.write(TS_STRIDE[index], pattern ^ 0x1111 * index)
+        for index in range(4):
+            case.read(TS_STRIDE[index])
     return case
 
 
