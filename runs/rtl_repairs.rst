@@ -1,0 +1,132 @@
+=======================================================
+Run: RTL repairs after release 1.0 and armed assertions
+=======================================================
+
+Five faults were found in both revisions after release 1.0, and the RTL
+assertions were found to be off in most bench runs. This record gives the
+runs that showed each fault, the runs of the repaired RTL and its sign-off
+bench, coverage and mutant figures. The layout of the repaired RTL is in the
+record "layout of the repaired RTL".
+
+1. Faults and tests
+===================
+
+Each fault has a test that failed before its repair. The table gives the
+repair's commit and the test. The failing lines of section 2 come from the
+bench and vectors of commit 2427656 run on the RTL before each repair.
+
+=============================  ========  ================================================
+Fault                          Commit    Test
+=============================  ========  ================================================
+RX flags byte 0x0A in every    df581cd   vectors regenerated from the model with 0x05;
+RTP IR and IR-DYN                        every run of both benches
+CRC-32 bytes in a middle       7401a4d   three phases at the start of ``mixed`` (324-byte
+fragment                                 PDU, second request of 318, 319 or 320 bytes);
+                                         two receiver checks
+TS_STRIDE write in the cycle   00b6638,  stride sweeps in ``static_rewrite`` (RTP, both
+of the read request, and new   b785d8d   revisions) and ``profile_write`` (IP/UDP, final
+stride seen before the mark              revision)
+Refresh burst at a field end   5f5663c   six refresh runs, an extra bench of both
+holds the ingress                        configurations
+Static SRAM pins move in a     68b6e97   ``scripts/reset_safe_pins.py`` on both
+core reset                               revisions' RTL
+=============================  ========  ================================================
+
+2. Before the repairs
+=====================
+
+RTL of commit 3e7b296 (release 1.0's function) with the vectors of 2427656,
+base bench (``scripts/run_bench.sh``): all twelve runs failed on the IR
+header CRC-8, for example::
+
+    test=workload   FAIL  BENCH FAIL: 14 error(s), first receiver: field 0 byte 0: PDU of flow 1 (expected PDU 0 of that flow, phase 0): byte 3 is 0xf8, expected 0xce
+
+RTL of commit 05e7d04 (RX byte repaired, the other four faults present)
+with the bench, vectors and check of 2427656::
+
+    base   test=mixed           FAIL  first receiver: field 1 byte 0: middle fragment of ID 0 carries the last PDU byte and 1 CRC-32 byte(s)
+    base   test=static_rewrite  FAIL  first receiver: field 193 byte 234: PDU of flow 12 (expected PDU 204 of that flow, phase 1): byte 3 is 0xb0, expected 0xf6
+    final  test=ipudp_mixed     FAIL  first receiver: field 259 byte 0: middle fragment of ID 0 carries the last PDU byte and 2 CRC-32 byte(s)
+    base   test=refresh_4_374   FAIL  first bench: s_axis_tready low from cycle 1049 (8737.000 ns), in field 5, after 685 ingress beats with no ingress pause of 25 cycles before it
+    base   test=refresh_10_7264 FAIL  first bench: s_axis_tready low from cycle 6473 (53935.000 ns), in field 2, after 6109 ingress beats with no ingress pause of 25 cycles before it
+    reset_safe_pins: 15 input groups of the 3 protected SRAMs can move between clock edges in a reset
+
+All six refresh runs failed in the same way, at both ``REFRESH_SHIFT``
+values and all three field lengths. In the final revision ``mixed`` and
+``static_rewrite`` failed with the same lines as in the base. The byte
+0xb0 is the CRC-8 of an IR-DYN that carries the new stride 200 while its
+entry was not yet marked.
+
+``profile_write`` passed on that RTL. Its IP/UDP sweep gives each packet an
+either-or pair of its own, and the fault's output (an IR of SN 0 followed by
+another IR of SN 0) takes the second block of one pair and the first of the
+next. A receiver check that ties a packet's pair to the pair before it
+refused the output in a trial (``linked pair came out with the write after
+the read, the pair before it with the write before``), but the receiver may
+change only for the CRC-32 placement, so that check is not in the bench. The
+test for this part of the fault is missing, and the verification document
+lists it in section 9.
+
+Two of the older runs also failed on the new receiver checks before the
+packer repair: the final revision's ``ipudp_mixed`` (above) and
+``frag_short`` built with 2 fragment IDs (``make bench-frag2``), whose
+fields had carried CRC-32 bytes in middle fragments since release 1.0 without
+a check that saw them.
+
+3. Armed assertions
+===================
+
+Every assertion block waited for a flag set by a falling edge of the
+synchronized reset, which never came in a run with one reset, since the
+synchronizer starts low in the Verilator build. The flags are now set on the
+reset level at a clock edge (commit 05e7d04). To show it, the condition of
+the port assertion in ``rohc_gse.sv`` was made to fail whenever the flag is
+set, in a scratch copy, and ``workload`` was run::
+
+    old arming  test=workload  pass  FIGURE rtp48_bytes_per_cycle 4.000
+    new arming  test=workload  FAIL  [279000] %Error: rohc_gse.sv:625: Assertion failed in rohc_gse_tb.dut: stream port active while the core is in reset
+
+No assertion fired in any run of either revision with the flags armed, the
+new same-address assertion of ``sram_tp_256x32`` included.
+
+4. Sign-off bench, coverage and mutants
+=======================================
+
+``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on the
+repaired RTL of commit 2427656 (the CI targets ``ci-signoff`` and
+``ci-signoff-final``) gave the figures below. Both runs passed every check.
+
+===================================  ================  ================
+Figure                               Base revision     Final revision
+===================================  ================  ================
+bench items                          16 of 16          16 of 16
+lines, all benches                   100%              100%
+branches, all benches                99.7%             99.7%
+lines, own bench alone               99.9%             98.3%
+branches, own bench alone            99.5%             96.8%
+mutants, general, own bench alone    96.7%             100%
+mutants, control, own bench alone    95.0%             95.0%
+run time                             324 s             396 s
+===================================  ================  ================
+
+Each draw was caught in full by all benches together. The own benches left
+two mutants to the reset sweeps. One is the ``apb_bridge`` refusal mutant of
+release 1.0, already listed. The other is new, at the stride register of the
+repaired write path (bit 12 of ``TS_STRIDE2`` taken from other registers'
+writes). ``apb_traffic``, which both own benches run, now ends by writing
+every stride bit both ways and reading each register back (commit after
+2427656). A hand-made copy of that mutant fails it in both revisions::
+
+    test=apb_traffic  FAIL  BENCH FAIL: 1 error(s), first apb: op 265 read 0x018: 0x00006878, expected 0x00007878
+
+``make ci`` runs the same checks of both revisions on every landing.
+
+5. Not checked
+==============
+
+* The receiver check across either-or pairs (section 2) is not in the bench.
+* The refresh runs are an extra bench, so the bench check of the sign-off
+  command does not run them and a release does not count them. Coverage and
+  mutants run them.
+* Metastability of ``static_firmware`` at a reset edge is argued from the
+  RTL, and no simulation shows it.
