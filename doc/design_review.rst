@@ -38,8 +38,8 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
      - When a new PDU can be neither placed nor split, the oldest rest fills
        the space. Padding only when nothing waits. Age counts from the split.
        (specification 8.2)
-     - bench run ``frag_short`` (no padding while a rest waits); fragment-ID
-       Murphi model
+     - bench run ``frag_short`` (no padding while a rest that fits waits);
+       fragment-ID Murphi model
      - passes
    * - R2
      - 4,826-byte fields, one bulk flow of 1,500-byte packets: a rest
