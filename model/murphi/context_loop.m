@@ -4,13 +4,13 @@
 
 -- VARIANT selects one deliberate fault (0 is the design as specified):
 --   1  read not held by a matching scoreboard entry
---   2  scoreboard entry released in its own write cycle
+--   2  scoreboard entry released once its fields are in, before its write
 --   3  served configuration write does not mark the entry
 --   4  marked entry may still be encoded as a compressed packet
---   5  configuration write served in the context read cycle
+--   5  static-word write served in the read cycle, losing the read
 --   6  IR write-back sets valid(f) over a write served in the same cycle
 --   7  firmware write to a dynamic word reaches the SRAM
---   8  static words read one beat before the dynamic word
+--   8  valid(f) sampled at the entry edge, one edge before the read
 --   9  profile bit stored one cycle before the clear of valid(f)
 -- PROFILE_WRITES or STRIDE_WRITES set to 0 leaves that kind of write out, to
 -- keep a run within its time limit.
@@ -26,6 +26,7 @@ type
   slot_t:    0 .. SLOTS - 1;
   count_t:   0 .. SLOTS;
   beat_t:    enum { BEAT0, BEAT1, BEAT2, BEAT9 };
+  step_t:    enum { REQUESTED, READ, CAPTURED };
   word_t:    enum { EVEN, ODD, GARBAGE };
   request_t: enum { NONE, STATIC_WRITE, PROFILE_WRITE, STRIDE_WRITE, DYNAMIC_WRITE };
 
@@ -40,7 +41,7 @@ type
   entry_t: record
     flow:     flow_t;
     odd:      boolean;
-    captured: boolean;
+    step:     step_t;
     word:     word_t;
     valid:    boolean;
     fields:   boolean;
@@ -53,10 +54,9 @@ type
 
 var
   -- ingress and parser
-  front_busy:   boolean;
-  front_beat:   beat_t;
-  front_flow:   flow_t;
-  front_static: boolean;
+  front_busy: boolean;
+  front_beat: beat_t;
+  front_flow: flow_t;
 
   -- scoreboard, oldest first
   entries: array [slot_t] of entry_t;
@@ -106,15 +106,15 @@ begin
   end;
 end;
 
--- a read of flow f meets an entry still in flight
-function scoreboard_hit(f: flow_t; encoding: boolean): boolean;
+-- a read request of flow f meets an entry still in flight
+function scoreboard_hit(f: flow_t): boolean;
 begin
   if VARIANT = 1 then
     return false;
   end;
   for i: slot_t do
     if i < count then
-      if entries[i].flow = f & !(VARIANT = 2 & i = 0 & encoding) then
+      if entries[i].flow = f & !(VARIANT = 2 & entries[i].fields) then
         return true;
       end;
     end;
@@ -144,7 +144,6 @@ begin
   front_busy := false;
   undefine front_beat;
   undefine front_flow;
-  undefine front_static;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -153,15 +152,17 @@ end;
 
 procedure cycle(take: boolean; advance: boolean);
 var
-  encoding:    boolean;
-  head:        entry_t;
-  ir:          boolean;
-  reading:     boolean;
-  holding:     boolean;
-  static_busy: boolean;
-  serving:     boolean;
-  hit:         array [flow_t] of boolean;
-  entry:       entry_t;
+  encoding:   boolean;
+  head:       entry_t;
+  ir:         boolean;
+  requesting: boolean;
+  holding:    boolean;
+  reading:    boolean;
+  newest:     slot_t;
+  serving:    boolean;
+  written:    array [flow_t] of boolean;
+  hit:        array [flow_t] of boolean;
+  entry:      entry_t;
 begin
   -- encode and write-back of the oldest entry
   encoding := false;
@@ -169,31 +170,35 @@ begin
     encoding := entries[0].fields;
   end;
 
-  -- context read at beat 2
-  reading := false;
+  -- read request with beat 1
+  requesting := false;
   holding := false;
   if take & front_busy then
-    if front_beat = BEAT2 then
-      if scoreboard_hit(front_flow, encoding) then
+    if front_beat = BEAT1 then
+      if scoreboard_hit(front_flow) then
         cover "read held by an entry of its flow" true;
         holding := true;
       elsif count = SLOTS & !encoding then
         holding := true;
       else
-        reading := true;
+        requesting := true;
       end;
     end;
   end;
 
-  -- static SRAM port
-  if VARIANT = 8 then
-    static_busy := take & front_busy & front_beat = BEAT1;
-  else
-    static_busy := reading;
+  -- SRAM read of the entry taken at the edge before
+  reading := false;
+  if count > 0 then
+    newest := count - 1;
+    reading := entries[newest].step = REQUESTED;
   end;
-  serving := request != NONE & (VARIANT = 5 | !static_busy);
+
+  -- firmware write; the single static port is busy with the read
+  serving := request != NONE
+           & (request != STATIC_WRITE | !reading | VARIANT = 5);
   for g: flow_t do
-    hit[g] := (serving & invalidates(g) & !(VARIANT = 9 & request = PROFILE_WRITE))
+    written[g] := serving & invalidates(g);
+    hit[g] := (written[g] & !(VARIANT = 9 & request = PROFILE_WRITE))
             | (late_clear & late_flow = g);
   end;
 
@@ -201,47 +206,70 @@ begin
     for i: slot_t do
       if i < count then
         if hit[entries[i].flow] then
-          if !entries[i].captured then
+          switch entries[i].step
+          case REQUESTED:
+            cover "write served at the read edge" true;
+          case READ:
             cover "write served while the read is in the SRAM" true;
-          elsif !entries[i].fields then
-            cover "write served while the fields come in" true;
-          elsif !(encoding & i = 0) then
-            cover "write served while the encode is held" true;
           else
-            cover "write served in the encode cycle" true;
+            if !entries[i].fields then
+              cover "write served while the fields come in" true;
+            elsif !(encoding & i = 0) then
+              cover "write served while the encode is held" true;
+            else
+              cover "write served in the encode cycle" true;
+            end;
           end;
         end;
       end;
     end;
     if front_busy then
-      if hit[front_flow] & front_beat != BEAT9 then
-        cover "write served before the read" true;
+      if hit[front_flow] then
+        if requesting then
+          cover "write served at the entry edge" true;
+        elsif front_beat = BEAT0 | front_beat = BEAT1 then
+          cover "write served before the read request" true;
+        end;
       end;
     end;
   end;
 
   -- sample at the read edge, before any update of this cycle
   if reading then
+    alias reader: entries[newest] do
+      if encoding & entries[0].flow = reader.flow then
+        reader.word := GARBAGE;
+      else
+        reader.word := dynamic[reader.flow];
+      end;
+      if VARIANT != 8 then
+        reader.valid := valid[reader.flow];
+      end;
+      -- A lost read returns words that the decompressor does not hold.
+      if serving & request = STATIC_WRITE then
+        reader.static := !known_static[reader.flow];
+      else
+        reader.static := true;
+      end;
+      reader.profile := true;
+      reader.must_ir := must_ir[reader.flow];
+      must_ir[reader.flow] := false;
+      reader.step := READ;
+    end;
+  end;
+
+  -- entry taken at the request edge, unmarked
+  if requesting then
+    undefine entry;
     entry.flow := front_flow;
     entry.odd := false;
-    entry.captured := false;
-    if encoding & entries[0].flow = front_flow then
-      entry.word := GARBAGE;
-    else
-      entry.word := dynamic[front_flow];
-    end;
-    entry.valid := valid[front_flow];
+    entry.step := REQUESTED;
     entry.fields := false;
     entry.marked := false;
     entry.stride := false;
-    entry.profile := true;
     if VARIANT = 8 then
-      entry.static := front_static;
-    else
-      entry.static := true;
+      entry.valid := valid[front_flow];
     end;
-    entry.must_ir := must_ir[front_flow];
-    must_ir[front_flow] := false;
   end;
 
   -- encode, checked against the decompressor view
@@ -296,14 +324,6 @@ begin
           end;
         end;
       end;
-      if reading & front_flow = request_flow then
-        entry.static := !entry.static;
-      end;
-      if VARIANT = 8 & front_busy then
-        if front_flow = request_flow & front_beat = BEAT2 then
-          front_static := !front_static;
-        end;
-      end;
     case PROFILE_WRITE:
       known_profile[request_flow] := !known_profile[request_flow];
       for i: slot_t do
@@ -312,9 +332,6 @@ begin
             entries[i].profile := !entries[i].profile;
           end;
         end;
-      end;
-      if reading & front_flow = request_flow then
-        entry.profile := !entry.profile;
       end;
     case STRIDE_WRITE:
       for g: flow_t do
@@ -326,7 +343,12 @@ begin
       end;
     end;
   end;
+  -- The checker asks for an IR from the served write on, even where a
+  -- variant delays the clear.
   for g: flow_t do
+    if written[g] then
+      must_ir[g] := true;
+    end;
     if hit[g] then
       valid[g] := false;
       if encoding then
@@ -337,7 +359,6 @@ begin
           end;
         end;
       end;
-      must_ir[g] := true;
       for i: slot_t do
         if i < count then
           if entries[i].flow = g & VARIANT != 3 then
@@ -367,10 +388,12 @@ begin
   -- SRAM output captured one edge after the read edge
   for i: slot_t do
     if i < count then
-      entries[i].captured := true;
+      if entries[i].step = READ & !(reading & i = count - 1) then
+        entries[i].step := CAPTURED;
+      end;
     end;
   end;
-  if reading then
+  if requesting then
     entries[count] := entry;
     count := count + 1;
   end;
@@ -381,9 +404,6 @@ begin
     case BEAT0:
       front_beat := BEAT1;
     case BEAT1:
-      if VARIANT = 8 then
-        front_static := true;
-      end;
       front_beat := BEAT2;
     case BEAT2:
       front_beat := BEAT9;
@@ -488,7 +508,7 @@ invariant "ownership: a valid context holds a word that the compressor wrote"
   forall f: flow_t do valid[f] -> dynamic[f] != GARBAGE end;
 
 invariant "capture: the context word is captured before the fields are in"
-  forall i: slot_t do i < count -> (entries[i].fields -> entries[i].captured) end;
+  forall i: slot_t do i < count -> (entries[i].fields -> entries[i].step = CAPTURED) end;
 
 cover "scoreboard full"
   count = SLOTS;

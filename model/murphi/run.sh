@@ -96,7 +96,7 @@ check context_loop_v1 context_loop "data: context written back by the previous p
 check context_loop_v2 context_loop "data: context written back by the previous packet" VARIANT=2
 check context_loop_v3 context_loop "firmware rule"                                     VARIANT=3
 check context_loop_v4 context_loop "data: TS stride as the decompressor knows it"      VARIANT=4
-check context_loop_v5 context_loop "firmware rule"                                     VARIANT=5
+check context_loop_v5 context_loop "data: static words as the decompressor knows them" VARIANT=5
 check context_loop_v6 context_loop "firmware rule"                                     VARIANT=6
 check context_loop_v7 context_loop "ownership"                                         VARIANT=7
 check context_loop_v8 context_loop "firmware rule"                                     VARIANT=8
