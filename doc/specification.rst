@@ -253,16 +253,23 @@ SRAM contents after power-up or scan therefore never matter.
 6.3 Context loop
 ----------------
 
-The dynamic context is read at beat 2 of a candidate, from the flow index of
-beat 0, and the SRAM outputs are captured two edges later. The packet type is
-chosen and the context written back once SN (beat 7), TS (beat 8) and SSRC
-(beat 9) are in, at most 8 cycles after the read is issued. A 40-byte packet,
-the shortest candidate, is 10 beats long, so the next packet's read at its own
-beat 2 follows the previous write-back.
+The context read of a packet is requested, with the flow index of beat 0, in
+the cycle in which the compressor takes beat 1. The scoreboard entry is taken
+at the edge that ends that cycle. At the next edge, the read edge, the static
+and dynamic SRAMs are read and valid(*f*) (in the final revision also the
+profile bit) is sampled, whether or not beat 2 has come. The SRAM outputs are
+captured two edges later. The packet type is chosen and the context written
+back once SN (beat 7), TS (beat 8) and SSRC (beat 9) are in. With back-to-back
+beats the write edge comes 8 cycles after the read edge (section 6.9.8). A
+40-byte packet, the shortest candidate, is 10 beats long, so the next packet
+takes its beat 1 after the previous write-back.
 
-A scoreboard holds the flow index of every packet between its read and its
-write-back. A read whose flow equals an entry's stalls until that write-back is
-done, so per-flow order holds under any egress stall. There is no bypass.
+The scoreboard has one entry, since a packet leaves the loop before the next
+packet's beat 1. The entry holds the flow index of the packet from its read
+request to its write-back, or for a packet that is not compressed, to the
+cycle after its header end. Beat 1 of the next packet waits while the entry is
+in use, so per-flow order holds under any egress stall, and the two ports of a
+dynamic SRAM never address one word in one cycle. There is no bypass.
 
 Firmware writes can meet a packet of the same flow in the loop. The outcome is
 fixed as follows.
@@ -285,18 +292,15 @@ value. The profile bit of the final revision is sampled with valid(*f*) at
 the read, so a profile write meets a packet in the loop as a static write
 does (section 6.9.7).
 
-The static words, the dynamic words and valid(*f*) (in the final revision also
-the profile bit) are sampled at one edge, the read edge. The scoreboard entry
-is taken unmarked at the edge before it. Every firmware write stores its value
-and clears the valid bits at one edge. A write whose edge is the edge that
-takes the entry, or an earlier one, is seen by the read, so it falls wholly
-before the packet. A write whose edge comes later, while the entry is held,
-marks it, so it falls wholly after the read. Static-word writes are served
-only in cycles without a pipeline read. A stride write (and in the final
-revision a profile write) is not held off. The scoreboard has one entry, since
-a packet leaves the loop before the next packet's beat 1. A read is held while
-the entry is in use, so the two ports of a dynamic SRAM never address one word
-in one cycle.
+Every firmware write stores its value and clears the valid bits at one edge,
+and the scoreboard entry is taken unmarked. A write that takes effect at the
+edge that takes the entry, or earlier, is therefore seen by the read and falls
+wholly before the packet. A write that takes effect at the read edge or
+later, while the entry is held, marks it and falls wholly after the read.
+Static-word writes share the single port of the static SRAMs, so they are
+served only in cycles without a pipeline read and never take effect at a read
+edge. Stride writes, and in the final revision profile writes, are never held
+off.
 
 6.4 Packet type choice
 ----------------------
@@ -692,7 +696,8 @@ Cycle    Beat    Loop step
 =======  ======  ==========================================================
 
 The write edge comes 8 cycles after the read is issued, as in the base
-revision. The next packet's read, at its own beat 2, still follows it.
+revision. The next packet's read request, at its own beat 1, still follows
+it.
 
 6.9.9 Counters
 ~~~~~~~~~~~~~~
