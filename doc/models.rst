@@ -27,11 +27,14 @@ held in the state.
 The loop runs as follows for one packet of flow f.
 
 * Beat 0 carries the flow index.
-* At beat 2 the static words and the dynamic word of f are read, valid(f) is
-  sampled and a scoreboard entry is made, all in one cycle. The read is held
-  while an entry of f is in the scoreboard, or while the scoreboard is full.
-* The SRAM output is captured on the second edge after the read issue and
-  kept in the entry.
+* In the cycle in which beat 1 is taken, the read is requested, and a
+  scoreboard entry is taken unmarked at the edge that ends the cycle. Beat 1
+  is held while an entry of f is in the scoreboard, up to its write edge, or
+  while the scoreboard is full.
+* At the next edge, the read edge, the static words and the dynamic word of f
+  are read and valid(f) is sampled, whether or not beat 2 has been taken.
+* The SRAM output is captured one edge after the read edge and kept in the
+  entry.
 * After beat 9 the entry may encode. The encode takes the oldest entry, and
   its cycle ends with the write edge on port B, which releases the entry. The
   packet is an IR when valid(f) was clear at the read or when a TS-stride
@@ -39,10 +42,13 @@ The loop runs as follows for one packet of flow f.
 * The profile bit of the final revision is sampled with valid(f) at the read
   and kept in the entry, as the static words are. An entry that a static or
   profile write marked may still be compressed with the values it read.
-* A static-word or profile-bit write for f, or a TS-stride write, is served
-  only in a cycle without a context read. In the cycle served it clears
-  valid(f) (every valid bit for a stride write) and marks the entries of those
-  flows.
+* A static-word write is served only in a cycle without a context read,
+  since the static SRAMs have one port. Profile-bit and TS-stride writes are
+  served in any cycle. A write stores its value and clears valid(f) (every
+  valid bit for a stride write) at the edge that ends the cycle served, and
+  marks the entries of those flows that the scoreboard holds at that edge. A
+  write at the edge that takes an entry is therefore seen by its read, and a
+  write at the read edge or later marks it.
 * A firmware write to a dynamic-context address completes with an error and
   changes nothing.
 * ``core_rst_n`` clears valid, the scoreboard, the parser and the pending
@@ -75,7 +81,7 @@ collisions happen at all, and a cover that is never hit fails the run.
      - Packets of a flow are encoded in arrival order.
    * - Firmware rule
      - After a configuration write to f is served, the first packet of f
-       whose context read follows is an IR.
+       whose read edge comes after the write's edge is an IR.
    * - Capture
      - The context word is captured before the fields of its packet are in.
    * - Deadlock
@@ -83,9 +89,10 @@ collisions happen at all, and a cover that is never hit fails the run.
        the liveness property that from every state the pipeline can drain
        with no entry, no packet and no pending write.
    * - Covers
-     - Read held by an entry of its flow. Write served before the read, while
-       the read is in the SRAM, while the fields come in, while the encode is
-       held, in the encode cycle, and in the cycle of an IR write-back.
+     - Read held by an entry of its flow. Write served before the read
+       request, at the entry edge, at the read edge, while the read is in the
+       SRAM, while the fields come in, while the encode is held, in the encode
+       cycle, and in the cycle of an IR write-back.
        Stride-marked entry sent as IR. Marked entry compressed with its old
        words. Scoreboard full.
 
@@ -109,23 +116,23 @@ measured with Rumur 2025.02.02 on two threads.
      - 2
      - 2
      - static, stride, dynamic
-     - 608,758
-     - 19 s
+     - 586,384
+     - 16 s
    * - ``context_loop_final``
      - 2
      - 2
      - static, profile, dynamic
-     - 1,091,575
-     - 36 s
+     - 1,060,950
+     - 30 s
    * - ``context_loop_1slot``
      - 2
      - 1
      - all four
-     - 1,100,053
-     - 31 s
+     - 1,045,125
+     - 24 s
 
 With two slots, two packets can sit between read and write-back while a third
-is held at its read. The one-slot run covers the hold on a full scoreboard.
+is held at its beat 1. The one-slot run covers the hold on a full scoreboard.
 Three flows with two slots did not finish in ten minutes and were cut. With
 all four kinds of write and two slots, the run passed its state search (more
 than 8 million states) but did not finish its liveness check within the five
@@ -140,6 +147,10 @@ revision has no profile bits, and ``context_loop`` is its configuration.
   modelled as idle cycles, which the free ingress gaps already cover. The
   model therefore checks every stall pattern but not the 8-cycle budget from
   read issue to write edge, which belongs to timing.
+* The design's single scoreboard entry holds every beat 1 while it is in use.
+  The model holds beat 1 only for an entry of its flow or a full scoreboard,
+  and frees a slot for another flow in the write-back cycle, so it allows
+  more schedules than the design has.
 * Packets that are sent uncompressed after their read, pass-through packets,
   refresh, and the rule that any SN step other than +1 forces IR-DYN for that
   packet and the next L packets. These only add IRs or packets without a read.
@@ -166,20 +177,24 @@ the variant whose counterexample shows the rule to be needed.
      - Rule
      - Variant
    * - C1
-     - The static read, the dynamic read on port A, the sample of valid(f)
-       and the entry into the scoreboard take place in one cycle, the cycle in
-       which beat 2 is taken. A held read does not access either SRAM.
+     - The read is requested in the cycle in which beat 1 is taken, and the
+       scoreboard entry is taken unmarked at the edge that ends it. The static
+       read, the dynamic read on port A and the sample of valid(f) (and of the
+       profile bit) all take place at the next edge, whether or not beat 2 has
+       come. A held beat 1 requests nothing.
      - 8
    * - C2
-     - A static-word, profile-bit or TS-stride write is served only in a
-       cycle without a context read, so writes are served while a read is
-       held.
+     - A static-word write is served only in a cycle without a context read,
+       because the static SRAMs have one port and the read would be lost.
+       TS-stride and profile-bit writes are never held off. Every write stores
+       its value and clears valid bits at one edge.
      - 5
    * - C3
-     - A read is held while any scoreboard entry holds its flow, including an
-       entry whose write-back is in the same cycle. The entry is released at
-       the write edge, so the next read of that flow comes one cycle later at
-       the earliest. Port A and port B never address one word in one cycle.
+     - Beat 1 is held while any scoreboard entry holds its flow, up to and
+       including the cycle of its write-back. The entry is released at the
+       write edge, and no earlier, so the next read of that flow comes at
+       least two edges after the write edge. Port A and port B never address
+       one word in one cycle.
      - 1, 2
    * - C4
      - The scoreboard has one entry for each packet that can be between read
@@ -217,8 +232,8 @@ the variant whose counterexample shows the rule to be needed.
      - (order)
    * - C11
      - A profile write stores the new bit and clears valid(f) of every flow
-       whose bit it changes in one cycle. A read in a cycle between the two
-       would take the new bit with valid(f) still set.
+       whose bit it changes at one edge. A read edge between the two would
+       take the new bit with valid(f) still set.
      - 9
 
 C7 keeps the rule of the Architecture Plan (section 3.1), which lets the
@@ -236,30 +251,34 @@ given.
 
 1. **Scoreboard hold removed** (variant 1). Three packets A, B and C of one
    flow are sent back to back after reset while the egress is stalled, so
-   that A's encode is held until C has read. A and B are IRs. A's write-back
-   sets valid, and C then reads A's word while B is in flight and goes out
-   compressed from a stale context. Expected: C's read waits for B's
-   write-back, and the decoder rebuilds every header.
-2. **Entry released in its write cycle** (variant 2). Packets of one flow are
-   sent so that each write-back falls in the cycle in which the next packet
-   offers beat 2. The read meets the write on the other port and captures an
-   undefined word, and the third packet goes out compressed from it.
-   Expected: the read is issued one cycle after the write edge, the wrapper's
+   that A's encode is held until C takes beat 1. A and B read with valid(f)
+   clear and are IRs. A's write-back sets valid(f), and C's read edge falls
+   in the cycle of B's write-back, so C captures an undefined word and goes
+   out compressed from it. Expected: C's beat 1 waits for B's write-back, and
+   the decoder rebuilds every header.
+2. **Entry released before its write edge** (variant 2). The same three
+   packets are sent, and each entry is released once its packet's fields are
+   in while its write-back is held. B and C take beat 1 without waiting, and
+   C's read meets B's write on the other port as in case 1. Expected: every
+   beat 1 waits for the write edge of the packet before, the wrapper's
    same-address assertion never fires, and every packet decodes.
 3. **Write not marking the entry** (variant 3). The first packet of flow f
-   after reset (an IR) is read, and a static write to f is served in the next
-   cycle. The IR's write-back sets valid(f), and the next packet of f goes out
-   compressed. Expected: the next packet of f is an IR with the new fields.
+   after reset (an IR) is read, and a static write to f is served in the
+   cycle after the read edge. The IR's write-back sets valid(f), and the next
+   packet of f goes out compressed. Expected: the next packet of f is an IR
+   with the new fields.
 4. **Stride-marked entry still compressed** (variant 4). An IR establishes
    flow f, and the second packet of f reads with valid(f) set. A TS-stride
-   write is served before that packet encodes. The packet goes out compressed
-   with the new stride. Expected: that packet and the next are IRs, and the
-   decoder accepts both.
-5. **Write served in the read cycle** (variant 5). A static write to f is
-   pending when the first packet of f after reset takes beat 2. Served in
-   that cycle, it finds no entry to mark, the IR's write-back sets valid(f),
-   and the next packet of f goes out compressed. Expected: the write is served
-   after the read cycle, and the next packet of f is an IR.
+   write takes effect at that packet's read edge, after the sample. The
+   packet goes out compressed with the new stride. Expected: that packet and
+   the next are IRs, and the decoder accepts both.
+5. **Static write served in the read cycle** (variant 5). A static write to
+   another flow is pending when the first packet of f after reset has taken
+   beat 1. It is served in the read cycle, and the single port returns no
+   static words of f. The IR carries words that are not the flow's, and the
+   next packet of f goes out compressed against them. Expected: the write is
+   served in the next cycle, the IR carries the flow's words, and every
+   packet decodes.
 6. **Set winning over clear** (variant 6). A static write to f is served in
    the cycle of the write-back of an IR of f. Expected: valid(f) stays clear,
    and the next packet of f is an IR.
@@ -267,22 +286,22 @@ given.
    dynamic word lands in the encode cycle of an IR of f, and the context ends
    valid with a word the compressor never wrote. Expected: the access ends
    with ``apb_pslverr``, and the next packet of f is compressed correctly.
-8. **Static words read at beat 1** (variant 8). The static words of the first
-   packet of f after reset are read at beat 1, and a static write to f is
-   served in its beat-2 cycle. The packet is an IR with the old static words,
-   and its write-back sets valid(f), so the next packet goes out compressed.
-   Expected: with all reads at beat 2, the write is served after the read
-   cycle and the next packet of f is an IR with the new fields. The bench
-   offers the write in every cycle from beat 0 to beat 3.
+8. **Valid bit sampled at the entry edge** (variant 8). An IR establishes
+   flow f. A static write to f takes effect at the edge that takes the entry
+   of the next packet of f, and valid(f) is sampled at that edge, before the
+   clear. The packet reads the new static words with valid(f) set and goes
+   out compressed, although the decompressor holds the old words. Expected:
+   valid(f) is sampled at the read edge, and the packet is an IR with the new
+   fields. The bench offers the write in every cycle from beat 0 to beat 3.
 9. **Profile bit stored before the clear** (variant 9, final revision). An IR
-   establishes flow f. A profile-bit write to f stores the new bit one cycle
-   before it clears valid(f), and the next packet of f reads in that cycle.
-   It takes the new profile with valid(f) set and goes out compressed under
-   the new profile against a context that the decompressor built under the
-   old one. Expected: a packet read before the write goes out under the old
-   profile and decodes, and the first packet read after it is an IR of the
-   new profile. The bench offers the write in every cycle from beat 0 to beat
-   3 of a packet of f.
+   establishes flow f. A profile-bit write to f stores the new bit at the
+   edge that takes the entry of the next packet of f, and clears valid(f) one
+   edge later, at its read edge. The packet takes the new profile with
+   valid(f) set and goes out compressed under the new profile against a
+   context that the decompressor built under the old one. Expected: a packet
+   read before the write goes out under the old profile and decodes, and the
+   first packet read after it is an IR of the new profile. The bench offers
+   the write in every cycle from beat 0 to beat 3 of a packet of f.
 
 2. Fragment IDs
 ===============
