@@ -190,8 +190,8 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
        static write served between the two reads gives an IR with the old
        fields.
      - medium
-     - Both reads, the valid bit and the scoreboard entry are taken in one
-       cycle.
+     - Both reads and the valid bit are sampled at one edge, the edge after
+       the one that takes the scoreboard entry.
      - context-loop Murphi model (variant 8); bench run ``static_rewrite``
      - passes
    * - F4

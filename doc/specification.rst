@@ -229,8 +229,8 @@ The label of word 2 is used for every packet of the flow, compressed or not.
 6.2 Dynamic context
 -------------------
 
-The dynamic context is owned by the compressor. It is read for every candidate
-that matches its static words and written back for every such packet. The
+The dynamic context is owned by the compressor. It is read for every packet
+and written back for every candidate that matches its static words. The
 three 32-bit words are laid out as follows.
 
 ======  ======================================================================
