@@ -167,14 +167,65 @@ Round 3 stopped in its last ``repair_design`` with RSZ-0074 ("Failed to
 build tree from global routes for pin '_45035_/Y' and net '_16526_'"), the
 hazard of incomplete global routes after incremental routing that the ECO
 stage otherwise avoids by estimating changed nets on placement. The stage
-therefore wrote no database, and ``eco_fix``, the final database and
-sign-off did not run. Round 2's database stands at 49.9% utilization (west
+wrote no database. Round 2's database stands at 49.9% utilization (west
 bank 50.5%, central column 52.3%), with 56,798 um2 of clock cells, four of
 them the fanout buffers of band C's two nets.
 
-6. Not run
+6. ECO with the best round kept, and sign-off
+=============================================
+
+The ECO stage now ends its rounds when a round stops on a tool error and
+keeps the best round written so far (commit 61e2aa0). The run was made
+again in a fresh build folder from the RTL and flow of commit 3e7b296 with
+the ECO script of 61e2aa0, at 8 threads, with ``make REVISION=base
+signoff``. Every stage up to detailed routing repeated the figures above,
+and so did rounds 0 to 2. Round 3 stopped again::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_45035_/Y' and net '_16526_' at grid (601200, 730800): found route to 1 pins, expected 2
+    [WARNING FLW-0083] round 3 stopped: RSZ-0074
+    [INFO FLW-0054] round 2 kept
+
+``eco_fix`` sized two flops and buffered the inputs of two fragment-buffer
+pins, and took the six electrical misses to none::
+
+    [INFO FLW-0060] start: setup 0.162 ns, hold 0.072 ns, 6 electrical
+    [INFO FLW-0060] routed again: setup 0.163 ns, hold 0.072 ns, 0 electrical
+
+The sign-off command passed every check but one. The record check failed,
+because the figures moved from those recorded for release 1.0 and the run
+was not made with ``RECORD=1``::
+
+    SIGNOFF FAIL rohc_gse-base (not signed off): 29 passed; failed: record
+    fail cell_area_um2: 8.5737e+05, recorded as 9.5585e+05 (within 1.91e+04)
+    fail power_mw: 32.919, recorded as 53.754 (within 1.08)
+    figures: ... setup_slack_ns=0.43824 hold_slack_ns=0.072048 ...
+    PASS  drc          3 of 3 items passed, 1482 s
+
+The own checks gave the figures below, against release 1.0's signed base.
+
+======================================  =====================  =====================
+Figure                                  Release 1.0            This run
+======================================  =====================  =====================
+setup slack, slow, sign-off             +0.338 ns              +0.438 ns
+hold slack, sign-off                    +0.065 ns              +0.072 ns
+power on the workload                   53.8 mW                32.9 mW
+cell area                               955,850 um2            857,370 um2
+utilization, overall                    55.7%                  49.9%
+west bank / central column / D and E    --, 59.8%, --          50.5%, 52.3%, 43.6%
+register skew, slow / fast              0.497 / 0.283 ns       0.259 / 0.136 ns
+SRAM clock lead at slow                 0.589 to 0.792 ns      0.593 to 0.721 ns
+scan shift, reset, SRAM pins            pass                   pass
+======================================  =====================  =====================
+
+``clock_report`` failed on the skew at slow only, and ``check_floorplan``
+on its estimate of the final revision's central column, 57.6% against 56%.
+The base itself meets 56% in every region. This run holds release 1.0's RTL,
+so it is a check of the flow, not a signed layout. The layout picture is
+``clock_check_base.png``.
+
+7. Not run
 ==========
 
-``eco_fix``, the final database, its GDS and sign-off of this run were not
-reached. The final revision was not built with the new flow beyond the tree
-stage of the trials record.
+The final revision was not built with the new flow beyond the tree stage of
+the trials record. The balance on the extracted wires (section 4) is not a
+stage of the flow.
