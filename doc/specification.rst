@@ -799,8 +799,25 @@ its end fragment fits or it has at least two PDU bytes left.
 A resumed rest goes out as an end fragment if it fits. Otherwise it goes out
 as a middle fragment of the lesser of *F* - 3 and *R* - 5 bytes. If that is
 *R* - 5, the field keeps 0 to 4 bytes for the next decision. A fragment ID is
-freed once its end fragment has left the packer. A new PDU is waiting when its
-descriptor has reached the packer at the time of the decision.
+freed once its end fragment has left the packer.
+
+A new PDU is waiting when its descriptor has reached the packer at the time of
+the decision. The descriptor arrives at the earliest 5 cycles after the
+ingress transfer of the packet's header-end beat, which is beat 9, the last
+header beat when IHL is more than 10, or the last beat of a shorter packet. A
+decision can take the PDU from the 7th cycle after that transfer. The first
+decision of a field is taken 3 cycles after the request is accepted. Each
+later decision is taken as soon as the GSE packet before it starts to be
+assembled, before the first beat of that packet leaves the egress. A PDU that
+arrives while a long fragment is sent therefore waits for the decision after
+the one taken at the start of that fragment. Padding is the exception. It is
+decided only once the packet before has at most 8 bytes left to assemble, and
+under step 5 only after the hold below.
+
+Once a PDU has been taken as a whole packet or a start fragment, the field
+waits for its bytes with the egress paused, however long the ingress pauses
+after the header-end beat. A pause before the header-end beat delays the
+decision instead, and can let the hold run out (section 9.2).
 
 Before it pads the rest of a field under step 5 with no rest open, the packer
 waits for a new PDU for up to 32 cycles once the field carries a packet, or up
