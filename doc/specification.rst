@@ -826,6 +826,14 @@ wait. This keeps short fields from closing between two packets of a stream,
 which would otherwise hold back every PDU that arrives while the padding is
 sent. All other padding is never delayed.
 
+The 32 cycles start once the GSE packet before has at most 8 bytes left to
+assemble, whether or not those bytes have arrived, and the 1,024 cycles when
+the request is accepted. Where the bytes of the packet before have all
+arrived and ``m_axis_tready`` is high, ``m_axis_tvalid`` is low for 31 cycles
+before the beat that holds the first padding byte, or for 32 cycles where that
+beat also carries the last bytes of the packet. The first beat of a field that
+stays empty leaves 1,031 cycles after the request is accepted.
+
 A rest is due when its age is at least ``CTRL.REST_AGE``. The age saturates at
 15. Oldest means the earliest split. The candidate label for reuse is set by
 whole and start packets only. A whole packet fits when its size with reuse,

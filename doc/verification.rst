@@ -366,11 +366,11 @@ The following points were decided where the documents leave a choice.
   ``CTRL.REST_AGE`` (0 acts as 1), which the testbench follows from the
   ``CTRL`` writes and resets to 4 at a core reset.
 * Bytes of the last beat beyond ``dfl_bytes`` are not checked.
-* The latency from a packer decision to the egress is not specified. The
-  padding hold is therefore measured at the egress, with 4 cycles allowed
-  below it and 12 above. A pause of the ingress near the end of a packet
-  delays its last bytes into the hold, so the vectors keep such pauses below
-  12 cycles, in runs where the lower bound does not apply.
+* The specification gives the padding hold as seen at the egress. The
+  testbench allows 4 cycles below the hold and 12 above it. A pause of the
+  ingress near the end of a packet delays its last bytes into the hold, so
+  the vectors keep such pauses below 12 cycles, in runs where the lower bound
+  does not apply.
 * ``apb_pslverr`` matters only with ``apb_pready``. The testbench also requires
   it low otherwise, as the APB specification recommends.
 * A settled request promises that the next PDU waits at the field start. The
