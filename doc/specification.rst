@@ -841,8 +841,8 @@ where reuse applies, is at most *F*.
 
 Label reuse applies only to a whole packet, and only when the last packet of
 the same field that carried or reused a label had the same label. This
-candidate label is cleared at every field start. A start fragment always
-carries its label.
+candidate label is cleared at every field start. A whole packet reuses the
+label whenever this rule allows it. A start fragment always carries its label.
 
 8.3 Fragment buffers
 --------------------

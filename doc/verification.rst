@@ -352,11 +352,12 @@ The following points were decided where the documents leave a choice.
   release of ``core_rst_n``, and ``dfl_ready`` must be high by the sixth.
 * An access during a core reset "completes at once": the testbench allows up
   to 4 wait states.
-* Label reuse is allowed where the specification allows it and never
-  required. The testbench checks only that a reused label resolves.
-* A PDU that fits whole with its 6-byte label must not be split. Whether the
-  packer must consider the shorter size with label reuse is left open, so a
-  split is accepted there.
+* A whole packet must reuse the label wherever the specification allows it.
+  The testbench checks only that a reused label resolves, so a whole packet
+  that carries a label it could have reused is not detected.
+* A PDU that fits whole with its 6-byte label must not be split. The
+  specification also counts a PDU as fitting when only its size with label
+  reuse fits, but the testbench accepts a split there.
 * The lowest free fragment ID is checked only in settled fields. Elsewhere an
   ID is freed when its end fragment has left the packer, which the egress does
   not show to the cycle. Within a field, an ID freed by an end fragment is free
