@@ -892,10 +892,15 @@ that phase.
 Every unit carries 4 bytes per cycle. A sustained stream of back-to-back
 48-byte RTP packets of one flow is accepted without a cycle of
 ``s_axis_tready`` low once ``CTRL.ENABLE`` is set, for every data-field length
-up to 7,264 bytes that the modulator requests at the egress rate and at every
-``CTRL.REFRESH_SHIFT``. In such a stream a 48-byte packet takes 12 cycles and
-leaves as a 14-byte GSE packet with label reuse, so the packer fills the field
-as fast as the PDUs arrive and never reaches step 5 of the fill policy.
+from 374 bytes, the shortest DVB-S2 data field, to 7,264 bytes that the
+modulator requests at the egress rate, and at every ``CTRL.REFRESH_SHIFT``. In
+such a stream a 48-byte packet takes 12 cycles and leaves as a 14-byte GSE
+packet with label reuse, or 20 bytes as the first packet of a field, so the
+packer fills the field as fast as the PDUs arrive. Where 4 to 13 bytes are
+left at the end of a field, too few for the next packet, the packer waits for
+that PDU under step 5 and then pads them under step 3e. The wait ends within
+12 cycles, well inside the hold. Fields of 374 and 7,264 bytes end so, with 4
+and 6 bytes of padding.
 
 A refresh sends ``CTRL.REPEAT`` + 1 IR packets in a row. Each IR is a 50-byte
 PDU that leaves as a 54-byte GSE packet, or 60 bytes with its label, so it
