@@ -935,34 +935,54 @@ at once, never a larger share of padding.
 
 A pause in the ingress can close a field. In a stream of 48-byte packets of one
 flow the packer already waits 8 of every 12 cycles for the next PDU, so a pause
-of 25 cycles or more between two packets lets its 32-cycle hold run out. The
-rest of the field, *F* bytes, is then padding, and it leaves the egress as
-ceil(*F*/4) beats, of which none can be taken back.
+of 25 cycles or more between two packets lets its 32-cycle hold run out. A
+pause inside a packet up to its header-end beat (beat 9) delays the next
+decision by as much and acts in the same way. A pause between beat 9 and beat
+10 never closes the field, because the packet then still has more than 8 bytes
+left to assemble (section 8.2). The rest of the field, *F* bytes, is then
+padding. It leaves the egress as *N* beats, from the beat that holds the first
+padding byte to the last beat of the field, of which none can be taken back.
+*N* is ceil(*F*/4) where the field length is a multiple of 4.
+
+The first packets of a field leave later than the packets after them, because
+the field start delays them, so a pause right after them must be longer to
+close the field. The shortest pause *T* that closes a field is given below by
+its place. A pause before the first packet of a field leaves that field
+empty, so the 1,024-cycle hold applies to it.
+
+=================================  ===========  ===========  ===========
+Pause after                        374 bytes    1,000 bytes  7,264 bytes
+=================================  ===========  ===========  ===========
+the first packet of the field      36 cycles    26 cycles    36 cycles
+the second packet of the field     28 cycles    25 cycles    28 cycles
+any later packet                   25 cycles    25 cycles    25 cycles
+=================================  ===========  ===========  ===========
+
+For a pause of *G* cycles, where *G* is at least *T*, the first padding beat
+leaves *T* + 20 cycles after the last ingress beat before the pause.
 
 The PDUs that arrive during the padding wait in the compressor. Its PDU FIFO
 (16 words) fills first, after which the payload hold buffer (32 words) fills.
 For this stream the two hold 108 beats, nine packets, and neither the
 descriptor FIFO (8 entries) nor the record queue (section 9.1) is the limit.
 ``s_axis_tready`` therefore falls once 108 beats have been accepted after the
-pause, and it rises 13 cycles after the last beat of the padded field, when the
-next field takes the waiting PDUs. The first padding beat leaves 45 cycles
-after the last beat before the pause, so for a pause of *G* cycles
-``s_axis_tready`` is low for ceil(*F*/4) - *G* - 52 cycles, where that figure
-is positive. These figures hold while ``m_axis_tready`` is high and the next
-request is presented at once.
+pause, and it rises 13 cycles after the last beat of the padded field, when
+the next field takes the waiting PDUs. It is low for *N* + *T* - *G* - 77
+cycles, where that figure is positive. These figures hold while
+``m_axis_tready`` is high and the next request is presented at once.
 
-The longest such run follows a pause of 25 cycles right after the first
-packet of a field, which carries its label (20 bytes). The table below gives
-that run, computed by the rule above, for three field lengths, with the
-ingress bytes that the traffic shaper must hold meanwhile.
+The longest such run, *N* - 77 cycles, follows the shortest closing pause
+right after the first packet of a field, which carries its label (20 bytes).
+The table below gives that run for three field lengths, with the ingress
+bytes that the traffic shaper must hold meanwhile.
 
-=============  =========  ======================  ==============
-Field (bytes)  *F*        ``s_axis_tready`` low   Ingress bytes
-=============  =========  ======================  ==============
-374            354        12 cycles               48
-1,000          980        168 cycles              672
-7,264          7,244      1,734 cycles            6,936
-=============  =========  ======================  ==============
+=============  =======  ==========  ==================  =====================  ==============
+Field (bytes)  *F*      *T*         First padding beat  ``s_axis_tready`` low  Ingress bytes
+=============  =======  ==========  ==================  =====================  ==============
+374            354      36 cycles   56 cycles           12 cycles              48
+1,000          980      26 cycles   46 cycles           168 cycles             672
+7,264          7,244    36 cycles   56 cycles           1,734 cycles           6,936
+=============  =======  ==========  ==================  =====================  ==============
 
 A larger PDU buffer would shorten the run. Covering 7,264-byte fields would
 take about 440 more words of PDU storage, one more 512 x 32 two-port SRAM,

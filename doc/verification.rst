@@ -763,6 +763,16 @@ state. The sign-off misses also stand in ``signoff/pending``.
        these bits and fails on them only with ``--sampled``
      - section 11.2
      - open
+   * - The long-field checks (flag bit 2) take the shortest closing pause as
+       25 cycles at every place and expect ``s_axis_tready`` to fall before
+       the padded field ends. They fail the design for a pause right after the
+       first or second packet of a field (1,734 cycles low against 1,723 with
+       7,264-byte fields), wherever the padded field ends before the fall,
+       which holds for every closing pause in 374-byte fields, and for a pause
+       between beat 9 and beat 10 of a packet, which gives no run. No
+       long-field run has such a pause
+     - specification, section 9.2
+     - open
 
 10. Final revision testbench
 ============================
