@@ -804,8 +804,25 @@ its end fragment fits or it has at least two PDU bytes left.
 A resumed rest goes out as an end fragment if it fits. Otherwise it goes out
 as a middle fragment of the lesser of *F* - 3 and *R* - 5 bytes. If that is
 *R* - 5, the field keeps 0 to 4 bytes for the next decision. A fragment ID is
-freed once its end fragment has left the packer. A new PDU is waiting when its
-descriptor has reached the packer at the time of the decision.
+freed once its end fragment has left the packer.
+
+A new PDU is waiting when its descriptor has reached the packer at the time of
+the decision. The descriptor arrives at the earliest 5 cycles after the
+ingress transfer of the packet's header-end beat, which is beat 9, the last
+header beat when IHL is more than 10, or the last beat of a shorter packet. A
+decision can take the PDU from the 7th cycle after that transfer. The first
+decision of a field is taken 3 cycles after the request is accepted. Each
+later decision is taken as soon as the GSE packet before it starts to be
+assembled, before the first beat of that packet leaves the egress. A PDU that
+arrives while a long fragment is sent therefore waits for the decision after
+the one taken at the start of that fragment. Padding is the exception. It is
+decided only once the packet before has at most 8 bytes left to assemble, and
+under step 5 only after the hold below.
+
+Once a PDU has been taken as a whole packet or a start fragment, the field
+waits for its bytes with the egress paused, however long the ingress pauses
+after the header-end beat. A pause before the header-end beat delays the
+decision instead, and can let the hold run out (section 9.2).
 
 Before it pads the rest of a field under step 5 with no rest open, the packer
 waits for a new PDU for up to 32 cycles once the field carries a packet, or up
@@ -814,6 +831,14 @@ wait. This keeps short fields from closing between two packets of a stream,
 which would otherwise hold back every PDU that arrives while the padding is
 sent. All other padding is never delayed.
 
+The 32 cycles start once the GSE packet before has at most 8 bytes left to
+assemble, whether or not those bytes have arrived, and the 1,024 cycles when
+the request is accepted. Where the bytes of the packet before have all
+arrived and ``m_axis_tready`` is high, ``m_axis_tvalid`` is low for 31 cycles
+before the beat that holds the first padding byte, or for 32 cycles where that
+beat also carries the last bytes of the packet. The first beat of a field that
+stays empty leaves 1,031 cycles after the request is accepted.
+
 A rest is due when its age is at least ``CTRL.REST_AGE``. The age saturates at
 15. Oldest means the earliest split. The candidate label for reuse is set by
 whole and start packets only. A whole packet fits when its size with reuse,
@@ -821,8 +846,8 @@ where reuse applies, is at most *F*.
 
 Label reuse applies only to a whole packet, and only when the last packet of
 the same field that carried or reused a label had the same label. This
-candidate label is cleared at every field start. A start fragment always
-carries its label.
+candidate label is cleared at every field start. A whole packet reuses the
+label whenever this rule allows it. A start fragment always carries its label.
 
 8.3 Fragment buffers
 --------------------
@@ -872,10 +897,15 @@ that phase.
 Every unit carries 4 bytes per cycle. A sustained stream of back-to-back
 48-byte RTP packets of one flow is accepted without a cycle of
 ``s_axis_tready`` low once ``CTRL.ENABLE`` is set, for every data-field length
-up to 7,264 bytes that the modulator requests at the egress rate and at every
-``CTRL.REFRESH_SHIFT``. In such a stream a 48-byte packet takes 12 cycles and
-leaves as a 14-byte GSE packet with label reuse, so the packer fills the field
-as fast as the PDUs arrive and never reaches step 5 of the fill policy.
+from 374 bytes, the shortest DVB-S2 data field, to 7,264 bytes that the
+modulator requests at the egress rate, and at every ``CTRL.REFRESH_SHIFT``. In
+such a stream a 48-byte packet takes 12 cycles and leaves as a 14-byte GSE
+packet with label reuse, or 20 bytes as the first packet of a field, so the
+packer fills the field as fast as the PDUs arrive. Where 4 to 13 bytes are
+left at the end of a field, too few for the next packet, the packer waits for
+that PDU under step 5 and then pads them under step 3e. The wait ends within
+12 cycles, well inside the hold. Fields of 374 and 7,264 bytes end so, with 4
+and 6 bytes of padding.
 
 A refresh sends ``CTRL.REPEAT`` + 1 IR packets in a row. Each IR is a 50-byte
 PDU that leaves as a 54-byte GSE packet, or 60 bytes with its label, so it
@@ -910,34 +940,54 @@ at once, never a larger share of padding.
 
 A pause in the ingress can close a field. In a stream of 48-byte packets of one
 flow the packer already waits 8 of every 12 cycles for the next PDU, so a pause
-of 25 cycles or more between two packets lets its 32-cycle hold run out. The
-rest of the field, *F* bytes, is then padding, and it leaves the egress as
-ceil(*F*/4) beats, of which none can be taken back.
+of 25 cycles or more between two packets lets its 32-cycle hold run out. A
+pause inside a packet up to its header-end beat (beat 9) delays the next
+decision by as much and acts in the same way. A pause between beat 9 and beat
+10 never closes the field, because the packet then still has more than 8 bytes
+left to assemble (section 8.2). The rest of the field, *F* bytes, is then
+padding. It leaves the egress as *N* beats, from the beat that holds the first
+padding byte to the last beat of the field, of which none can be taken back.
+*N* is ceil(*F*/4) where the field length is a multiple of 4.
+
+The first packets of a field leave later than the packets after them, because
+the field start delays them, so a pause right after them must be longer to
+close the field. The shortest pause *T* that closes a field is given below by
+its place. A pause before the first packet of a field leaves that field
+empty, so the 1,024-cycle hold applies to it.
+
+=================================  ===========  ===========  ===========
+Pause after                        374 bytes    1,000 bytes  7,264 bytes
+=================================  ===========  ===========  ===========
+the first packet of the field      36 cycles    26 cycles    36 cycles
+the second packet of the field     28 cycles    25 cycles    28 cycles
+any later packet                   25 cycles    25 cycles    25 cycles
+=================================  ===========  ===========  ===========
+
+For a pause of *G* cycles, where *G* is at least *T*, the first padding beat
+leaves *T* + 20 cycles after the last ingress beat before the pause.
 
 The PDUs that arrive during the padding wait in the compressor. Its PDU FIFO
 (16 words) fills first, after which the payload hold buffer (32 words) fills.
 For this stream the two hold 108 beats, nine packets, and neither the
 descriptor FIFO (8 entries) nor the record queue (section 9.1) is the limit.
 ``s_axis_tready`` therefore falls once 108 beats have been accepted after the
-pause, and it rises 13 cycles after the last beat of the padded field, when the
-next field takes the waiting PDUs. The first padding beat leaves 45 cycles
-after the last beat before the pause, so for a pause of *G* cycles
-``s_axis_tready`` is low for ceil(*F*/4) - *G* - 52 cycles, where that figure
-is positive. These figures hold while ``m_axis_tready`` is high and the next
-request is presented at once.
+pause, and it rises 13 cycles after the last beat of the padded field, when
+the next field takes the waiting PDUs. It is low for *N* + *T* - *G* - 77
+cycles, where that figure is positive. These figures hold while
+``m_axis_tready`` is high and the next request is presented at once.
 
-The longest such run follows a pause of 25 cycles right after the first
-packet of a field, which carries its label (20 bytes). The table below gives
-that run, computed by the rule above, for three field lengths, with the
-ingress bytes that the traffic shaper must hold meanwhile.
+The longest such run, *N* - 77 cycles, follows the shortest closing pause
+right after the first packet of a field, which carries its label (20 bytes).
+The table below gives that run for three field lengths, with the ingress
+bytes that the traffic shaper must hold meanwhile.
 
-=============  =========  ======================  ==============
-Field (bytes)  *F*        ``s_axis_tready`` low   Ingress bytes
-=============  =========  ======================  ==============
-374            354        12 cycles               48
-1,000          980        168 cycles              672
-7,264          7,244      1,734 cycles            6,936
-=============  =========  ======================  ==============
+=============  =======  ==========  ==================  =====================  ==============
+Field (bytes)  *F*      *T*         First padding beat  ``s_axis_tready`` low  Ingress bytes
+=============  =======  ==========  ==================  =====================  ==============
+374            354      36 cycles   56 cycles           12 cycles              48
+1,000          980      26 cycles   46 cycles           168 cycles             672
+7,264          7,244    36 cycles   56 cycles           1,734 cycles           6,936
+=============  =======  ==========  ==================  =====================  ==============
 
 A larger PDU buffer would shorten the run. Covering 7,264-byte fields would
 take about 440 more words of PDU storage, one more 512 x 32 two-port SRAM,

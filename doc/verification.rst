@@ -352,11 +352,12 @@ The following points were decided where the documents leave a choice.
   release of ``core_rst_n``, and ``dfl_ready`` must be high by the sixth.
 * An access during a core reset "completes at once": the testbench allows up
   to 4 wait states.
-* Label reuse is allowed where the specification allows it and never
-  required. The testbench checks only that a reused label resolves.
-* A PDU that fits whole with its 6-byte label must not be split. Whether the
-  packer must consider the shorter size with label reuse is left open, so a
-  split is accepted there.
+* A whole packet must reuse the label wherever the specification allows it.
+  The testbench checks only that a reused label resolves, so a whole packet
+  that carries a label it could have reused is not detected.
+* A PDU that fits whole with its 6-byte label must not be split. The
+  specification also counts a PDU as fitting when only its size with label
+  reuse fits, but the testbench accepts a split there.
 * The lowest free fragment ID is checked only in settled fields. Elsewhere an
   ID is freed when its end fragment has left the packer, which the egress does
   not show to the cycle. Within a field, an ID freed by an end fragment is free
@@ -366,11 +367,11 @@ The following points were decided where the documents leave a choice.
   ``CTRL.REST_AGE`` (0 acts as 1), which the testbench follows from the
   ``CTRL`` writes and resets to 4 at a core reset.
 * Bytes of the last beat beyond ``dfl_bytes`` are not checked.
-* The latency from a packer decision to the egress is not specified. The
-  padding hold is therefore measured at the egress, with 4 cycles allowed
-  below it and 12 above. A pause of the ingress near the end of a packet
-  delays its last bytes into the hold, so the vectors keep such pauses below
-  12 cycles, in runs where the lower bound does not apply.
+* The specification gives the padding hold as seen at the egress. The
+  testbench allows 4 cycles below the hold and 12 above it. A pause of the
+  ingress near the end of a packet delays its last bytes into the hold, so
+  the vectors keep such pauses below 12 cycles, in runs where the lower bound
+  does not apply.
 * ``apb_pslverr`` matters only with ``apb_pready``. The testbench also requires
   it low otherwise, as the APB specification recommends.
 * A settled request promises that the next PDU waits at the field start. The
@@ -761,6 +762,16 @@ state. The sign-off misses also stand in ``signoff/pending``.
        read, but that rests on reading the RTL. ``reset_safe_pins`` counts
        these bits and fails on them only with ``--sampled``
      - section 11.2
+     - open
+   * - The long-field checks (flag bit 2) take the shortest closing pause as
+       25 cycles at every place and expect ``s_axis_tready`` to fall before
+       the padded field ends. They fail the design for a pause right after the
+       first or second packet of a field (1,734 cycles low against 1,723 with
+       7,264-byte fields), wherever the padded field ends before the fall,
+       which holds for every closing pause in 374-byte fields, and for a pause
+       between beat 9 and beat 10 of a packet, which gives no run. No
+       long-field run has such a pause
+     - specification, section 9.2
      - open
 
 10. Final revision testbench
