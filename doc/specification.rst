@@ -940,14 +940,14 @@ at once, never a larger share of padding.
 
 A pause in the ingress can close a field. In a stream of 48-byte packets of one
 flow the packer already waits 8 of every 12 cycles for the next PDU, so a pause
-of 25 cycles or more between two packets lets its 32-cycle hold run out. A
-pause inside a packet up to its header-end beat (beat 9) delays the next
-decision by as much and acts in the same way. A pause between beat 9 and beat
-10 never closes the field, because the packet then still has more than 8 bytes
-left to assemble (section 8.2). The rest of the field, *F* bytes, is then
-padding. It leaves the egress as *N* beats, from the beat that holds the first
-padding byte to the last beat of the field, of which none can be taken back.
-*N* is ceil(*F*/4) where the field length is a multiple of 4.
+of 25 cycles or more between two packets lets its 32-cycle hold run out. The
+rest of the field, *F* bytes, is then padding. It leaves the egress as *N*
+beats, from the beat that holds the first padding byte to the last beat of
+the field, of which none can be taken back. *N* is ceil(*F*/4) where the
+field length is a multiple of 4. A pause inside a packet up to its
+header-end beat (beat 9) delays the next decision by as much and acts in the
+same way. A pause between beat 9 and beat 10 never closes the field, because
+the packet then still has more than 8 bytes left to assemble (section 8.2).
 
 The first packets of a field leave later than the packets after them, because
 the field start delays them, so a pause right after them must be longer to
