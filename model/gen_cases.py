@@ -980,11 +980,12 @@ def apb_traffic():
     case.read_counters()
     case.read(CTRL, AFTER_DRAIN)
 
-    # Every stride bit written both ways, each register read back after
-    # writes to the others
-    for pattern in (0x5A5A, 0xA5A5):
-        for index in range(4):
-            case.write(TS_STRIDE[index], pattern ^ 0x1111 * index)
+    # Every stride bit written both ways. Each register in turn is written
+    # last with the complement of the others, and all four are read back.
+    for last in range(4):
+        pattern = (0x5A5A, 0xA5A5)[last % 2]
+        for index in [index for index in range(4) if index != last] + [last]:
+            case.write(TS_STRIDE[index], pattern ^ 0xFFFF * (index == last))
         for index in range(4):
             case.read(TS_STRIDE[index])
     return case

@@ -114,10 +114,15 @@ two mutants to the reset sweeps. One is the ``apb_bridge`` refusal mutant of
 release 1.0, already listed. The other is new, at the stride register of the
 repaired write path (bit 12 of ``TS_STRIDE2`` taken from other registers'
 writes). ``apb_traffic``, which both own benches run, now ends by writing
-every stride bit both ways and reading each register back (commit after
-2427656). A hand-made copy of that mutant fails it in both revisions::
+each stride register last with the complement of the other three, in turn,
+and reading all four back. A first version of that pattern, in which the
+last write restored the mutated bit, still let the mutant live in the CI
+run of commit 92a2970. With the present pattern the sign-off command's own
+mutant build of that run fails the mutant in ``apb_traffic`` and passes
+without it::
 
-    test=apb_traffic  FAIL  BENCH FAIL: 1 error(s), first apb: op 265 read 0x018: 0x00006878, expected 0x00007878
+    +signoff_mutant=92  BENCH FAIL: 1 error(s), first apb: op 264 read 0x014: 0x00004a5a, expected 0x00005a5a
+    no mutant           BENCH PASS
 
 ``make ci`` runs the same checks of both revisions on every landing.
 
