@@ -124,7 +124,13 @@ without it::
     +signoff_mutant=92  BENCH FAIL: 1 error(s), first apb: op 264 read 0x014: 0x00004a5a, expected 0x00005a5a
     no mutant           BENCH PASS
 
-``make ci`` runs the same checks of both revisions on every landing.
+The same checks on commit 29327fa, with the present pattern, gave 96.7%
+(general) and 100% (control) by the base's own bench alone, and 100% and
+100% by the final revision's, with the other figures of the table unchanged.
+The one mutant that the base's own bench still leaves to the reset sweeps is
+the ``apb_bridge`` refusal mutant. ``make ci`` runs the same checks of both
+revisions on every landing. On a clean clone of commit 92a2970 with an empty
+HOME, ``.ci/run`` ended with status 0 in 20 min 23 s.
 
 5. Not checked
 ==============
