@@ -21,6 +21,11 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 routing_resources
 
+# Sign-off holds every clock pin to 150 ps at the typical corner, which this
+# session does not load. A leaf pin at 152.6 ps there was at 253 ps at slow,
+# so register clock pins are held to 230 ps (in ns) at slow here.
+set clock_pin_slew 0.230
+
 # Slew and load violators, each as its driver instance and, where the
 # violator is an input pin, that pin. Ports are left alone.
 proc violators {} {
@@ -43,6 +48,14 @@ proc violators {} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pin 0]]]
     if {[[$inst getMaster] isBlock]} continue
     lappend found [list [$inst getName] $load]
+  }
+
+  # Register clock pins over the clock slew limit, by their driver
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::clock_pin_slew} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} continue
+    lappend found [list [get_full_name [get_cells -of_objects $driver]] ""]
   }
   return [lsort -unique $found]
 }
@@ -161,7 +174,7 @@ for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr ste
       }
       set reason [buffer_driver $name]
       if {$reason eq ""} continue
-      utl::warn FLW 62 "$name ($master) has no stronger size and gets no buffer: [join [concat $reasons $reason] {, }]"
+      utl::warn FLW 62 "$name ($master) has no stronger size and gets no buffer: [join [concat $reasons [list $reason]] {, }]"
     }
   }
 }
