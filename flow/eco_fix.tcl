@@ -46,7 +46,10 @@ proc violators {} {
       if {$pin eq ""} continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pin 0]]]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} {
+      if {$load eq ""} { lappend found [list [$inst getName] [lindex $pin 0]] }
+      continue
+    }
     lappend found [list [$inst getName] $load]
   }
 
@@ -70,6 +73,21 @@ proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Place just outside a macro's pin edge, beside the pin
+proc macro_pin_place {macro pin} {
+  set iterm [$macro findITerm [get_property $pin lib_pin_name]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro_box [$macro getBBox]
+  lassign [box_centre [$iterm getBBox]] x y
+  set clearance [expr {$::macro_halo_y + 2.0}]
+  if {$y - [$macro_box yMin] / double($dbu) < [$macro_box yMax] / double($dbu) - $y} {
+    set y [expr {[$macro_box yMin] / double($dbu) - $clearance}]
+  } else {
+    set y [expr {[$macro_box yMax] / double($dbu) + $clearance}]
+  }
+  return [list $x $y]
+}
+
 # A buffer just outside the macro, in front of a macro input pin, for a net
 # whose driver has no stronger size: the slew at the pin then comes from a
 # short wire. Returns why no buffer was added, or "".
@@ -82,19 +100,30 @@ proc buffer_macro_pin {pin} {
     return "[get_full_name $pin] has its buffer already"
   }
   lappend ::buffered [get_full_name $pin]
-  set iterm [$macro findITerm [get_property $pin lib_pin_name]]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set macro_box [$macro getBBox]
-  lassign [box_centre [$iterm getBBox]] x y
-  set clearance [expr {$::macro_halo_y + 2.0}]
-  if {$y - [$macro_box yMin] / double($dbu) < [$macro_box yMax] / double($dbu) - $y} {
-    set y [expr {[$macro_box yMin] / double($dbu) - $clearance}]
-  } else {
-    set y [expr {[$macro_box yMax] / double($dbu) + $clearance}]
-  }
+  lassign [macro_pin_place $macro $pin] x y
   set name [buffer_name macro_pin [get_full_name $pin]]
   insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects $pin] -load_pins $pin -location [list $x $y] -buffer_name $name
   utl::info FLW 64 "[get_full_name $pin]: $::port_buffer $name at ([format %.1f $x], [format %.1f $y])"
+  return ""
+}
+
+# A buffer just outside the macro at an SRAM output over its load limit, in
+# front of every load: the SRAM then drives only the short wire to it.
+# Returns why no buffer was added, or "".
+proc buffer_macro_output {pin} {
+  if {[get_full_name $pin] in $::buffered} {
+    return "[get_full_name $pin] has its buffer already"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "it drives no net" }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $loads] == 0} { return "its net has no loads" }
+  lappend ::buffered [get_full_name $pin]
+  set macro [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [macro_pin_place $macro $pin] x y
+  set name [buffer_name macro_out [get_full_name $pin]]
+  insert_buffer -buffer_cell $::port_buffer -net $net -load_pins $loads -location [list $x $y] -buffer_name $name
+  utl::info FLW 84 "[get_full_name $pin]: $::port_buffer $name at ([format %.1f $x], [format %.1f $y]), in front of [llength $loads] loads"
   return ""
 }
 
@@ -161,6 +190,11 @@ for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr ste
     lassign $entry name load
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set reason [buffer_macro_output $load]
+      if {$reason ne ""} { utl::warn FLW 62 "$name ($master) gets no buffer: $reason" }
+      continue
+    }
     set stronger [next_drive $master]
     if {$stronger ne ""} {
       replace_cell $name $stronger
