@@ -180,43 +180,48 @@ if {[llength [violators]] == 0} {
   exit
 }
 
-begin_changes
-global_route -start_incremental
 set buffered {}
 set buffered_drivers {}
-# The violators are read once a step, on the wires as they stand.
-for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr step} {
-  foreach entry $found {
-    lassign $entry name load
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-      set reason [buffer_macro_output $load]
-      if {$reason ne ""} { utl::warn FLW 62 "$name ($master) gets no buffer: $reason" }
-      continue
-    }
-    set stronger [next_drive $master]
-    if {$stronger ne ""} {
-      replace_cell $name $stronger
-      utl::info FLW 63 "step $step: $name $master -> $stronger"
-    } else {
-      set reasons {}
-      if {$load ne ""} {
-        set reason [buffer_macro_pin $load]
-        if {$reason eq ""} continue
-        lappend reasons $reason
+# A pass sizes on the wires as they stand, routes the changed nets again and
+# is judged on a new extraction. The new routes can push another net over
+# its limit, so a second pass follows where the first leaves a miss.
+for {set pass 1} {$pass <= 2 && [llength [violators]] > 0} {incr pass} {
+  begin_changes
+  global_route -start_incremental
+  # The violators are read once a step, on the wires as they stand.
+  for {set step 1} {$step <= 3 && [llength [set found [violators]]] > 0} {incr step} {
+    foreach entry $found {
+      lassign $entry name load
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        set reason [buffer_macro_output $load]
+        if {$reason ne ""} { utl::warn FLW 62 "$name ($master) gets no buffer: $reason" }
+        continue
       }
-      set reason [buffer_driver $name]
-      if {$reason eq ""} continue
-      utl::warn FLW 62 "$name ($master) has no stronger size and gets no buffer: [join [concat $reasons [list $reason]] {, }]"
+      set stronger [next_drive $master]
+      if {$stronger ne ""} {
+        replace_cell $name $stronger
+        utl::info FLW 63 "pass $pass, step $step: $name $master -> $stronger"
+      } else {
+        set reasons {}
+        if {$load ne ""} {
+          set reason [buffer_macro_pin $load]
+          if {$reason eq ""} continue
+          lappend reasons $reason
+        }
+        set reason [buffer_driver $name]
+        if {$reason eq ""} continue
+        utl::warn FLW 62 "$name ($master) has no stronger size and gets no buffer: [join [concat $reasons [list $reason]] {, }]"
+      }
     }
   }
-}
-report_figures "sized, on the old wires"
-finish_changes $report_dir 1 "sizing"
-write_db $report_dir/eco_fix.odb
+  report_figures "pass $pass, sized on the old wires"
+  finish_changes $report_dir $pass "sizing $pass"
+  write_db $report_dir/eco_fix.odb
 
-# Judged on a new extraction
-read_routed_parasitics $report_dir/eco_fix.odb $report_dir/eco_fix.spef
-report_figures "routed again"
+  read_routed_parasitics $report_dir/eco_fix.odb $report_dir/eco_fix_$pass.spef
+  est::set_parasitics_src placement
+  report_figures "pass $pass, routed again"
+}
 report_stage $report_dir
