@@ -43,7 +43,7 @@ across about 110 um of wire (38 fF). The flow loads only the slow and fast
 corners, where the pins stood at 253 ps and 90 ps, so neither the tree's
 leaf sizing nor ``eco_fix`` saw the typical-corner limit. ``eco_fix`` now
 sizes up the driver of every register clock pin over 230 ps at slow (commit
-after 29327fa). On the same ECO database it sized two leaves::
+9d003c4). On the same ECO database it sized two leaves::
 
     [INFO FLW-0063] step 1: clock_leaf_2 sg13g2_buf_2 -> sg13g2_buf_4
     [INFO FLW-0063] step 1: clock_leaf_983 sg13g2_buf_1 -> sg13g2_buf_2
@@ -85,3 +85,91 @@ stricter antenna deck                   202.7 (fail)           pass
 ps, and ``check_floorplan`` on its estimate of the final revision, 58.2% in
 the west bank and 58.6% in the central column against 56%. The base itself
 meets 56% in every region.
+
+2. Final revision
+=================
+
+``make REVISION=final RECORD=1 signoff`` started from the base's first final
+database (md5 51b27cb4) and ran through ``eco_fix`` with the ``eco_fix`` of
+commit 9d003c4. The synthesized netlist holds 42,026 cells.
+
+==========================  ===================================================
+Stage                       Result
+==========================  ===================================================
+global route                setup +0.215 ns, hold +0.051 ns, no overflow
+detailed route              0 violations
+ECO round 0                 setup -0.707 ns, TNS -18.956 ns, hold +0.045 ns,
+                            20 electrical
+ECO round 1                 -0.279 ns, hold +0.062 ns, 9 electrical
+ECO round 2                 +0.159 ns, hold +0.062 ns, 6 electrical
+``eco_fix``                 +0.155 ns, hold +0.061 ns, 1 electrical
+==========================  ===================================================
+
+Its sign-off failed on one SRAM output over its load limit::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_context_store.u_dynamic_1.u_macro/A_DOUT[27] 80.58 fF (at most 64)
+
+``eco_fix`` had skipped every macro driver. It now buffers such an output
+just outside the macro (commit 6295f33, FLW-0084).
+The run was stopped, and since the base's final database had changed in the
+meantime, the remaining stages of the final revision ran by hand with the
+commands of the Makefile (``eco_fix``, final database, GDS, sign-off with
+``--record``, the own checks and the identity script), so that make would
+not rebuild the revision from its floorplan. Its final database has md5
+0f7cd3e5::
+
+    [INFO FLW-0084] u_context_store.u_dynamic_1.u_macro/A_DOUT[27]: sg13g2_buf_4 macro_out_u_context_store_u_dynamic_1_u_macro_A_DOUT_27_ at (672.2, 792.0), in front of 2 loads
+    [INFO FLW-0060] routed again: setup 0.155 ns, hold 0.061 ns, 1 electrical
+    FAIL  electrical   17 of 19 items passed, 199 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_context_store.u_static_2.read_data[35]$_DFF_P_/Q 318.2 fF (at most 300)
+    PASS  drc          3 of 3 items passed, 1880 s
+    SIGNOFF FAIL rohc_gse_final (not signed off): 29 passed; failed: electrical
+    revision_identity: pins, SRAM places and power grid are identical
+
+The new miss came from the routes of ``eco_fix``'s own changes, which it
+judged on a new extraction (1 electrical) but did not repair. ``eco_fix``
+now takes a second pass in that case (commit 3937414). Run on a copy of
+this ECO database at 4 threads, the second pass sized the flop and left no miss on the flow's
+extraction::
+
+    [INFO FLW-0063] pass 2, step 1: u_context_store.u_static_2.read_data\[35\]$_DFF_P_ sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
+    [INFO FLW-0060] pass 2, routed again: setup 0.155 ns, hold 0.061 ns, 0 electrical
+
+That database was not signed off. The figures of the signed run are given
+below, against release 1.0's final revision.
+
+======================================  =====================  =====================
+Figure                                  Release 1.0            Repaired RTL
+======================================  =====================  =====================
+sign-off                                PASS (30)              FAIL (29, electrical)
+setup slack, slow                       +0.146 ns              +0.212 ns
+hold slack                              +0.073 ns              +0.060 ns
+clock-pin slew, typical                 147.6 ps               133.7 ps
+power on the workload                   57.7 mW                37.7 mW
+cell area                               1,017,180 um2          934,480 um2
+utilization, overall                    59.2%                  54.4%
+west bank / central column / D and E    60.7%, 63.2%, --       57.0%, 56.3%, 46.1%
+register skew, slow / fast              0.633 / 0.386 ns       0.289 / 0.131 ns
+SRAM clock lead at slow                 0.612 to 0.824 ns      0.593 to 0.735 ns
+scan shift, reset, SRAM pins            pass                   pass
+static SRAM inputs (reset_safe_pins)    --                     pass
+stricter antenna deck                   pass                   200.4 (fail)
+pins, SRAM places, grid                 identical              identical
+======================================  =====================  =====================
+
+The overall utilization now meets the specification's 56%, but the west bank
+and the central column miss it by 1.0 and 0.3 points. ``make
+REVISION=final antenna-strict`` failed on 6 gates at a cumulative ratio of
+200.4 against 200 (``gate polygon (492.54,323.36;...)``, rules
+``Ant.b_Metal4`` to ``Ant.b_TopMetal2``). The layout picture is
+``repaired_final.png``.
+
+3. Not run
+==========
+
+* The final revision with the two-pass ``eco_fix`` was not signed off.
+* Neither revision was built from a clean checkout, and the final revision
+  was placed from the base's first final database, so a clean ``make
+  signoff`` will not give these databases.
+* The release bars, the hand-off views and the balance of the clock regions
+  on extracted wires were not run.
