@@ -34,6 +34,8 @@ bench 1.0+     ECO, GDS        +0.146     0.000      +0.073      0           0  
 clock trial 5  clock tree      +0.317     0.000      +0.039      --          --     49.3%
 base 1.1       ECO round 2     +0.279     0.000      +0.072      0           0      49.9%
 clock check    ECO, GDS        +0.438     0.000      +0.072      0           0      49.9%
+repaired base  ECO, GDS        +0.246     0.000      +0.063      0           0      51.8%
+repaired fin.  ECO, GDS        +0.212     0.000      +0.060      0           0      54.4%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -65,7 +67,10 @@ placement, and the records give the placed setup figures beside them. DRC is
 not run before detailed routing. The DRC count of the routed run is the
 kit's deck, and the router's own check found none. The final trial was routed
 but not signed off, so its timing is taken as for the unrouted runs and its
-DRC count is the router's. "clock check" is the base of release 1.0's RTL
+DRC count is the router's. "repaired base" and "repaired fin." are the
+two revisions of the RTL repaired after 1.0, signed off in the working
+build (SIGNOFF PASS for the base, SIGNOFF FAIL for the final revision on one
+load miss; record "layout of the repaired RTL"). "clock check" is the base of release 1.0's RTL
 with the flow of main after 1.0 through sign-off, whose checks all passed but
 the record of moved figures (record "base revision with the clock structure
 of release 1.1", section 6).
