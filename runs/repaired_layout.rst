@@ -135,14 +135,24 @@ extraction::
     [INFO FLW-0063] pass 2, step 1: u_context_store.u_static_2.read_data\[35\]$_DFF_P_ sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
     [INFO FLW-0060] pass 2, routed again: setup 0.155 ns, hold 0.061 ns, 0 electrical
 
-That database was not signed off. The figures of the signed run are given
-below, against release 1.0's final revision.
+That database then went through the final database, GDS, sign-off with
+``--record``, the own checks and the identity script by hand in the same way
+(final database md5 9db3f2c1)::
+
+    PASS  electrical   19 of 19 items passed, 239 s
+    PASS  drc          3 of 3 items passed, 1977 s
+    figures: ... cell_area_um2=9.3448e+05 power_mw=37.72 setup_slack_ns=0.20497 hold_slack_ns=0.059542 ...
+    SIGNOFF PASS rohc_gse_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    revision_identity: pins, SRAM places and power grid are identical
+
+Its figures are given below, against release 1.0's final revision. The own
+checks gave the same figures as on the database before.
 
 ======================================  =====================  =====================
 Figure                                  Release 1.0            Repaired RTL
 ======================================  =====================  =====================
-sign-off                                PASS (30)              FAIL (29, electrical)
-setup slack, slow                       +0.146 ns              +0.212 ns
+sign-off                                PASS (30)              PASS (30)
+setup slack, slow                       +0.146 ns              +0.205 ns
 hold slack                              +0.073 ns              +0.060 ns
 clock-pin slew, typical                 147.6 ps               133.7 ps
 power on the workload                   57.7 mW                37.7 mW
@@ -158,16 +168,15 @@ pins, SRAM places, grid                 identical              identical
 ======================================  =====================  =====================
 
 The overall utilization now meets the specification's 56%, but the west bank
-and the central column miss it by 1.0 and 0.3 points. ``make
-REVISION=final antenna-strict`` failed on 6 gates at a cumulative ratio of
-200.4 against 200 (``gate polygon (492.54,323.36;...)``, rules
-``Ant.b_Metal4`` to ``Ant.b_TopMetal2``). The layout picture is
-``repaired_final.png``.
+and the central column miss it by 1.0 and 0.3 points. ``make REVISION=final
+antenna-strict`` on the GDS before the second pass failed on 6 gates at a
+cumulative ratio of 200.4 against 200 (rules ``Ant.b_Metal4`` to
+``Ant.b_TopMetal2``). The layout picture is ``repaired_final.png``.
 
 3. Not run
 ==========
 
-* The final revision with the two-pass ``eco_fix`` was not signed off.
+* The stricter antenna deck was not run on the final revision's last GDS.
 * Neither revision was built from a clean checkout, and the final revision
   was placed from the base's first final database, so a clean ``make
   signoff`` will not give these databases.
