@@ -900,7 +900,6 @@ def stride_write():
     for flow in small:
         for word, value in enumerate(flow.words()):
             case.static_word(flow.flow, word, value)
-
     case.write(TS_STRIDE[1], 3)
     case.write(TS_STRIDE[2], 2)
     case.write(TS_STRIDE[3], 0)
