@@ -60,7 +60,8 @@
       "tb/modulator_model.sv",
       "tb/port_monitor.sv",
       "tb/rohc_gse_tb.sv",
-      "tb/stream_source.sv"
+      "tb/stream_source.sv",
+      "tb/either_link.sv"
     ],
     "inc": [],
     "data": [
