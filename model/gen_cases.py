@@ -220,6 +220,9 @@ class Case:
         self.beats = 0
         self.total_beats = 0
         self.phases = [[]]
+        self.flow_pdus = {}
+        self.last_pair = {}
+        self.links = []
         self.dropped = 0
         self.quiet = 0
         self.cycles = 0
@@ -315,7 +318,17 @@ class Case:
             self.dropped += 1
             return
         self.phases[-1].append(pdu)
+        self.flow_pdus[pdu.flow] = self.flow_pdus.get(pdu.flow, 0) + 1
         self.expect.extend(self.pdu_lines(pdu))
+
+    def record_pair(self, old, new):
+        """Returns the pair's place in its flow's order of expected PDUs."""
+        place = self.flow_pdus.get(old.flow, 0)
+        self.phases[-1].append(Either(old, new))
+        self.flow_pdus[old.flow] = place + 1
+        self.last_pair[old.flow] = place
+        self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
+        return place
 
     def pdu_lines(self, pdu, either=False):
         lines = [0xA5 << 56 | pdu.flow << 48 | pdu.protocol << 32 | either * EITHER
@@ -347,14 +360,13 @@ class Case:
         write(self.model)
         if old.data == new.data:
             raise ValueError(f"{self.name}: either-or packet has one outcome")
-        self.phases[-1].append(Either(old, new))
-        self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
+        self.record_pair(old, new)
 
     def packet_following(self, data, flow, idle=0):
         """A packet after an either-or packet whose two outcomes still
-        differ, given as an either-or pair of its own. The testbench takes
-        each pair on its own, so it cannot refuse a packet and its follower
-        that came out on opposite sides of one write."""
+        differ, given as an either-or pair linked to the flow's pair before
+        it. One write falls on the same side of both, so the testbench
+        refuses a packet and its follower that came out on opposite sides."""
         beats = packet_beats(data, flow)
         beats[0].idle = idle
         if idle < self.quiet:
@@ -365,8 +377,8 @@ class Case:
         old = self.model.packet(beats)
         if old.data == new.data:
             raise ValueError(f"{self.name}: following packet has one outcome")
-        self.phases[-1].append(Either(old, new))
-        self.expect.extend(self.pdu_lines(old, True) + self.pdu_lines(new))
+        earlier = self.last_pair[flow]
+        self.links.append((flow, earlier, self.record_pair(old, new)))
 
     def sweep_write(self, address, data, offset):
         """A write started `offset` beats after the first beat of the next
@@ -397,7 +409,7 @@ class Case:
         def lines(words, digits, terminator):
             return "".join(f"{word:0{digits}X}\n" for word in words) + terminator + "\n"
 
-        return {
+        files = {
             "ingress.hex": lines(self.ingress, 16, TERMINATOR64),
             "apb.hex": lines(self.apb, 16, TERMINATOR64),
             "expect.hex": lines(self.expect, 16, TERMINATOR64),
@@ -405,6 +417,10 @@ class Case:
             "config.hex": lines(self.config, 8, TERMINATOR32),
             "README": FINAL_README if self.model.ip_udp else README,
         }
+        if self.links:
+            words = [flow << 48 | earlier << 24 | later for flow, earlier, later in self.links]
+            files["links.hex"] = lines(words, 16, TERMINATOR64)
+        return files
 
 # ---------------------------------------------------------------------------
 # Cases
@@ -998,6 +1014,12 @@ SWEEP_OFFSETS = range(-16, 13, 2)
 SWEEP_PHASES_NS = (0.0, 5.0, 10.0, 15.0)
 PACER_BYTES = 80
 
+# Idle cycles after the IP/UDP sweep's second write. A 1,000-byte field that
+# the pause closes has left the egress by then, so the restarting flow's IRs
+# never meet a low s_axis_tready, which would move the next steps off their
+# apb_clk phases.
+SWEEP_PAUSE = 400
+
 
 def apb_phase(cycle):
     return cycle * CORE_PERIOD_NS % APB_PERIOD_NS
@@ -1564,8 +1586,8 @@ def stride_sweep_ipudp(case):
     REFRESH_SHIFT 4. Served before the packet's context read, the write
     makes it an IR of SN 0 and the next packet the repeated IR of SN 1.
     Served later, the packet keeps SN 16 and the next packet is an IR of
-    SN 0. That next packet is an either-or pair of its own, and a second
-    write clears every context before the flow restarts."""
+    SN 0. That next packet is an either-or pair linked to the one before
+    it, and a second write clears every context before the flow restarts."""
     case.phase()
     rng = case.rng
     sensor = UdpFlow(40, rng, payload=20)
@@ -1591,8 +1613,8 @@ def stride_sweep_ipudp(case):
         case.packet_either(sensor.emit(), sensor.flow, stride_write)
         case.packet_following(sensor.emit(), sensor.flow, 120)
         case.write(TS_STRIDE[1], 320)
-        case.quiet = 200
-        idle = 200
+        case.quiet = SWEEP_PAUSE
+        idle = SWEEP_PAUSE
     case.packet(sensor.emit(), sensor.flow, idle)
     case.converge(sensor.flow)
     check_sweep_phases(case)
@@ -1637,8 +1659,11 @@ def main():
     for case in build_all() + build_final():
         directory = CASES / case.name
         directory.mkdir(parents=True, exist_ok=True)
-        for name, text in case.files().items():
+        files = case.files()
+        for name, text in files.items():
             (directory / name).write_text(text)
+        if "links.hex" not in files:
+            (directory / "links.hex").unlink(missing_ok=True)
         pdus = sum(len(phase) for phase in case.phases)
         print(f"{case.name:16s} {case.total_beats:7d} beats {pdus:5d} PDUs "
               f"{len(case.apb):4d} APB ops {len(case.dfl):3d} requests")

@@ -560,7 +560,29 @@ def files_current_and_replay(case):
         path = directory / file_name
         assert path.exists(), f"{path} missing: run model/gen_cases.py"
         assert path.read_text() == text, f"{path} is stale: run model/gen_cases.py"
+    assert check_links(directory) == len(case.links)
     replay(directory, case.model.ip_udp)
+
+
+def check_links(directory):
+    """Every line of links.hex must name two either-or pairs of one flow,
+    the linked one after the earlier one, by their places in the flow's
+    order of expect.hex. Returns the number of lines."""
+    path = directory / "links.hex"
+    if not path.exists():
+        return 0
+    pairs = {}
+    for phase in parse_expect(read_hex(directory / "expect.hex")):
+        for entry in phase:
+            flow = entry[0][0] if isinstance(entry, list) else entry[0]
+            pairs.setdefault(flow, []).append(isinstance(entry, list))
+    links = read_hex(path)
+    for word in links:
+        flow, earlier, later = word >> 48, word >> 24 & 0xFFFFFF, word & 0xFFFFFF
+        places = pairs.get(flow, [])
+        if not (earlier < later < len(places) and places[earlier] and places[later]):
+            raise AssertionError(f"links.hex line {word:016X} does not name two pairs of flow {flow}")
+    return len(links)
 
 
 def test_config_lines(cases):
@@ -735,6 +757,17 @@ def test_replay_rejects_changed_read(tmp_path, cases):
         (tmp_path / name).write_text(text)
     with pytest.raises(AssertionError, match="read of 0x004"):
         replay(tmp_path)
+
+
+def test_links_reject_a_plain_pdu(tmp_path, final_cases):
+    files = final_cases["profile_write"].files()
+    lines = files["links.hex"].split("\n")
+    lines[0] = f"{int(lines[0], 16) + 1:016X}"
+    files["links.hex"] = "\n".join(lines)
+    for name, text in files.items():
+        (tmp_path / name).write_text(text)
+    with pytest.raises(AssertionError, match="does not name two pairs"):
+        check_links(tmp_path)
 
 
 def test_read_hex_rejects_missing_terminator(tmp_path):
@@ -1072,7 +1105,10 @@ def test_stride_sweep_ipudp_pairs_the_next_packet(final_cases):
     for packet, following in zip(pairs[::2], pairs[1::2]):
         assert [ir_sn(pdu) for pdu in (packet.old, packet.new, following.old, following.new)] == [16, 0, 0, 1]
 
-    # Each pair is judged on its own, so an IR of SN 0 twice passes
+    # The next packet's pair is linked to the swept packet's, so that an IR
+    # of SN 0 twice takes opposite sides of one write
     second = case.expect[case.expect.index(gen_cases.MARK_EXPECT) + 1:]
     flags = [word & gen_cases.EITHER for word in descriptors(second)]
     assert flags.count(gen_cases.EITHER) == 2 * steps
+    assert len(case.links) == steps
+    assert all(flow == 40 and later == earlier + 1 for flow, earlier, later in case.links)
