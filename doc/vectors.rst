@@ -11,7 +11,8 @@ Every testbench run is selected by ``+test=NAME`` and reads its vectors from
 line that says so. The files are ``$readmemh`` text with one hexadecimal word a
 line and no comments, and each ends with a terminator line of all F's.
 
-The five files of a case are listed below.
+The files of a case are listed below. ``links.hex`` is written only for a
+case that links either-or pairs.
 
 ================  =====  ======================================================
 File              Bits   Line format
@@ -26,6 +27,7 @@ File              Bits   Line format
                          expect ``pslverr``, [63:48] start condition
 ``expect.hex``    64     expected PDUs, section 2
 ``config.hex``    32     run settings, section 5
+``links.hex``     64     linked either-or pairs, section 2.2
 ================  =====  ======================================================
 
 A phase marker is a line ``FFFE000000000000`` in ``ingress.hex`` and
@@ -88,7 +90,27 @@ write.
 There the first block is the outcome of the write served after the packet's
 context read, and the second that of the write served before it. Where the
 two outcomes also differ in the flow's next packet, that packet has a pair of
-its own.
+its own, linked to the first (section 2.2).
+
+2.2 Linked pairs
+----------------
+
+Pairs that the same write decides are linked, and the testbench must receive
+the first block of all of them or the second block of all of them. Each line
+of ``links.hex`` links one pair to an earlier pair of the same flow, in the
+fields below. A pair's place counts the flow's expected PDUs in the order of
+``expect.hex`` from 0, over all phases, with each pair counted once. Lines
+are in the order of the linked pairs, and a pair linked to a linked pair
+joins its group.
+
+==========  =======================================================
+Bits        Content
+==========  =======================================================
+63:56       0
+55:48       flow index
+47:24       place of the earlier pair
+23:0        place of the linked pair
+==========  =======================================================
 
 3. Register operations
 ======================
@@ -338,7 +360,8 @@ stride sweep of ``static_rewrite`` every pair must be the IR-DYN that carries
 160 and the IR that carries 200, and an IR-DYN that carries 200 must match
 neither. The pairs of the sweep in ``profile_write`` must give SN 16 and 0 for
 *x* and SN 0 and 1 for the next packet, so that SN 0 twice crosses the
-sides. Each refresh case must hold the burst IR IR IR IR UOR-2 UOR-2 UOR-2
+sides, and the next packet's pair must be linked to that of *x*. Every line
+of ``links.hex`` must name two pairs of one flow. Each refresh case must hold the burst IR IR IR IR UOR-2 UOR-2 UOR-2
 around the split IR. Every check is
 also fed a deliberately bad input, which it must reject, and a stride sweep at
 two phases of ``apb_clk`` must be refused.
@@ -437,8 +460,8 @@ leaves the register's value, over a packet of an IP/UDP flow (flow 40, 48
 bytes, ``CTRL`` 0x4411, so ``REPEAT`` 1 and ``REFRESH_SHIFT`` 4), in the 60
 steps of section 6.1. The flow is in SO and *x* carries SN 16, a refresh IR,
 so a write served after the context read and one served after the encode
-give the same blocks. The next packet starts 120 idle cycles after *x* and
-has a pair of its own. The pairs are listed below.
+give the same blocks. The next packet starts 120 idle cycles after *x*, and
+its pair is linked to that of *x* (section 2.2). The pairs are listed below.
 
 =====================  ==========================  ==========================
 Packet                 Write after the read        Write before the read
@@ -448,6 +471,9 @@ next                   IR of SN 0                  repeated IR of SN 1
 =====================  ==========================  ==========================
 
 A second ``TS_STRIDE1`` write after the next packet clears every context, and
-the flow starts again 200 idle cycles later from SN 0. Its ``PROFILE`` bits
-are the only ones set in this phase, so the writes of ``configure`` clear the
-bits of the first phase's flows.
+the flow starts again 400 idle cycles later from SN 0. The pause closes a
+1,000-byte field, whose padding has left the egress by then, so the IRs of
+the restart never find ``s_axis_tready`` low, which would move the later
+steps off their ``apb_clk`` phases. The flow's ``PROFILE`` bit is the only
+one set in this phase, so the writes of ``configure`` clear the bits of the
+first phase's flows.

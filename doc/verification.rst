@@ -31,6 +31,8 @@ Unit                   Function
 ``apb_master``         APB3 master running ``apb.hex``, access probe in reset
 ``gse_receiver``       data-field framing, GSE parser, reassembly, CRC-32,
                        fill-policy checks, PDU comparison
+``either_link``        sides of linked either-or pairs, bound into
+                       ``gse_receiver``
 ``port_monitor``       handshake and reset rules at the ports
 ``rohc_gse_tb``        clocks, resets, phases, throughput, watchdog, verdict
 =====================  ======================================================
@@ -53,6 +55,9 @@ Check                     Rule
 PDU content               each reassembled PDU equals the next expected PDU
                           of its flow in protocol type, label, length and
                           every byte; an either-or pair accepts either block
+Linked pairs              the either-or pairs that ``links.hex`` links come
+                          out with the same block, first or second
+                          (section 4.3)
 Completeness              every expected PDU is received, and no PDU arrives
                           that no flow expects
 Start order               whole packets and start fragments begin the PDUs
@@ -317,11 +322,26 @@ Sweep                        Write and swept packet *x*       Outcomes of *x* (a
                              SN 16                            SN 1
 ===========================  ===============================  ================================
 
-An IR-DYN that carries 200 is neither outcome. The receiver judges each
-pair on its own, so in the IP/UDP sweep it cannot refuse an IR of SN 0
-followed by another IR of SN 0, which takes the second block of one pair and
-the first of the next. That needs a check across pairs in the receiver,
-which it does not have (section 9).
+An IR-DYN that carries 200 is neither outcome. In the IP/UDP sweep the pair
+of the next packet is linked to that of *x* (testbench vectors, section 2.2),
+because one write falls on the same side of both. The unit ``either_link``
+fails the run when linked pairs come out on both sides of their write, as an
+IR of SN 0 followed by another IR of SN 0 does. It is bound into the receiver
+and reads the receiver's count of pairs taken with each block and the place
+of each flow in its expected PDUs. The receiver takes every PDU of a data
+field at one edge, so the unit solves the sides of the linked groups in a
+field from those counts, with every pair that no link names free to take
+either side. A field whose counts fit no such choice fails, and so does one
+whose counts leave the side of a group open. Pairs lost at a core reset are
+not judged.
+
+The RTP sweep has no linked pairs. A packet that reads a cleared context and
+one whose entry a stride write marks after the read are both sent as IR with
+stride index 0, and both leave valid clear (specification, sections 6.3 and
+6.4). An RTP IR carries the packet's own SN. A write that clears the valid
+bit before the read and also marks the entry therefore gives exactly the
+PDUs of a write served after the read, and the base revision shows it at no
+port.
 
 4.4 Refresh bursts at field ends
 --------------------------------
@@ -622,11 +642,13 @@ state. The sign-off misses also stand in ``signoff/pending``.
        of a packet
    * - The stride sweeps rely on an APB write being served within about 100
        ``core_clk`` cycles of its start, and on ``s_axis_tready`` staying high
-       in the sweep, for their phases. That every cycle is reached rests on
-       the generator's computation and on the failures before the fixes. No
-       run measures it
+       in the sweep, for their phases. No run checks either, so a change of
+       the RTL's timing can move every step to one phase unnoticed
      - section 4.3
-     - open
+     - open: on a copy of the RTL that prints each stride write and read
+       request, the writes of both sweeps fell in every cycle from 11
+       before to 13 after the read request of *x* (run record "RTL repairs",
+       section 2)
    * - The refresh runs are an extra bench, which the bench check does not run
        and a release does not count. Coverage and mutants run them. Their
        field ends follow from the model's packet sizes, so a change of a GSE
@@ -637,11 +659,12 @@ state. The sign-off misses also stand in ``signoff/pending``.
    * - The receiver judges each either-or pair on its own, so the IP/UDP
        stride sweep cannot refuse a packet and the next one that take
        opposite sides of one write (an IR of SN 0 twice, the fault that the
-       scoreboard's unmarked entry removed). The check needs a change to the
-       receiver that is outside the change allowed to it for the CRC-32
-       placement
+       scoreboard's unmarked entry removed)
      - section 4.3
-     - open
+     - closed: ``either_link`` refuses linked pairs on both sides of their
+       write, and ``profile_write`` fails on the RTL without the unmarked
+       entry (run record "RTL repairs", section 2). The RTP sweep cannot
+       show that fault (section 4.3)
    * - Throughput is stated and tested only for fields of up to 1,000 bytes
        (D4)
      - design review D4

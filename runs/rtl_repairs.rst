@@ -11,9 +11,12 @@ record "layout of the repaired RTL".
 1. Faults and tests
 ===================
 
-Each fault has a test that failed before its repair. The table gives the
-repair's commit and the test. The failing lines of section 2 come from the
-bench and vectors of commit 2427656 run on the RTL before each repair.
+Each fault has a test that failed before its repair, except the stride
+write in the cycle of the read request in the base revision, which no port
+shows (section 2). The table gives the repair's commit and the test. The
+failing lines of section 2 come from the bench and vectors of commit 2427656
+run on the RTL before each repair, and for the read request from those of
+commit 4fd63c1.
 
 =============================  ========  ================================================
 Fault                          Commit    Test
@@ -23,9 +26,10 @@ RTP IR and IR-DYN                        every run of both benches
 CRC-32 bytes in a middle       7401a4d   three phases at the start of ``mixed`` (324-byte
 fragment                                 PDU, second request of 318, 319 or 320 bytes);
                                          two receiver checks
-TS_STRIDE write in the cycle   00b6638,  stride sweeps in ``static_rewrite`` (RTP, both
-of the read request, and new   b785d8d   revisions) and ``profile_write`` (IP/UDP, final
-stride seen before the mark              revision)
+TS_STRIDE write in the cycle   00b6638,  stride sweep in ``profile_write`` with linked pairs
+of the read request, and new   b785d8d   (IP/UDP, final revision) for the read request;
+stride seen before the mark              stride sweep in ``static_rewrite`` (RTP, both
+                                         revisions) for the new stride
 Refresh burst at a field end   5f5663c   six refresh runs, an extra bench of both
 holds the ingress                        configurations
 Static SRAM pins move in a     68b6e97   ``scripts/reset_safe_pins.py`` on both
@@ -57,21 +61,53 @@ values and all three field lengths. In the final revision ``mixed`` and
 0xb0 is the CRC-8 of an IR-DYN that carries the new stride 200 while its
 entry was not yet marked.
 
-``profile_write`` passed on that RTL. Its IP/UDP sweep gives each packet an
-either-or pair of its own, and the fault's output (an IR of SN 0 followed by
-another IR of SN 0) takes the second block of one pair and the first of the
-next. A receiver check that ties a packet's pair to the pair before it
-refused the output in a trial (``linked pair came out with the write after
-the read, the pair before it with the write before``), but the receiver may
-change only for the CRC-32 placement, so that check is not in the bench. The
-test for this part of the fault is missing, and the verification document
-lists it in section 9.
-
 Two of the older runs also failed on the new receiver checks before the
 packer repair: the final revision's ``ipudp_mixed`` (above) and
 ``frag_short`` built with 2 fragment IDs (``make bench-frag2``), whose
 fields had carried CRC-32 bytes in middle fragments since release 1.0 without
 a check that saw them.
+
+The stride write in the cycle of the read request was run with the bench and
+vectors of commit 4fd63c1 on the present RTL, with the scoreboard entry again
+taken marked by a stride write in the cycle of ``lookup_request`` (the repair
+of 00b6638 undone in both revisions)::
+
+    final  test=profile_write   FAIL  first link: flow 40: linked either-or PDUs 430, 431 of one write came out on both sides of it: PDU(s) 430 with the write before the read at 367143.647 ns, and the data field with PDU(s) 431 at 369560.217 ns held 1 pair(s) with the write after the read and 0 before it
+    base   test=static_rewrite  pass
+    final  test=static_rewrite  pass
+
+PDU 430 of flow 40 is the swept refresh IR, sent as IR of SN 0, and PDU 431
+the next packet, again an IR of SN 0. In the RTP sweep of ``static_rewrite``
+the same write gives the PDUs of a write served after the read, which is
+allowed (top-level testbench document, section 4.3), so it passes.
+
+The IP/UDP sweep of commit 2427656 never served the write in the cycle of the
+read request. The restart after each step's second write met a padded
+1,000-byte field, and ``s_axis_tready`` was low for 69 cycles in every step.
+That moved each step 575 ns later, 5 ns back in ``apb_clk`` phase, which
+cancelled the 5 ns steps of the sweep. Every write of that sweep then fell in
+one of 13 cycles from 10 before to 14 after the read request, never in the
+cycle of the request itself, and ``profile_write`` passed on the RTL without
+the repair. The restart now waits 400 idle cycles. A copy of the RTL that prints each stride write and read
+request gave the cycles below, counted from the read request of the swept
+packet.
+
+===========================  =====================  ====================
+Sweep                        Cycles reached         Cycles missed
+===========================  =====================  ====================
+``static_rewrite``, both     -13 to +13             none
+revisions
+``profile_write``, 200 idle  13 cycles of -10 to    0 and 11 others
+                             +14
+``profile_write``, 400 idle  -11 to +14             none
+===========================  =====================  ====================
+
+The bench of commit 4fd63c1 also failed on two links files edited by hand,
+with the repaired RTL: all pairs of the sweep linked in one group, and a
+link to a plain PDU::
+
+    test=profile_write  FAIL  first link: flow 40: linked either-or PDUs 16, 17, 34, 35, ... of one write came out on both sides of it: PDU(s) 16 with the write before the read at 221507.806 ns, and the data field with PDU(s) 448 at 373468.394 ns held 1 pair(s) with the write after the read and 0 before it
+    test=profile_write  FAIL  first link: flow 40: PDUs 16, 18 are linked, but 1 of them came out without a pair
 
 3. Armed assertions
 ===================
@@ -135,7 +171,10 @@ HOME, ``.ci/run`` ended with status 0 in 20 min 23 s.
 5. Not checked
 ==============
 
-* The receiver check across either-or pairs (section 2) is not in the bench.
+* The base revision has no test for a stride write in the cycle of the read
+  request, because its RTP packets show it at no port (section 2).
+* No run checks that the stride sweeps reach every cycle around the read
+  request; the table of section 2 was measured on a copy of the RTL.
 * The refresh runs are an extra bench, so the bench check of the sign-off
   command does not run them and a release does not count them. Coverage and
   mutants run them.
