@@ -273,7 +273,7 @@ endif
 # ---------------------------------------------------------------------------
 # Function checks
 # ---------------------------------------------------------------------------
-.PHONY: cases bench bench-frag2 model ci-signoff ci-signoff-final reset-safe-pins ci
+.PHONY: cases bench bench-frag2 bench-links model ci-signoff ci-signoff-final reset-safe-pins ci
 
 cases:
 	python3 model/gen_cases.py
@@ -284,6 +284,16 @@ bench:
 # The RTL is built with 2 fragment IDs, the smallest size that the design accepts.
 bench-frag2:
 	bash scripts/run_bench.sh --frag-ids 2 workload frag_short bulk_order
+
+# The linked-pair check of the IP/UDP stride sweep is a bind into the
+# receiver, which the sign-off command's bench may not hold, so it runs here.
+# The run fails unless it judged every linked pair.
+BENCH_LINKS := build/bench_links
+bench-links: $(FINAL_SRC)/design.json
+	DESIGN_JSON=$(FINAL_SRC)/design.json BENCH_BUILD=$(BENCH_LINKS) BENCH_EXTRA=$(FINAL_SRC)/tb/either_link.sv \
+	  bash scripts/run_bench.sh profile_write
+	grep -q '^INFO link: every group of linked pairs came out on one side' $(BENCH_LINKS)/run.test=profile_write.log \
+	  || { echo "bench-links: the link check did not judge every linked pair"; exit 1; }
 
 # The Murphi models run for about six minutes, so they stay outside CI.
 model:
@@ -308,6 +318,7 @@ ci:
 	python3 -m pytest -q model scripts
 	$(MAKE) ci-signoff
 	$(MAKE) ci-signoff-final
+	$(MAKE) bench-links
 	$(MAKE) ci-flow
 	$(MAKE) reset-safe-pins
 

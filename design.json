@@ -60,8 +60,7 @@
       "tb/modulator_model.sv",
       "tb/port_monitor.sv",
       "tb/rohc_gse_tb.sv",
-      "tb/stream_source.sv",
-      "tb/either_link.sv"
+      "tb/stream_source.sv"
     ],
     "inc": [],
     "data": [

@@ -32,7 +32,7 @@ Unit                   Function
 ``gse_receiver``       data-field framing, GSE parser, reassembly, CRC-32,
                        fill-policy checks, PDU comparison
 ``either_link``        sides of linked either-or pairs, bound into
-                       ``gse_receiver``
+                       ``gse_receiver``; ``make bench-links`` only
 ``port_monitor``       handshake and reset rules at the ports
 ``rohc_gse_tb``        clocks, resets, phases, throughput, watchdog, verdict
 =====================  ======================================================
@@ -57,7 +57,7 @@ PDU content               each reassembled PDU equals the next expected PDU
                           every byte; an either-or pair accepts either block
 Linked pairs              the either-or pairs that ``links.hex`` links come
                           out with the same block, first or second
-                          (section 4.3)
+                          (section 4.3; ``make bench-links`` only)
 Completeness              every expected PDU is received, and no PDU arrives
                           that no flow expects
 Start order               whole packets and start fragments begin the PDUs
@@ -334,6 +334,12 @@ field from those counts, with every pair that no link names free to take
 either side. A field whose counts fit no such choice fails, and so does one
 whose counts leave the side of a group open. Pairs lost at a core reset are
 not judged.
+
+The unit is not part of the sign-off bench. The sign-off command's design
+check refuses every ``bind`` in a bench (``bench/inside``), and the receiver
+holds no instance of the unit. ``make bench-links``, which ``make ci`` runs,
+builds the final revision's bench with the unit and runs ``profile_write``;
+it fails unless the unit judged every linked pair.
 
 The RTP sweep has no linked pairs. A packet that reads a cleared context and
 one whose entry a stride write marks after the read are both sent as IR with
@@ -661,10 +667,11 @@ state. The sign-off misses also stand in ``signoff/pending``.
        opposite sides of one write (an IR of SN 0 twice, the fault that the
        scoreboard's unmarked entry removed)
      - section 4.3
-     - closed: ``either_link`` refuses linked pairs on both sides of their
-       write, and ``profile_write`` fails on the RTL without the unmarked
-       entry (run record "RTL repairs", section 2). The RTP sweep cannot
-       show that fault (section 4.3)
+     - partly closed: ``either_link`` refuses linked pairs on both sides of
+       their write, and ``profile_write`` fails under ``make bench-links`` on
+       the RTL without the unmarked entry (run record "RTL repairs", section
+       2). The unit is not in the sign-off bench, whose design check refuses a
+       bind, and the RTP sweep cannot show that fault (section 4.3)
    * - Throughput is stated and tested only for fields of up to 1,000 bytes
        (D4)
      - design review D4

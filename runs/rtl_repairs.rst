@@ -27,7 +27,8 @@ CRC-32 bytes in a middle       7401a4d   three phases at the start of ``mixed`` 
 fragment                                 PDU, second request of 318, 319 or 320 bytes);
                                          two receiver checks
 TS_STRIDE write in the cycle   00b6638,  stride sweep in ``profile_write`` with linked pairs
-of the read request, and new   b785d8d   (IP/UDP, final revision) for the read request;
+of the read request, and new   b785d8d   (IP/UDP, final revision, ``make bench-links``,
+                                         outside the sign-off bench) for the read request;
 stride seen before the mark              stride sweep in ``static_rewrite`` (RTP, both
                                          revisions) for the new stride
 Refresh burst at a field end   5f5663c   six refresh runs, an extra bench of both
@@ -70,7 +71,8 @@ a check that saw them.
 The stride write in the cycle of the read request was run with the bench and
 vectors of commit 4fd63c1 on the present RTL, with the scoreboard entry again
 taken marked by a stride write in the cycle of ``lookup_request`` (the repair
-of 00b6638 undone in both revisions)::
+of 00b6638 undone in both revisions). The same undo in the final revision's
+sources under ``make bench-links`` gave the same line::
 
     final  test=profile_write   FAIL  first link: flow 40: linked either-or PDUs 430, 431 of one write came out on both sides of it: PDU(s) 430 with the write before the read at 367143.647 ns, and the data field with PDU(s) 431 at 369560.217 ns held 1 pair(s) with the write after the read and 0 before it
     base   test=static_rewrite  pass
@@ -173,6 +175,11 @@ HOME, ``.ci/run`` ended with status 0 in 20 min 23 s.
 
 * The base revision has no test for a stride write in the cycle of the read
   request, because its RTP packets show it at no port (section 2).
+* The linked-pair unit ``either_link`` is not in the sign-off bench of
+  either revision: the sign-off command's design check refuses its ``bind``
+  (``fail bench/inside: 1 places where the bench reaches inside the design:
+  tb/either_link.sv:235 bind gse_receiver``), and the receiver may change
+  only for the CRC-32 placement. ``make bench-links`` runs it in CI.
 * No run checks that the stride sweeps reach every cycle around the read
   request; the table of section 2 was measured on a copy of the RTL.
 * The refresh runs are an extra bench, so the bench check of the sign-off

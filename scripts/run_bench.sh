@@ -5,8 +5,8 @@
 #
 # Usage: scripts/run_bench.sh [--frag-ids N] [NAME ...]   (from any folder)
 # With no names, the runs are the bench plusargs of design.json. DESIGN_JSON
-# names another design file, for a stand-in of the top, and BENCH_BUILD
-# another build folder.
+# names another design file, for a stand-in of the top, BENCH_BUILD
+# another build folder, and BENCH_EXTRA more bench files (space-separated).
 
 set -euo pipefail
 
@@ -41,6 +41,8 @@ files = bench.get("files") or ["tb/bench_pkg.sv", "tb/stream_source.sv", "tb/mod
                                "tb/apb_master.sv", "tb/gse_receiver.sv", "tb/port_monitor.sv",
                                "tb/rohc_gse_tb.sv"]
 print("\n".join(name if name.startswith("tb/") or "/" in name else "tb/" + name for name in files))')
+# shellcheck disable=SC2206
+BENCH+=(${BENCH_EXTRA:-})
 
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MODELS=(

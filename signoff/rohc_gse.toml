@@ -62,7 +62,7 @@ plusargs = [
 # Refresh bursts that meet field ends, at the throughput of specification 9.1
 [[extra_bench]]
 top      = "rohc_gse_tb"
-files    = ["tb/bench_pkg.sv", "tb/apb_master.sv", "tb/gse_receiver.sv", "tb/modulator_model.sv", "tb/port_monitor.sv", "tb/rohc_gse_tb.sv", "tb/stream_source.sv", "tb/either_link.sv"]
+files    = ["tb/bench_pkg.sv", "tb/apb_master.sv", "tb/gse_receiver.sv", "tb/modulator_model.sv", "tb/port_monitor.sv", "tb/rohc_gse_tb.sv", "tb/stream_source.sv"]
 plusargs = [
     "+test=refresh_4_374",
     "+test=refresh_4_1000",

@@ -70,7 +70,7 @@ plusargs = [
 # its eight IP/UDP runs, so four base runs move here.
 [[extra_bench]]
 top      = "rohc_gse_tb"
-files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv", "build/final/src/tb/either_link.sv"]
+files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv"]
 plusargs = [
     "+test=frag_short",
     "+test=bulk_order",
@@ -81,7 +81,7 @@ plusargs = [
 # Refresh bursts that meet field ends, at the throughput of specification 9.1
 [[extra_bench]]
 top      = "rohc_gse_tb"
-files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv", "build/final/src/tb/either_link.sv"]
+files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv"]
 plusargs = [
     "+test=refresh_4_374",
     "+test=refresh_4_1000",
