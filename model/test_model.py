@@ -735,37 +735,39 @@ def test_compare_rejects_changed_packet():
         compare_streams(stream, received, rebuilt)
 
 
+def write_edited(folder, case, name, edit):
+    """Writes the files of `case` to `folder`, with `edit` applied to the
+    lines of file `name`."""
+    files = case.files()
+    lines = files[name].split("\n")
+    edit(lines)
+    files[name] = "\n".join(lines)
+    for file_name, text in files.items():
+        (folder / file_name).write_text(text)
+
+
 def test_replay_rejects_changed_expect(tmp_path, cases):
-    files = cases["malformed"].files()
-    lines = files["expect.hex"].split("\n")
-    lines[5] = f"{int(lines[5], 16) ^ 1:016X}"
-    files["expect.hex"] = "\n".join(lines)
-    for name, text in files.items():
-        (tmp_path / name).write_text(text)
+    def edit(lines):
+        lines[5] = f"{int(lines[5], 16) ^ 1:016X}"
+    write_edited(tmp_path, cases["malformed"], "expect.hex", edit)
     with pytest.raises(AssertionError, match="not in expect.hex"):
         replay(tmp_path)
 
 
 def test_replay_rejects_changed_read(tmp_path, cases):
-    files = cases["apb_traffic"].files()
-    lines = files["apb.hex"].split("\n")
-    position = next(index for index, line in enumerate(lines)
-                    if int(line, 16) >> 44 & 3 == 2 and (int(line, 16) >> 32) & 0xFFF == CTRL)
-    lines[position] = f"{int(lines[position], 16) ^ 0x10:016X}"
-    files["apb.hex"] = "\n".join(lines)
-    for name, text in files.items():
-        (tmp_path / name).write_text(text)
+    def edit(lines):
+        position = next(index for index, line in enumerate(lines)
+                        if int(line, 16) >> 44 & 3 == 2 and (int(line, 16) >> 32) & 0xFFF == CTRL)
+        lines[position] = f"{int(lines[position], 16) ^ 0x10:016X}"
+    write_edited(tmp_path, cases["apb_traffic"], "apb.hex", edit)
     with pytest.raises(AssertionError, match="read of 0x004"):
         replay(tmp_path)
 
 
 def test_links_reject_a_plain_pdu(tmp_path, final_cases):
-    files = final_cases["profile_write"].files()
-    lines = files["links.hex"].split("\n")
-    lines[0] = f"{int(lines[0], 16) + 1:016X}"
-    files["links.hex"] = "\n".join(lines)
-    for name, text in files.items():
-        (tmp_path / name).write_text(text)
+    def edit(lines):
+        lines[0] = f"{int(lines[0], 16) + 1:016X}"
+    write_edited(tmp_path, final_cases["profile_write"], "links.hex", edit)
     with pytest.raises(AssertionError, match="does not name two pairs"):
         check_links(tmp_path)
 
