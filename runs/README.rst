@@ -36,6 +36,8 @@ base 1.1       ECO round 2     +0.279     0.000      +0.072      0           0  
 clock check    ECO, GDS        +0.438     0.000      +0.072      0           0      49.9%
 repaired base  ECO, GDS        +0.246     0.000      +0.063      0           0      51.8%
 repaired fin.  ECO, GDS        +0.205     0.000      +0.060      0           0      54.4%
+clean rep. b.  ECO, GDS        +0.246     0.000      +0.063      0           0      51.8%
+clean rep. f.  ECO, GDS        +0.212     0.000      +0.060      0           0      54.4%
 =============  ==============  =========  =========  ==========  ==========  =====  ========
 
 The closure run's figures are sign-off's (SIGNOFF PASS), on the final
@@ -69,7 +71,12 @@ kit's deck, and the router's own check found none. The final trial was routed
 but not signed off, so its timing is taken as for the unrouted runs and its
 DRC count is the router's. "repaired base" and "repaired fin." are the
 two revisions of the RTL repaired after 1.0, signed off in the working
-build (SIGNOFF PASS for both; record "layout of the repaired RTL"). "clock check" is the base of release 1.0's RTL
+build (SIGNOFF PASS for both; record "layout of the repaired RTL"). "clean
+rep. b." and "clean rep. f." are the same two revisions from a clean checkout
+of commit d210b09 by the steps of ``make signoff`` (SIGNOFF PASS for both),
+the base with a byte-identical final database, the final revision with
+``eco_fix``'s two repairs in one run (record "repaired RTL from a clean
+checkout"). "clock check" is the base of release 1.0's RTL
 with the flow of main after 1.0 through sign-off, whose checks all passed but
 the record of moved figures (record "base revision with the clock structure
 of release 1.1", section 6).

@@ -6,7 +6,8 @@ Five faults were found in both revisions after release 1.0, and the RTL
 assertions were found to be off in most bench runs. This record gives the
 runs that showed each fault, the runs of the repaired RTL and its sign-off
 bench, coverage and mutant figures. The layout of the repaired RTL is in the
-record "layout of the repaired RTL".
+records "layout of the repaired RTL" and "repaired RTL from a clean
+checkout".
 
 1. Faults and tests
 ===================
