@@ -112,6 +112,12 @@ link to a plain PDU::
     test=profile_write  FAIL  first link: flow 40: linked either-or PDUs 16, 17, 34, 35, ... of one write came out on both sides of it: PDU(s) 16 with the write before the read at 221507.806 ns, and the data field with PDU(s) 448 at 373468.394 ns held 1 pair(s) with the write after the read and 0 before it
     test=profile_write  FAIL  first link: flow 40: PDUs 16, 18 are linked, but 1 of them came out without a pair
 
+``make bench-links`` on the repaired RTL with ``links.hex`` of
+``profile_write`` deleted in a scratch copy ran the bench to a pass with no
+links, and the target then failed on its own line::
+
+    bench-links: the link check did not judge every linked pair
+
 3. Armed assertions
 ===================
 
