@@ -367,6 +367,9 @@ class Case:
         differ, given as an either-or pair linked to the flow's pair before
         it. One write falls on the same side of both, so the testbench
         refuses a packet and its follower that came out on opposite sides."""
+        earlier = self.last_pair.get(flow)
+        if earlier is None or earlier != self.flow_pdus[flow] - 1:
+            raise ValueError(f"{self.name}: following packet of flow {flow} does not follow a pair")
         beats = packet_beats(data, flow)
         beats[0].idle = idle
         if idle < self.quiet:
@@ -377,7 +380,6 @@ class Case:
         old = self.model.packet(beats)
         if old.data == new.data:
             raise ValueError(f"{self.name}: following packet has one outcome")
-        earlier = self.last_pair[flow]
         self.links.append((flow, earlier, self.record_pair(old, new)))
 
     def sweep_write(self, address, data, offset):

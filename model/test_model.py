@@ -772,6 +772,18 @@ def test_links_reject_a_plain_pdu(tmp_path, final_cases):
         check_links(tmp_path)
 
 
+def test_following_packet_needs_a_pair_just_before():
+    case = gen_cases.Case("probe", 1, ip_udp=True)
+    with pytest.raises(ValueError, match="does not follow a pair"):
+        case.packet_following(bytes(48), 40)
+
+    # A plain PDU of the flow between the pair and its follower
+    case.last_pair[40] = 3
+    case.flow_pdus[40] = 5
+    with pytest.raises(ValueError, match="does not follow a pair"):
+        case.packet_following(bytes(48), 40)
+
+
 def test_read_hex_rejects_missing_terminator(tmp_path):
     (tmp_path / "x.hex").write_text("0000\n")
     with pytest.raises(ValueError, match="no terminator"):
