@@ -79,8 +79,23 @@ def refresh_job(arguments):
     return {"packet": packet, "T": shortest, **at}
 
 
+def places(result, length):
+    """Field, place in the field and the field's first GSE packet kind of
+    every ingress packet, in a run without pauses"""
+    out, field, place, opened = [], -1, 0, None
+    for _, kind, left in result["decisions"]:
+        if left == length:
+            field, place, opened = field + 1, 0, kind
+        if kind in (1, 2, 3):
+            out.append({"field": field, "place": place, "opened": opened})
+        place += kind != 0
+    return out
+
+
 def refresh(length, shift):
     """refresh LENGTH SHIFT: T, first padding beat and run after every packet of a stream"""
+    layout = places(run_case(stream_case(f"refresh_{length}_{shift}", length, count(length),
+                                         shift=shift).name), length)
     packets = range(30, count(length) - 1)
     with Pool(PROCESSES) as pool:
         found = pool.map(refresh_job, [(length, shift, p) for p in packets], chunksize=1)
@@ -90,6 +105,10 @@ def refresh(length, shift):
     late = sorted({r["first_pad"] - r["T"] for r in closed})
     ceiling = max(r["N"] - 22 for r in closed)
     longest = max(closed, key=lambda r: r["low"])
+    for r in found:
+        r.update(layout[r["packet"] - 1])
+    latest = max(closed, key=lambda r: r["T"])
+    kinds = {1: "a whole packet", 2: "a whole packet", 3: "a start fragment", 5: "an end fragment"}
     # specification 9.2: the longest run, a 17-byte end fragment opening the field
     bound = (length + 3) // 4 - 4 - 22
     misses = sum(1 for r in closed if r["T"] < 25) + (late != [20]) + (longest["low"] > bound)
@@ -97,7 +116,8 @@ def refresh(length, shift):
           f" pause of at most 120 cycles; T {min(r['T'] for r in closed)} to"
           f" {max(r['T'] for r in closed)}; first padding beat T + {late}; longest run"
           f" {longest['low']} cycles after packet {longest['packet'] - 1} (N {longest['N']}),"
-          f" largest N - 22 {ceiling}, bound {bound}")
+          f" largest N - 22 {ceiling}, bound {bound}; longest T after packet {latest['packet'] - 1},"
+          f" GSE packet {latest['place']} of a field opened by {kinds.get(latest['opened'], latest['opened'])}")
     return found, misses
 
 
