@@ -197,16 +197,18 @@ as run by ``scripts/run_bench.sh`` and the placed flow of the run record
    * - F4
      - Throughput with 7,264-byte fields. Back-to-back 48-byte RTP packets of
        one flow keep 4.000 bytes per cycle with no cycle of ``s_axis_tready``
-       low. A pause of 25 to 36 cycles or more, by its place in the field
-       (specification 9.2), closes the field with padding, and the
-       compressor buffers only 108 beats: a 64-cycle pause before 3,060
+       low. A pause of 25 cycles or more, up to 38 cycles after a field
+       start and more after a refresh (specification 9.2), closes the field
+       with padding, and the compressor buffers only 108 beats, or as few as
+       58 where a refresh follows the pause: a 64-cycle pause before 3,060
        bytes of padding holds the ingress for 649 cycles, a 25-cycle pause
-       before 6,194 bytes for 1,472 cycles, at worst 1,734 cycles.
+       before 6,194 bytes for 1,472 cycles, at worst 1,734 cycles with no
+       refresh near the pause and 1,790 cycles with one.
      - medium
      - None in hardware. The sustained rate holds for fields of 374 to 7,264
        bytes (specification 9.1). The
-       run after a pause is stated exactly (specification 9.2), and the
-       shaper must hold up to 6,936 bytes. Buffering the whole padding would
+       run after a pause and its longest are stated (specification 9.2), and the
+       shaper must hold up to 7,160 bytes. Buffering the whole padding would
        take one more 512 x 32 SRAM, which the outline has no room for.
      - bench runs ``long_field`` and ``long_field_gap``, run by name outside
        the sign-off bench

@@ -832,12 +832,26 @@ which would otherwise hold back every PDU that arrives while the padding is
 sent. All other padding is never delayed.
 
 The 32 cycles start once the GSE packet before has at most 8 bytes left to
-assemble, whether or not those bytes have arrived, and the 1,024 cycles when
-the request is accepted. Where the bytes of the packet before have all
-arrived and ``m_axis_tready`` is high, ``m_axis_tvalid`` is low for 31 cycles
-before the beat that holds the first padding byte, or for 32 cycles where that
-beat also carries the last bytes of the packet. The first beat of a field that
+assemble, whether or not those bytes have reached the packer, and the 1,024
+cycles at the first decision of the field, 3 cycles after the request is
+accepted. While ``m_axis_tready`` is high, the beat that holds the first
+padding byte leaves 36 cycles after the 32 cycles start, where the packet
+before has been assembled within them, and the first beat of a field that
 stays empty leaves 1,031 cycles after the request is accepted.
+
+The packer assembles a GSE packet 4 bytes per cycle from its first byte, so
+its last 1 to 4 bytes (its length mod 4, or 4) come last. Where the last 8
+bytes of the packet before are assembled in the first two cycles of the hold,
+``m_axis_tvalid`` is low for 32 cycles before the beat that holds the first
+padding byte if that beat also holds all of those last 1 to 4 bytes, and for
+31 cycles otherwise. Each cycle by which the last of them comes later
+shortens this by one. It comes later where bytes have not reached the packer
+when the hold starts: the bytes of a packet whose ingress pauses after its
+header-end beat, the words of a PDU of 8 bytes or fewer, which the compressor
+can deliver after the packet has started, and the words of a resumed rest,
+which the fragment store reads only once the rest is taken. An 8-byte end
+fragment that opens a field waits 5 cycles for its read, so ``m_axis_tvalid``
+is then low for 26 cycles before the first padding beat.
 
 A rest is due when its age is at least ``CTRL.REST_AGE``. The age saturates at
 15. Oldest means the earliest split. The candidate label for reuse is set by
@@ -940,57 +954,109 @@ at once, never a larger share of padding.
 
 A pause in the ingress can close a field. In a stream of 48-byte packets of one
 flow the packer already waits 8 of every 12 cycles for the next PDU, so a pause
-of 25 cycles or more between two packets lets its 32-cycle hold run out. The
-rest of the field, *F* bytes, is then padding. It leaves the egress as *N*
-beats, from the beat that holds the first padding byte to the last beat of
-the field, of which none can be taken back. *N* is ceil(*F*/4) where the
-field length is a multiple of 4. A pause inside a packet up to its
-header-end beat (beat 9) delays the next decision by as much and acts in the
-same way. A pause between beat 9 and beat 10 never closes the field, because
+of 25 cycles or more between two packets can let its 32-cycle hold run out,
+and a shorter pause never does. The rest of the field, *F* bytes, is then
+padding. It leaves the egress as *N* beats, from the beat that holds the
+first padding byte to the last beat of the field, of which none can be taken
+back. *N* is ceil(*F*/4) where the field length is a multiple of 4. A pause
+inside a packet up to its header-end beat (beat 9) delays the next decision by
+as much and acts in the same way. A pause between beat 9 and beat 10 never closes the field, because
 the packet then still has more than 8 bytes left to assemble (section 8.2).
 
-The first packets of a field leave later than the packets after them, because
-the field start delays them, so a pause right after them must be longer to
-close the field. The shortest pause *T* that closes a field is given below by
-its place. A pause before the first packet of a field leaves that field
-empty, so the 1,024-cycle hold applies to it.
+The hold starts once the packet before the pause has at most 8 bytes left to
+assemble. The shortest pause *T* that closes the field is therefore 25 cycles
+where the packer keeps up with the stream, and longer by as many cycles as the
+assembly of that packet lags its arrival. The field start delays the first
+packets of a field, by an amount that depends on how the field before ended.
+The table gives *T* by the place of the pause and by that end, where *P* is
+the number of beats of the field before that hold padding.
 
-=================================  ===========  ===========  ===========
-Pause after                        374 bytes    1,000 bytes  7,264 bytes
-=================================  ===========  ===========  ===========
-the first packet of the field      36 cycles    26 cycles    36 cycles
-the second packet of the field     28 cycles    25 cycles    28 cycles
-any later packet                   25 cycles    25 cycles    25 cycles
-=================================  ===========  ===========  ===========
+==========================================  ============  ============  ============
+Field before ended                          After packet  After packet  After a later
+                                            1 of the      2 of the      packet
+                                            field         field
+==========================================  ============  ============  ============
+with no padding                             26 cycles     25 cycles     25 cycles
+with 1 to 3 bytes of padding (step 1)       26 + *P*      25 cycles     25 cycles
+with 4 to 13 bytes of padding (step 3e)     34 + *P*      26 + *P*      25 cycles
+==========================================  ============  ============  ============
 
-For a pause of *G* cycles, where *G* is at least *T*, the first padding beat
-leaves *T* + 20 cycles after the last ingress beat before the pause.
+*P* is 1 or 2 after step 1, so *T* is 27 or 28 after the first packet. It is
+1 to 4 after step 3e, so *T* is 35 to 38 after the first packet and 27 to 30
+after the second. A field that opens with a 20-byte packet and carries only
+14-byte packets after it ends with (*L* - 20) mod 14 bytes of padding, where
+*L* is its length. Fields of 374, 1,000 and 7,264 bytes therefore end with 4,
+0 and 6 bytes in 2, 0 and 2 beats, so *T* is 36, 26 and 36 cycles after the
+first packet of the field after them and 28, 25 and 28 after the second. A
+field that carries IR packets can end in any of the three ways. For example,
+with ``CTRL`` = 0x4A31 and 1,000-byte fields, the first field of a flow ends
+with 2 bytes of padding in one beat, so *T* is 27 after the first packet of
+the second field.
+
+The table holds where the field before was assembled in step with the stream,
+and where the field opens with a 20-byte packet. A refresh puts the packer
+behind, since each IR takes 14 or 15 egress cycles against 12 at the
+ingress, and a field end inside the burst adds the field start (section 9.1).
+*T* is then longer by that lag until the packer has caught up. With a
+refresh every 16 packets (``CTRL.REFRESH_SHIFT`` = 4), *T* reaches 61 cycles
+with 374-byte fields and 60 cycles with 1,000-byte fields, after the packets
+that follow the end fragment of a split IR at the start of a field.
+
+A pause before the first packet of a field leaves that field empty, so the
+1,024-cycle hold applies to it. For a pause of *G* cycles, where *G* is at
+least *T*, the first padding beat leaves *T* + 20 cycles after the last
+ingress beat before the pause, in every case above.
 
 The PDUs that arrive during the padding wait in the compressor. Its PDU FIFO
 (16 words) fills first, after which the payload hold buffer (32 words) fills.
-For this stream the two hold 108 beats, nine packets, and neither the
-descriptor FIFO (8 entries) nor the record queue (section 9.1) is the limit.
-``s_axis_tready`` therefore falls once 108 beats have been accepted after the
-pause, and it rises 13 cycles after the last beat of the padded field, when
-the next field takes the waiting PDUs. It is low for *N* + *T* - *G* - 77
-cycles, where that figure is positive. These figures hold while
+Where the packets after the pause are compressed to 10-byte PDUs, the two hold
+108 beats, nine packets, and neither the descriptor FIFO (8 entries) nor the
+record queue (section 9.1) is the limit. ``s_axis_tready`` therefore falls
+once 108 beats have been accepted after the pause, and it rises 13 cycles
+after the last beat of the padded field, when the next field takes the waiting
+PDUs. It is low for *N* + *T* - *G* - 77 cycles, where that figure is
+positive.
+
+A refresh whose IR packets, with 50-byte PDUs, come among the first seven
+packets after the pause fills the PDU FIFO sooner. ``s_axis_tready`` then
+falls after as few as 58 beats, and the run is longer by *E* cycles, which
+depends on where the first IR of the burst comes after the pause:
+
+=====================  ====  ====  ====  ====  ====  ====  ====  =====
+First IR of the burst  1st   2nd   3rd   4th   5th   6th   7th   later
+=====================  ====  ====  ====  ====  ====  ====  ====  =====
+*E* (cycles)           55    50    41    27    18    13    4     0
+=====================  ====  ====  ====  ====  ====  ====  ====  =====
+
+These figures hold for every ``CTRL.REPEAT``. *E* is also 55 where the burst
+starts before the pause and two or three of its IR packets come after it, and
+37 where only its last one does. All figures of this section hold while
 ``m_axis_tready`` is high and the next request is presented at once.
 
-The longest such run, *N* - 77 cycles, follows the shortest closing pause
-right after the first packet of a field, which carries its label (20 bytes).
-The table below gives that run for three field lengths, with the ingress
-bytes that the traffic shaper must hold meanwhile.
+The longest run follows the shortest closing pause right after the first
+packet of a field, with a refresh right after the pause: *N* - 22 cycles. The
+first packet of a field is a 20-byte packet with its label or, where the field
+before split a PDU, its end fragment. In this stream that end fragment is at
+least 17 bytes, and one of 17 to 19 bytes leaves one more beat of padding than
+a 20-byte packet. The table below gives the runs for three field lengths,
+with the ingress bytes that the traffic shaper must hold in the longest.
 
-=============  =======  ==========  ==================  =====================  ==============
-Field (bytes)  *F*      *T*         First padding beat  ``s_axis_tready`` low  Ingress bytes
-=============  =======  ==========  ==================  =====================  ==============
-374            354      36 cycles   56 cycles           12 cycles              48
-1,000          980      26 cycles   46 cycles           168 cycles             672
-7,264          7,244    36 cycles   56 cycles           1,734 cycles           6,936
-=============  =======  ==========  ==================  =====================  ==============
+=============  ============  ===============  ====================  ==============
+Field (bytes)  No refresh    Refresh right    Also opened by an     Ingress bytes
+               near the      after the pause  end fragment of 17
+               pause                          to 19 bytes
+=============  ============  ===============  ====================  ==============
+374            12 cycles     67 cycles        68 cycles             272
+1,000          168 cycles    223 cycles       224 cycles            896
+7,264          1,734 cycles  1,789 cycles     1,790 cycles          7,160
+=============  ============  ===============  ====================  ==============
 
 A larger PDU buffer would shorten the run. Covering 7,264-byte fields would
-take about 440 more words of PDU storage, one more 512 x 32 two-port SRAM,
+take about 490 more words of PDU storage, one more 512 x 32 two-port SRAM,
 which the outline has no room for. The hold is not lengthened either, because
 every cycle of hold pauses the egress of a field that the modulator has
 already requested.
+
+The figures of this section and the padding figures of section 8.2 were
+measured on the testbench with ``scripts/padding`` (run record "padding timing
+measured for specification 8.2 and 9.2").

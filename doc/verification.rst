@@ -799,9 +799,24 @@ state. The sign-off misses also stand in ``signoff/pending``.
        first or second packet of a field (1,734 cycles low against 1,723 with
        7,264-byte fields), wherever the padded field ends before the fall,
        which holds for every closing pause in 374-byte fields, and for a pause
-       between beat 9 and beat 10 of a packet, which gives no run. No
-       long-field run has such a pause
+       between beat 9 and beat 10 of a packet, which gives no run. They also
+       expect the fall 108 beats after the pause, which a refresh among the
+       first seven packets after it brings forward to as few as 58 beats
+       (specification, section 9.2). No long-field run has such a pause
      - specification, section 9.2
+     - open
+   * - The receiver refuses an egress pause of less than 28 cycles before
+       padding that a placeable PDU followed. The packer counts its 32 cycles
+       from the point where the packet before has at most 8 bytes left to
+       assemble, so the pause is shorter where the last of those bytes reach
+       the packer late (specification, section 8.2). It is 26 cycles after an
+       8-byte end fragment that opens a field, and 25 after a whole packet
+       with a PDU of 8 bytes or fewer. Random traffic with short fields and
+       short PDUs stopped the bench on this check in 56 of 120 runs (run
+       record "padding timing measured for specification 8.2 and 9.2"). No
+       run of the sign-off bench has such traffic. Neither the check nor the
+       design has been changed
+     - section 2; specification, section 8.2
      - open
 
 10. Final revision testbench

@@ -252,6 +252,7 @@ def egress_job(seed):
         out.append({"seed": seed, "stopped": result["stopped"], "kind": packet[0], "size": packet[1] - left,
                     "offset": length - packet[1],
                     "gap": result["egress"][beat][0] - result["egress"][beat - 1][0] - 1,
+                    "after_start": result["egress"][beat][0] - start,
                     "wait": max(c for c in result["chunks"] if c < cycle + 2) - (start + 1)})
     return out
 
@@ -270,7 +271,7 @@ def egress(first, last):
         want = egress_expected(row["size"], row["offset"]) - row["wait"]
         row["expected"] = want
         waited += row["wait"] > 0
-        if row["gap"] != want:
+        if row["gap"] != want or row["after_start"] != 36:
             misses += 1
             print("MISS", row)
     shortest = min(found, key=lambda r: r["gap"])
@@ -279,7 +280,8 @@ def egress(first, last):
         print(f"seed {seed} stopped: {verdict}")
     print(f"egress: {len(found)} held paddings in seeds {first} to {last - 1}, {waited} of them after"
           f" a packet whose last bytes came later than the second cycle of the hold;"
-          f" {misses} differ from the rule; shortest hold at the egress {shortest['gap']} cycles"
+          f" {misses} differ from the rule or leave other than 36 cycles after the hold starts;"
+          f" shortest hold at the egress {shortest['gap']} cycles"
           f" ({shortest}); {len(stops)} runs stopped at the receiver's hold check")
     return found, misses
 
