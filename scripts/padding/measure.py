@@ -8,7 +8,7 @@ import random
 import sys
 from multiprocessing import Pool
 
-from probe_lib import (WORK, ProbeError, closing, field_starts, g, run_case, save_case,
+from probe_lib import (WORK, ProbeError, closing, field_starts, g, places, run_case, save_case,
                        shortest_pause, stream_case)
 
 PROCESSES = int(os.environ.get("PADDING_JOBS", "8"))
@@ -17,6 +17,19 @@ PROCESSES = int(os.environ.get("PADDING_JOBS", "8"))
 def count(length):
     """Packets of a stream run: six fields and a margin"""
     return 60 + 6 * length // 14
+
+
+def threshold(name, length, packet, **stream):
+    """Shortest pause before ingress packet `packet` that closes a field"""
+    return shortest_pause(
+        lambda pause: closing(run_case(stream_case(f"{name}_{pause}", length, count(length),
+                                                   {packet: pause}, **stream).name), packet))
+
+
+def refresh_sn(first_ir, shift):
+    """First SN of the stream that makes packet `first_ir` a refresh IR
+    (SN of packet i is sn + 1 + i)"""
+    return (-(first_ir + 1)) % (1 << shift) + (1 << shift)
 
 
 # --- rows ------------------------------------------------------------------
@@ -28,32 +41,32 @@ def expected_rows(padding, beats):
     return [34 + beats, 26 + beats, 25]
 
 
+def rows_layout(length):
+    result = run_case(stream_case(f"rows_{length}", length, count(length)).name)
+    return field_starts(result, length), result["fields"]
+
+
 def rows_job(arguments):
     length, packet = arguments
-    name = f"rows_{length}_{packet}"
-    shortest, at = shortest_pause(
-        lambda pause: closing(run_case(stream_case(f"{name}_{pause}", length, count(length),
-                                                   {packet: pause}).name), packet))
+    shortest, at = threshold(f"rows_{length}_{packet}", length, packet)
     return {"T": shortest, **at}
 
 
 def rows(first, last):
     """rows FIRST LAST: T after packets 1 to 3 of two fields, by how the field before ended"""
-    layouts = {}
-    for length in range(first, last + 1):
-        result = run_case(stream_case(f"rows_{length}", length, count(length)).name)
-        layouts[length] = (field_starts(result, length), result["fields"])
-    jobs, places = [], []
-    for length, (firsts, fields) in layouts.items():
-        for field in (3, 4):
-            # the field before ends at fields[field - 1]
-            before = fields[field - 1]
-            places.append((length, field, before["pad"], before["pad_beats"]))
-            jobs += [(length, firsts[field] + k) for k in (1, 2, 3)]
+    lengths = range(first, last + 1)
     with Pool(PROCESSES) as pool:
+        layouts = pool.map(rows_layout, lengths, chunksize=1)
+        jobs, fields = [], []
+        for length, (firsts, ends) in zip(lengths, layouts):
+            for field in (3, 4):
+                # the field before ends at ends[field - 1]
+                before = ends[field - 1]
+                fields.append((length, field, before["pad"], before["pad_beats"]))
+                jobs += [(length, firsts[field] + k) for k in (1, 2, 3)]
         found = pool.map(rows_job, jobs, chunksize=1)
     out, misses = [], 0
-    for index, (length, field, padding, beats) in enumerate(places):
+    for index, (length, field, padding, beats) in enumerate(fields):
         got = found[3 * index:3 * index + 3]
         shortest = [r["T"] for r in got]
         want = expected_rows(padding, beats)
@@ -72,24 +85,8 @@ def rows(first, last):
 
 def refresh_job(arguments):
     length, shift, packet = arguments
-    name = f"refresh_{length}_{shift}_{packet}"
-    shortest, at = shortest_pause(
-        lambda pause: closing(run_case(stream_case(f"{name}_{pause}", length, count(length),
-                                                   {packet: pause}, shift=shift).name), packet))
+    shortest, at = threshold(f"refresh_{length}_{shift}_{packet}", length, packet, shift=shift)
     return {"packet": packet, "T": shortest, **at}
-
-
-def places(result, length):
-    """Field, place in the field and the field's first GSE packet kind of
-    every ingress packet, in a run without pauses"""
-    out, field, place, opened = [], -1, 0, None
-    for _, kind, left in result["decisions"]:
-        if left == length:
-            field, place, opened = field + 1, 0, kind
-        if kind in (1, 2, 3):
-            out.append({"field": field, "place": place, "opened": opened})
-        place += kind != 0
-    return out
 
 
 def refresh(length, shift):
@@ -126,13 +123,9 @@ def refresh(length, shift):
 def burst_job(arguments):
     length, repeat, shift, first, place, d = arguments
     packet = first + place
-    # SN of packet i is sn + 1 + i; the burst's first IR is packet + d - 1
-    sn = (-(packet + d)) % (1 << shift) + (1 << shift)
-    name = f"burst_{length}_{repeat}_{place}_{d}"
-    shortest, at = shortest_pause(
-        lambda pause: closing(run_case(stream_case(f"{name}_{pause}", length, count(length),
-                                                   {packet: pause}, shift=shift, repeat=repeat,
-                                                   sn=sn).name), packet))
+    # the burst's first IR is packet + d - 1, d packets after the pause
+    shortest, at = threshold(f"burst_{length}_{repeat}_{place}_{d}", length, packet, shift=shift,
+                             repeat=repeat, sn=refresh_sn(packet + d - 1, shift))
     return {"place": place, "d": d, "T": shortest, **at,
             "E": at["low"] - (at["N"] - 77) if shortest else None}
 
@@ -165,11 +158,8 @@ def burst(length, repeat):
 
 def split_job(arguments):
     length, burst_start, packet = arguments
-    sn = (-(burst_start + 1)) % 1024 + 1024
-    name = f"split_{length}_{burst_start}"
-    shortest, at = shortest_pause(
-        lambda pause: closing(run_case(stream_case(f"{name}_{pause}", length, count(length),
-                                                   {packet: pause}, shift=10, sn=sn).name), packet))
+    shortest, at = threshold(f"split_{length}_{burst_start}", length, packet, shift=10,
+                             sn=refresh_sn(burst_start, 10))
     return {"burst_start": burst_start, "T": shortest, **at}
 
 

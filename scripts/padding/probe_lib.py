@@ -146,16 +146,23 @@ def analyze(path):
             "chunks": chunks, "accepts": accepts}
 
 
+def places(result, length):
+    """Field, place in the field and the field's first GSE packet kind of
+    every ingress packet"""
+    out, field, place, opened = [], -1, 0, None
+    for _, kind, left in result["decisions"]:
+        if left == length:
+            field, place, opened = field + 1, 0, kind
+        if kind in (1, 2, 3):
+            out.append({"field": field, "place": place, "opened": opened})
+        place += kind != 0
+    return out
+
+
 def field_starts(result, length):
     """Ingress packet index of the first packet of each field that opens with
-    a whole packet (decision at F = length)"""
-    firsts, index = [], 0
-    for _, kind, left in result["decisions"]:
-        if kind in (1, 2, 3):
-            if left == length:
-                firsts.append(index)
-            index += 1
-    return firsts
+    a whole packet or a start fragment"""
+    return [index for index, packet in enumerate(places(result, length)) if packet["place"] == 0]
 
 
 def closing(result, packet):
