@@ -11,8 +11,10 @@ place of the pause alone, and the longest ``s_axis_tready``-low run left out
 refresh bursts. This record gives the runs from which both sections were
 rewritten. They were made on the base revision's RTL, bench and model of
 commit d406440, which change no RTL or bench file against 1c897df, and the
-``egress`` command again with the 36-cycle check of the next commit. The
-1,031 cycles of an empty field were not measured again.
+``egress`` command again with the 36-cycle check of the next commit. All
+twelve commands ran again at commit c824c7c, which shares code between the
+commands, and gave byte-identical result files. The 1,031 cycles of an empty
+field were not measured again.
 
 1. Method
 =========
