@@ -1160,6 +1160,78 @@ def refresh_10_7264():
     return refresh_burst("refresh_10_7264", 1406, 10, 7264, 505, 528)
 
 
+def padding_hold():
+    """Paddings after a hold whose egress pause specification 8.2 gives
+    below 28 cycles, each followed by a PDU that would have fitted in the
+    padding. Rounds are 300 idle ingress cycles apart, so that the field
+    before has closed when the round's first packet arrives, and every
+    request follows the field before at once.
+
+    * end: a 20- to 60-byte field takes the start fragment of a TCP packet
+      of 120 to 400 bytes; a field of the rest's R bytes takes a middle
+      fragment of R - 5 bytes; a 60- to 200-byte field opens with the 8-byte
+      end fragment and, with nothing waiting, pads after 26 cycles.
+    * short: one or two packets of the voice flow with PDUs of 4 to 8 bytes
+      (the second reusing the label), most of them UO-1 with the marker
+      set, whose words the compressor delivers after the packet has
+      started, then padding.
+    * long: a TCP packet of 40 to 100 bytes, or a voice packet with a PDU of
+      14 to 42 bytes, whole, then padding after 31 or 32 cycles.
+    * late: a whole TCP packet of 60 to 120 bytes whose ingress pauses for
+      20 to 40 cycles before its last or last but one beat, so that its last
+      bytes can reach the packer after the hold has started."""
+    case = Case("padding_hold", 1501, flags=2)
+    rng = case.rng
+    plain = PlainFlow(2, rng)
+    voice = RtpFlow(1, rng, payload=8, sn=100)
+    case.configure([plain, voice])
+
+    # The voice flow's IRs and first UOR-2 packets, in one field
+    for _ in range(6):
+        case.packet(voice.emit(payload=2), voice.flow)
+    case.field(400)
+
+    # An end round first, so that a packer hold 5 cycles short stops the
+    # run at its 8-byte end fragment before any whole packet is judged
+    rounds = ["end"] * 9 + ["short"] * 10 + ["long"] * 8 + ["late"] * 6
+    rng.shuffle(rounds)
+    for kind in ["end"] + rounds:
+        if kind == "end":
+            first, size, third = rng.randint(20, 60), rng.randint(120, 400), rng.randint(60, 200)
+            pdu = case.packet(plain.emit(size), plain.flow, 300)
+            rest = len(pdu.data) - (first - 13) + 4
+            case.field(first)
+            case.field(rest)
+            case.field(third)
+        elif kind == "short":
+            for index in range(rng.choice([1, 2])):
+                marker = int(rng.random() < 0.75)
+                pdu = case.packet(voice.emit(payload=rng.randint(2 - marker, 6 - marker), marker=marker),
+                                  voice.flow, 300 if index == 0 else 0)
+                if not 4 <= len(pdu.data) <= 8:
+                    raise ValueError(f"padding_hold: voice PDU of {len(pdu.data)} bytes")
+            case.field(rng.randint(40, 100))
+        elif kind == "long":
+            if rng.random() < 0.5:
+                case.packet(plain.emit(rng.randint(40, 100)), plain.flow, 300)
+            else:
+                pdu = case.packet(voice.emit(payload=rng.randint(12, 40)), voice.flow, 300)
+                if len(pdu.data) <= 8:
+                    raise ValueError(f"padding_hold: voice PDU of {len(pdu.data)} bytes")
+            case.field(rng.randint(150, 300))
+        else:
+            data = plain.emit(rng.randint(60, 120))
+            last = (len(data) + 3) // 4 - 1
+            case.packet(data, plain.flow, 300, gaps={last - rng.randint(0, 1): rng.randint(20, 40)})
+            case.field(rng.randint(150, 300))
+
+    # A last packet after the last round's padding
+    case.packet(plain.emit(100), plain.flow, 300)
+    case.field(300)
+    case.read_counters()
+    return case
+
+
 def reset_traffic(case, flows, count):
     """Round-robin traffic; returns the first beat of every 1,500-byte packet."""
     rng = case.rng
@@ -1645,12 +1717,15 @@ NAMED_BUILDERS = (long_field, long_field_gap)
 EXTRA_BUILDERS = (refresh_4_374, refresh_4_1000, refresh_4_7264, refresh_10_374, refresh_10_1000,
                   refresh_10_7264)
 
+# Runs of a second extra bench table in both sign-off configurations
+HOLD_BUILDERS = (padding_hold,)
+
 FINAL_BUILDERS = (workload_ipudp, ipudp_alone, ipudp_mixed, profile_write, ipudp_loss,
                   reset_core_ipudp, reset_apb_ipudp, reset_both_ipudp)
 
 
 def build_all():
-    return [builder() for builder in CASE_BUILDERS + NAMED_BUILDERS + EXTRA_BUILDERS]
+    return [builder() for builder in CASE_BUILDERS + NAMED_BUILDERS + EXTRA_BUILDERS + HOLD_BUILDERS]
 
 
 def build_final():

@@ -393,7 +393,8 @@ def alternatives(case):
                 for entry in phase] for phase in case.phases]
 
 
-ALL_BUILDERS = gen_cases.CASE_BUILDERS + gen_cases.NAMED_BUILDERS + gen_cases.EXTRA_BUILDERS
+ALL_BUILDERS = (gen_cases.CASE_BUILDERS + gen_cases.NAMED_BUILDERS + gen_cases.EXTRA_BUILDERS
+                + gen_cases.HOLD_BUILDERS)
 
 
 @pytest.mark.parametrize("name", [builder.__name__ for builder in ALL_BUILDERS])

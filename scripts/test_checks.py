@@ -180,28 +180,62 @@ def test_sram_pins_fails_hold_behind_late_clock(tmp_path, late_clock_database):
 
 
 # ---------------------------------------------------------------------------
-# Long-field ingress checks of the testbench
+# Padding-hold checks of the testbench
 # ---------------------------------------------------------------------------
+def run_bench(tmp_path, name, hold=None):
+    """One bench run, with the packer's 32-cycle hold changed to `hold`"""
+    environment = dict(os.environ, BENCH_BUILD=str(tmp_path / "bench"))
+    if hold is not None:
+        source = os.path.join(ROOT, "rtl", "frame_packer.sv")
+        text = open(source).read()
+        original = "localparam int FILL_HOLD_CYCLES = 32;"
+        assert text.count(original) == 1
+        packer = tmp_path / "frame_packer.sv"
+        packer.write_text(text.replace(original, f"localparam int FILL_HOLD_CYCLES = {hold};"))
+        design = json.load(open(os.path.join(ROOT, "design.json")))
+        design["files"] = [str(packer) if file == "rtl/frame_packer.sv" else file for file in design["files"]]
+        (tmp_path / "design.json").write_text(json.dumps(design))
+        environment["DESIGN_JSON"] = str(tmp_path / "design.json")
+    result = subprocess.run(["bash", os.path.join(ROOT, "scripts", "run_bench.sh"), name],
+                            cwd=ROOT, capture_output=True, text=True, timeout=900, env=environment)
+    log = tmp_path / "bench" / f"run.test={name}.log"
+    return result.returncode, result.stdout + result.stderr + (log.read_text() if log.exists() else "")
+
+
 # A packer hold of 40 cycles instead of 32 moves the padding after each pause,
 # so the ready-low run after the 64-cycle pause no longer has its stated length.
 def test_bench_long_field_rejects_longer_hold(tmp_path):
-    source = os.path.join(ROOT, "rtl", "frame_packer.sv")
-    text = open(source).read()
-    original = "localparam int FILL_HOLD_CYCLES = 32;"
-    assert text.count(original) == 1
-    packer = tmp_path / "frame_packer.sv"
-    packer.write_text(text.replace(original, "localparam int FILL_HOLD_CYCLES = 40;"))
-    design = json.load(open(os.path.join(ROOT, "design.json")))
-    design["files"] = [str(packer) if name == "rtl/frame_packer.sv" else name for name in design["files"]]
-    (tmp_path / "design.json").write_text(json.dumps(design))
-    result = subprocess.run(["bash", os.path.join(ROOT, "scripts", "run_bench.sh"), "long_field_gap"],
-                            cwd=ROOT, capture_output=True, text=True, timeout=900,
-                            env=dict(os.environ, DESIGN_JSON=str(tmp_path / "design.json"),
-                                     BENCH_BUILD=str(tmp_path / "bench")))
-    output = result.stdout + result.stderr
-    assert result.returncode == 1, output
+    status, output = run_bench(tmp_path, "long_field_gap", 40)
+    assert status == 1, output
     assert "first bench: s_axis_tready low for" in output
 
+
+# padding_hold judges the early side of the hold after each of its ten
+# 8-byte end fragments that open a field and after its whole packets with
+# PDUs of more than 8 bytes, and leaves it unjudged after short PDUs and
+# late bytes.
+def test_bench_padding_hold_judges_every_round(tmp_path):
+    status, output = run_bench(tmp_path, "padding_hold")
+    assert status == 0, output
+    line = [text for text in output.splitlines() if "early side of the hold judged after" in text]
+    assert len(line) == 1, output
+    words = line[0].split()
+    whole = int(words[words.index("after") + 1])
+    ends = int(words[words.index("and") + 1])
+    unjudged = int(words[words.index("for") + 1])
+    assert ends == 10 and whole >= 8 and unjudged >= 10, line[0]
+
+
+# A hold of 28 cycles gives pauses of 27 and 28 after whole packets, and one
+# of 27 cycles a pause of 21 after the first round's 8-byte end fragment.
+@pytest.mark.parametrize("hold, message", [
+    (28, "padding after an egress pause of 27 cycles, before the hold of 32 cycles"),
+    (27, "field 3 byte 8: padding after an egress pause of 21 cycles, before the hold of 26 cycles"),
+])
+def test_bench_padding_hold_rejects_shorter_hold(tmp_path, hold, message):
+    status, output = run_bench(tmp_path, "padding_hold", hold)
+    assert status == 1, output
+    assert message in output
 
 
 # The base RTL has no profile bits, so the final revision's runs must fail on

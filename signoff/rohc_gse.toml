@@ -72,6 +72,14 @@ plusargs = [
     "+test=refresh_10_7264",
 ]
 
+# Paddings after a hold whose egress pause late bytes or an 8-byte end
+# fragment opening a field shorten, each followed by a PDU that would have
+# fitted in the padding (specification 8.2)
+[[extra_bench]]
+top      = "rohc_gse_tb"
+files    = ["tb/bench_pkg.sv", "tb/apb_master.sv", "tb/gse_receiver.sv", "tb/modulator_model.sv", "tb/port_monitor.sv", "tb/rohc_gse_tb.sv", "tb/stream_source.sv"]
+plusargs = ["+test=padding_hold"]
+
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------

@@ -91,6 +91,14 @@ plusargs = [
     "+test=refresh_10_7264",
 ]
 
+# Paddings after a hold whose egress pause late bytes or an 8-byte end
+# fragment opening a field shorten, each followed by a PDU that would have
+# fitted in the padding (specification 8.2)
+[[extra_bench]]
+top      = "rohc_gse_tb"
+files    = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/apb_master.sv", "build/final/src/tb/gse_receiver.sv", "build/final/src/tb/modulator_model.sv", "build/final/src/tb/port_monitor.sv", "build/final/src/tb/rohc_gse_tb.sv", "build/final/src/tb/stream_source.sv"]
+plusargs = ["+test=padding_hold"]
+
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------

@@ -45,10 +45,8 @@ def stream_case(name, length, count, pauses=None, shift=12, repeat=3, sn=1000):
     return case
 
 
-def run_case(name, keep_trace=False, accept=None):
-    """Runs one case; a bench verdict other than BENCH PASS is an error,
-    except a stop on a first error that contains `accept`, which ends the
-    trace there (the result then says so)"""
+def run_case(name, keep_trace=False):
+    """Runs one case; a bench verdict other than BENCH PASS is an error"""
     if not PROBE.exists():
         raise ProbeError(f"{PROBE} is missing: run scripts/padding/build.sh first")
     trace = WORK / "traces" / f"{name}.trace"
@@ -60,12 +58,9 @@ def run_case(name, keep_trace=False, accept=None):
                         f"+trace={trace}"], cwd=CASE_ROOT, stdout=handle, stderr=subprocess.STDOUT,
                        timeout=600, check=False)
     verdict = [line.strip() for line in open(log) if line.startswith("BENCH ")]
-    stopped = (len(verdict) == 1 and accept is not None and verdict[0].startswith("BENCH FAIL: 1 error(s)")
-               and accept in verdict[0])
-    if verdict != ["BENCH PASS"] and not stopped:
+    if verdict != ["BENCH PASS"]:
         raise ProbeError(f"{name}: bench verdict {verdict or 'missing'} (log {log})")
     result = analyze(trace)
-    result["stopped"] = verdict[0] if stopped else None
     if not keep_trace:
         os.remove(trace)
     return result
