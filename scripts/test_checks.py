@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -217,13 +218,11 @@ def test_bench_long_field_rejects_longer_hold(tmp_path):
 def test_bench_padding_hold_judges_every_round(tmp_path):
     status, output = run_bench(tmp_path, "padding_hold")
     assert status == 0, output
-    line = [text for text in output.splitlines() if "early side of the hold judged after" in text]
-    assert len(line) == 1, output
-    words = line[0].split()
-    whole = int(words[words.index("after") + 1])
-    ends = int(words[words.index("and") + 1])
-    unjudged = int(words[words.index("for") + 1])
-    assert ends == 10 and whole >= 8 and unjudged >= 10, line[0]
+    found = re.findall(r"early side of the hold judged after (\d+) whole packets .* and (\d+) 8-byte end "
+                       r"fragments opening a field .*; (\d+) paddings in used fields not judged", output)
+    assert len(found) == 1, output
+    whole, ends, unjudged = (int(count) for count in found[0])
+    assert ends == 10 and whole >= 8 and unjudged >= 10, found
 
 
 # A hold of 28 cycles gives pauses of 27 and 28 after whole packets, and one
