@@ -220,7 +220,8 @@ Beats count ingress beats of all phases, and PDUs count expected PDUs, each
 either-or pair once. The sign-off bench runs all of them except
 ``long_field`` and ``long_field_gap``, which are run by name, as the
 top-level testbench document, section 4.1, describes. The refresh cases of
-section 6.2 run in an extra bench of both sign-off configurations.
+section 6.2 and the padding-hold case of section 6.3 run in extra benches of
+both sign-off configurations.
 
 ==================  ======  =====  =====  =====  ==============================================
 Case                Beats   PDUs   APB    Ready  Content
@@ -340,6 +341,33 @@ model, with every PDU waiting, ends a field with the start fragment of the
 first IR of a refresh burst (four IRs and three UOR-2 at ``REPEAT`` 3). The
 stream goes on for 20 packets or more after that IR and then ends. The
 generator refuses a case in which no field ends so.
+
+6.3 Padding holds
+-----------------
+
+``padding_hold`` is counted as in section 6.
+
+================  ======  =====  =====  =====  ==============================================
+Case              Beats   PDUs   APB    Ready  Content
+================  ======  =====  =====  =====  ==============================================
+``padding_hold``  1,243   44     42     100    a TCP-like flow and an RTP flow at ``CTRL``
+                                               0x4A31, flag bit 1; six RTP packets in a
+                                               400-byte field, then 34 rounds 300 idle
+                                               ingress cycles apart: 10 of a start, middle
+                                               and 8-byte end fragment in fields of 20 to
+                                               60, *R* and 60 to 200 bytes, 10 of one or
+                                               two RTP packets with PDUs of 4 to 8 bytes, 8
+                                               of one whole packet with a PDU of 14 to 100
+                                               bytes, and 6 of a whole TCP packet whose
+                                               ingress pauses for 20 to 40 cycles before its
+                                               last or last but one beat; a last 100-byte
+                                               packet
+================  ======  =====  =====  =====  ==============================================
+
+Every request follows the field before at once, so each round's first field
+is open and empty when its first packet arrives, and the padding that ends a
+round is followed by the next round's first PDU, which would have fitted in
+it. The first round is an end round (verification document, section 4.5).
 
 7. Generation and self-checks
 =============================

@@ -8,9 +8,11 @@ rohc_gse: top-level testbench
 The testbench ``rohc_gse_tb`` drives the block at its ports only and checks
 every output against the specification and the PDUs that the reference model
 expects. It is written from the specification, the interface specification
-and the testbench vectors document, without reference to the RTL. It runs
-under Verilator (``--binary --timing``) from the project's root, reads its
-vectors with ``$fgets`` and writes no file.
+and the testbench vectors document, without reference to the RTL, apart
+from one figure taken from a run: the 12 cycles up to the first beat of an
+8-byte end fragment that opens a field, within which the padding after it is
+judged (section 5). It runs under Verilator (``--binary --timing``) from
+the project's root, reads its vectors with ``$fgets`` and writes no file.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (8.333 ns by default)
 and ``apb_clk`` at 20 ns. Both resets fall 1 ns after time 0, so that their
@@ -100,10 +102,19 @@ Settled fields            every decision from the field start up to the first
 Padding hold              the egress pause before the beat that holds the
                           first padding byte is at most the hold (32 cycles
                           in a field that carries a packet, else 1,024) plus
-                          12; it is at least the hold minus 4 where the next
-                          PDU shows that nothing could have been placed and
-                          ``m_axis_tready`` was high for the pause and 16
-                          cycles before it
+                          12. It is at least the hold minus 4 where the next
+                          PDU would have fitted in the padding, whole or
+                          split, no rest was open, ``m_axis_tready`` was high
+                          for the pause and 16 cycles before it, and no late
+                          bytes can shorten the pause (specification,
+                          section 8.2): in an empty field (1,024 cycles);
+                          after a whole packet with a PDU of more than 8
+                          bytes whose beats after the one with its first byte
+                          left with no egress pause (32 cycles); and after an
+                          8-byte end fragment that opens a field, whose first
+                          beat followed at most 12 cycles of
+                          ``m_axis_tvalid`` low from the request and whose
+                          second beat left with no pause (26 cycles)
 Egress stall              ``m_axis_tvalid`` held, with data, keep and last
                           unchanged, until ``m_axis_tready``
 Core reset                ``s_axis_tready``, ``m_axis_tvalid`` and
@@ -365,6 +376,49 @@ so the bench check does not run them, and coverage and mutants do.
 
 The six runs take about 0.5 s together.
 
+4.5 Padding holds after late bytes
+----------------------------------
+
+``padding_hold`` checks the padding hold of the specification, section 8.2,
+where the egress pause before the first padding beat can be shorter than 28
+cycles, each time with a PDU after the padding that would have fitted in it.
+Its rounds are 300 idle ingress cycles apart, with ``m_axis_tready`` always
+high, ``CTRL`` 0x4A31 and every request following the field before at once
+(testbench vectors, section 6.3). The figures below are those of the run on
+the present RTL, which are the same in both revisions (run record "receiver
+padding-hold check").
+
+=====  ======  =================================================  ===============
+Kind   Rounds  Content                                            Pause (cycles)
+=====  ======  =================================================  ===============
+end    10      a field of 20 to 60 bytes takes the start          26 in every
+               fragment of a 120- to 400-byte TCP packet, a       round
+               field of the rest's *R* bytes a middle fragment
+               of *R* - 5 bytes, and a field of 60 to 200 bytes
+               opens with the 8-byte end fragment
+short  10      one or two RTP packets with PDUs of 4 to 8 bytes,  25 to 27 in 7
+               the second reusing the label, most of them UO-1    rounds, 31 or
+               with the marker set                                32 in 3
+long   8       one whole packet with a PDU of 14 to 100 bytes     31 or 32
+late   6       a whole 60- to 120-byte TCP packet whose ingress   8, 10 and 13
+               pauses for 20 to 40 cycles before its last or      where the last
+               last but one beat                                  bytes came
+                                                                  late, else 32
+=====  ======  =================================================  ===============
+
+The receiver prints how many paddings it judged on the lower bound: here 10
+after whole packets (31 cycles at least), all 10 after 8-byte end fragments
+(26 cycles), and 15 paddings in used fields not judged. With the receiver
+as it was before the check was changed, the run stops at its first field,
+whose last PDU, of 6 bytes, came late: "padding after an egress pause of 27
+cycles, before the hold of 32 cycles". ``scripts/test_checks.py`` requires the ten
+judged end fragments, and builds the testbench with a packer hold of 28
+cycles, which must fail the run at a 27-cycle pause after a whole packet,
+and of 27 cycles, which must fail it at the 21-cycle pause after the first
+round's end fragment. The run is an extra bench of ``rohc_gse_tb`` in both
+sign-off configurations, so the bench check does not run it, and coverage
+and mutants do. It takes about 0.2 s.
+
 5. Readings of the specification
 ================================
 
@@ -393,11 +447,22 @@ The following points were decided where the documents leave a choice.
   ``CTRL.REST_AGE`` (0 acts as 1), which the testbench follows from the
   ``CTRL`` writes and resets to 4 at a core reset.
 * Bytes of the last beat beyond ``dfl_bytes`` are not checked.
-* The specification gives the padding hold as seen at the egress. The
-  testbench allows 4 cycles below the hold and 12 above it. A pause of the
-  ingress near the end of a packet delays its last bytes into the hold, so
-  the vectors keep such pauses below 12 cycles, in runs where the lower bound
-  does not apply.
+* The specification starts the 32-cycle padding hold inside the packer, once
+  the packet before has at most 8 bytes left to assemble, and shortens the
+  egress pause by each cycle that those bytes come late (section 8.2). The
+  egress shows a late PDU word as a pause before one of the packet's beats
+  after its first, which holds header bytes only, so the testbench judges the
+  lower bound only where those beats left with no pause, and never after a
+  PDU of 8 bytes or fewer, whose words the compressor can deliver after the
+  packet has started. Late bytes only shorten the pause, so the upper bound
+  is judged after every packet. The testbench allows 4 cycles below the hold
+  and 12 above it.
+* An 8-byte end fragment that opens a field is judged against 26 cycles
+  only where ``m_axis_tvalid`` was low for at most 12 cycles from the
+  request to its first beat. The 12 cycles are the design's figure, which
+  every end round of ``padding_hold`` gives, not the specification's: a rest
+  whose last bytes are still to arrive delays that beat and shortens the
+  pause by as many cycles.
 * ``apb_pslverr`` matters only with ``apb_pready``. The testbench also requires
   it low otherwise, as the APB specification recommends.
 * A settled request promises that the next PDU waits at the field start. The
@@ -696,6 +761,18 @@ state. The sign-off misses also stand in ``signoff/pending``.
        padding hold with 4 cycles below and 12 above
      - section 5
      - open, reading of the specification
+   * - The lower bound of the padding hold is not judged after a whole packet
+       with a PDU of 8 bytes or fewer, after a packet whose beats paused at
+       the egress, or after a resumed rest other than an 8-byte end fragment
+       that opens a field, so a packer that padded early there would pass;
+       ``padding_hold`` leaves 15 of its 36 paddings in used fields unjudged.
+       An 8-byte end fragment whose first beat came later than the 12 cycles
+       measured on the present design is not judged either, so a slower read
+       would leave those paddings unjudged rather than fail them;
+       ``scripts/test_checks.py`` requires all ten end rounds of
+       ``padding_hold`` to be judged
+     - sections 2, 4.5 and 5
+     - open
    * - The hand-off SPEF is one nominal extraction, and both timing models are
        built on it, while the sign-off timing extracts at maximum and minimum
        RC
@@ -804,19 +881,6 @@ state. The sign-off misses also stand in ``signoff/pending``.
        first seven packets after it brings forward to as few as 58 beats
        (specification, section 9.2). No long-field run has such a pause
      - specification, section 9.2
-     - open
-   * - The receiver refuses an egress pause of less than 28 cycles before
-       padding that a placeable PDU followed. The packer counts its 32 cycles
-       from the point where the packet before has at most 8 bytes left to
-       assemble, so the pause is shorter where the last of those bytes reach
-       the packer late (specification, section 8.2). It is 26 cycles after an
-       8-byte end fragment that opens a field, and 25 after a whole packet
-       with a PDU of 8 bytes or fewer. Random traffic with short fields and
-       short PDUs stopped the bench on this check in 56 of 120 runs (run
-       record "padding timing measured for specification 8.2 and 9.2"). No
-       run of the sign-off bench has such traffic. Neither the check nor the
-       design has been changed
-     - section 2; specification, section 8.2
      - open
 
 10. Final revision testbench

@@ -115,8 +115,10 @@ refuses an egress pause of less than 28 cycles before padding that a
 placeable PDU followed, for example ``padding after an egress pause of 26
 cycles, before the hold of 32 cycles`` after an 8-byte end fragment that
 opened field 85. The design counts the hold as section 8.2 states, so the
-check and the design disagree there. The verification document lists it in
-section 9; neither was changed. Those runs give their rows up to the stop.
+check and the design disagreed there. Neither was changed in this run, and
+those runs gave their rows up to the stop. The check was changed afterwards,
+and ``egress 10 130`` then ran to the end in all 120 runs (run record
+"receiver padding-hold check").
 
 Not run: the final revision, whose packer is the base's; fields longer than
 420 bytes in ``rows`` and ``refresh``, where only 1,000 bytes was swept;
