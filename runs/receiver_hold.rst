@@ -12,7 +12,10 @@ those pauses. Commit 59d4afb changed the check and added the run
 ``padding_hold``, and commit 805f146 changed the receiver's report line and
 comments only. No RTL, constraint, flow or layout changed, so this record has
 no layout picture. The runs of sections 2 and 5 used commit 805f146, those
-of sections 3 (by hand) and 4 commit 59d4afb.
+of sections 3 (by hand) and 4 commit 59d4afb. Commit 4fa1b16 reordered the
+receiver's hold task with no change in behaviour; at it ``padding_hold``
+printed the same receiver lines in both revisions, the checks of section 5
+gave the same results and figures, and pytest gave 207 passed.
 
 1. The check
 ============
